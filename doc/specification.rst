@@ -1,0 +1,222 @@
+Umbrine-RDO specification
+=========================
+
+Umbrine-RDO is the two-level trigger readout buffer in the digital periphery of
+the tracker pixel chip. It lies below the pixel matrix and is built as one flat
+block in IHP SG13G2 at 160 MHz. It takes first-level triggers from the chip's
+command decoder, gives each one a tag in rotation and broadcasts the tag to the
+matrix. The matrix returns the triggered hits on 16 credit-based column buses.
+Sixteen banks store them as linked lists in two-port SRAMs, and on the
+second-level decision the drain either reads the event out to the serializers
+or frees its cells unread.
+
+What is seen at the ports and registers is given in *Umbrine-RDO interface*.
+This document gives the units, their interfaces and the rules that the RTL and
+the reference model share. The floorplan, power grid and clock tree are in
+*Umbrine-RDO floorplan*, and the bank's list protocol and its model check in
+*Umbrine-RDO bank*.
+
+Sizes
+-----
+
+=================== ======================================================
+Parameter           Value
+=================== ======================================================
+``NUM_BANKS``       16, or 8 with two column buses (lanes) a bank
+lanes a bank        ``16 / NUM_BANKS``
+cells a bank        256, or 128 a lane with two lanes
+tags                64, in rotation
+issue and closed    7-bit sequence counters, so that 64 tags in use
+pointers            differ from none
+pool                8 accepts and region-of-interest requests
+free queue          8 tags a bus
+walks a bus         one readout and two frees at once
+input buffer        8 words a bus
+output buffer       8 words a bank
+=================== ======================================================
+
+Clocks and resets
+-----------------
+
+``clk`` runs the whole block but the APB slave, which runs on ``pclk``. The two
+are asynchronous in functional operation. In scan test the tester drives both
+from one 40 MHz source.
+
+Each reset is asserted asynchronously and released through ``rdo_reset_sync``
+(two flip-flops, bypassed when ``test_mode`` is high). ``core_rst_n`` resets
+every register of the core domain that has a reset, and ``apb_rst_n`` those of
+the APB domain. The APB slave also keeps its own view of the core reset: a
+third ``rdo_reset_sync``, clocked by ``pclk`` and reset by ``rst_n``, tells it
+that the core is down for at least two ``pclk`` edges after any pulse of
+``rst_n``, however short.
+
+Registers that hold data across a clock crossing (APB address, write data,
+direction, read data and error flag) have no reset, and change only while the
+handshake is idle on both sides. A reset of one domain then never changes data
+that the other domain may still sample.
+
+Clock gates are ``rdo_clock_gate`` (ports ``clk``, ``enable``, ``gated_clk``)
+around ``sg13g2_slgcp_1``. Every register group with a common enable (FIFO
+entries, pool entries, field registers, counters, configuration) sits behind
+one. The gate's test enable is tied low in the RTL and joined to ``scan_en``
+by scan insertion, with the chains, so no unit carries a scan port.
+Synchronizers are ``rdo_sync`` (two flip-flops, reset to zero, ports ``clk``,
+``rst_n``, ``d``, ``q`` and parameter ``WIDTH``). SRAMs are behind
+``rdo_sram_2p`` and ``rdo_sram_1p``, which tie ``A_DLY`` and ``B_DLY`` to 1 and
+drive the BIST clock pins from the macro clock.
+
+Unit interfaces
+---------------
+
+Every signal between units is registered at its source. A signal that runs
+between the control column and a quad, or along the length of a quad, is
+registered again where it arrives, so no combinational path is longer than
+about half the die. Pulses are one cycle wide. A handshake named valid and
+ready moves a word at an edge where both are high, and valid, once high,
+stays high with stable data until the word moves.
+
+Column port (``rdo_col_port``, one a bus)
+    Registers the column word at the pin and forwards it (``word_*``) a cycle
+    later. Keeps the count of credits that the sender holds (granted and not
+    yet used). When ``init_done`` from its bank is first high after reset it
+    owes 8 credits, and it owes one more for each ``credit_return`` pulse. It
+    pays one owed credit a cycle on ``col_credit`` from a register at the pin.
+    A word that arrives while the sender holds no credit is not forwarded and
+    gives ``ev_no_credit``. ``credits_home`` is high while the sender holds 8
+    credits and none is owed.
+
+Bank (``rdo_bank``, ``NUM_BANKS`` copies)
+    Holds, for each lane, the input buffer, the tag check, the open event, the
+    free list and the walks, and one ``rdo_sram_2p`` for all lanes. Port A does
+    the ingest and the initialization, port B the walks and splices. The
+    bank's operation and the list protocol are in *Umbrine-RDO bank*. Its
+    interfaces:
+
+    ``word_*``, ``credit_return``
+        The column word enters the input buffer. Every word that leaves the
+        buffer gives one ``credit_return`` pulse.
+    ``init_done``, ``init_busy``
+        ``init_busy`` is high while the store initializes (after reset and
+        after BIST). ``init_done`` rises when the first initialization after
+        reset ends and then stays high until the next reset.
+    ``issue_ptr``
+        The trigger's issue counter. A tag ``t`` is outstanding for a lane
+        whose open pointer is ``o`` when ``(t - o) mod 64 < issue_ptr - o``.
+    ``close_*``
+        One close a lane at a time, as a valid/ready handshake with the tag,
+        the head cell and the hit count of the event (0 to 255). The lane
+        advances its open pointer when the close is taken.
+    ``closed_ptr``
+        The tag store's count of closes written for the lane. A walk for tag
+        ``t`` may start once ``t`` is no longer outstanding against
+        ``closed_ptr``.
+    ``field_req_*``, ``field_resp_*``
+        A lane asks for its field of tag ``t`` (valid/ready), and the 16-bit
+        field (count in bits 15..8, head in bits 7..0) comes back as a pulse
+        of ``field_resp_valid``. Responses come in request order.
+    ``cmd_free_*``
+        Broadcast to every bank: free tag ``t`` on every lane. Each lane queues
+        up to 8 such tags and frees them in order, two at a time.
+    ``cmd_ro_*``
+        Broadcast to every bank: read out tag ``t``. A lane whose bit of the
+        mask is set sends each record whose row lies in the window; every
+        other record is freed unread. The drain sends an accept with the mask
+        all ones and the window 0 to 255. One readout is outstanding at a time.
+    ``free_retire``
+        A pulse when a lane has spliced the cells of a freed tag onto its free
+        list, in the order of the free commands.
+    ``out_valid``, ``out_data``, ``out_credit``
+        Records and tokens to the bank's output buffer, with credit flow
+        control (8 credits after reset, one back on each ``out_credit``).
+        ``out_data`` is 29 bits: bit 28 token, bits 27..24 bus, bits 23..0 the
+        record. A lane sends one token (record zero) when its readout walk has
+        ended and its cells have been spliced, after its last record.
+    ``lost_valid``, ``lost_tag``
+        A pulse with the tag when the lane drops a hit of an outstanding tag
+        for lack of a cell or at the count of 255, or closes a tag by a skip.
+    ``ev_*``
+        Event pulses for the counters, one bit a lane.
+    ``bist_*``
+        The BIST bus and the macro's sticky fail bit.
+
+Output buffer (``rdo_obuf``, one a bank)
+    An 8-word FIFO in the quad's south band. It returns ``in_credit`` when a word
+    leaves, and feeds the quad merge through a registered valid/ready output.
+
+Tag store (``rdo_tag_store``, one a quad)
+    One ``rdo_sram_1p`` (64 words of 64 bits, one 16-bit field a bus, bus
+    ``4q + f`` in bits ``16f+15..16f``). Arbitrates round-robin among the four
+    lanes' close writes and field reads, one access a cycle. A close is a masked
+    write of the lane's field. The lane's ``closed_ptr`` advances in the cycle
+    after the write has been made, never before. A field read returns the
+    lane's 16 bits.
+
+Trigger (``rdo_trigger``)
+    Port registers for ``trg_*`` at the west pins. A trigger sampled at edge N
+    is decided at edge N+1: it is accepted when ``enable`` is high, the stores
+    are not initializing, BIST is not active and the tag ``issue_ptr[5:0]`` is
+    not in use. An accepted trigger sets the tag in use, clears its decided,
+    reject and lost bits, and increments ``issue_ptr``. Three more register
+    stages give ``tag_valid``, ``tag_id`` and ``trg_refused`` at edge N+4, from
+    registers at their pins.
+
+    A second-level request sampled at edge M is decided at edge M+1 against the
+    in-use and decided maps as they stand after edge M (so a trigger decided at
+    edge M+1 is not yet seen). Outcomes are in *Umbrine-RDO interface*. A
+    reject sets the tag's bit in the 64-bit reject map. An accept or region of
+    interest enters the 8-entry pool (tag, type, mask, window). The unit also
+    holds the 64-bit lost map, set by the lanes' ``lost_*`` pulses and cleared
+    when the tag is issued. A release from the drain clears the tag's in-use
+    bit. ``idle`` is high when no tag is in use and the pool and reject map
+    are empty.
+
+Drain (``rdo_drain``)
+    The readout engine takes the pool's head (``pool_pop``), sends
+    ``cmd_ro_*`` to the banks and ``frame_start`` to the framer, waits for
+    ``frame_done``, and then releases the tag (``release_ro_*``) and counts
+    the frame. The free engine finds the first set bit of the reject map in
+    rotation order from the tag after the last one that it dispatched, clears
+    it (``reject_clear_*``), sends ``cmd_free_*`` and enters the tag in an
+    8-entry dispatch queue. Each lane retires the queue's entries in order,
+    and the head entry is released (``release_free_*``) once every lane has
+    retired it. A free is dispatched only while the queue has room, at most one
+    a cycle. ``idle`` is high when the queue is empty and no readout runs.
+
+Merge (``rdo_merge``, four quad merges and the root)
+    A 4:1 merge of 29-bit words with a registered valid/ready skid buffer on
+    each input and on the output, round-robin among the inputs that have a word.
+
+Framer (``rdo_framer``)
+    On ``frame_start`` it sends the header, then every hit word that the root
+    merge delivers, and counts tokens. After the 16th token it sends the
+    trailer, with the truncation bit from the lost map and the number of hit
+    words, and pulses ``frame_done`` once the trailer has entered the output
+    register slice. The ``ro_*`` ports come from a two-entry register slice.
+
+APB slave (``rdo_apb``) and register file (``rdo_regs``)
+    The crossing is a four-phase handshake. The slave raises ``xfer_req``
+    with ``xfer_addr`` (word address, ``apb_paddr[11:2]``), ``xfer_write`` and
+    ``xfer_wdata`` held stable, and lowers it once it has seen ``xfer_ack``.
+    The register file synchronizes ``xfer_req``, makes the access when it sees
+    it high, raises ``xfer_ack`` with ``xfer_rdata`` and ``xfer_err`` held
+    stable, and lowers it once it sees the request low. After its own reset
+    the register file ignores the request until it has seen it low. The slave
+    starts a new request only while the synchronized acknowledge is low. While
+    its view of the core reset is asserted, an access phase completes in its
+    first cycle with ``apb_pslverr``, and a pending request is dropped and its
+    access completed the same way.
+
+BIST (``rdo_bist``)
+    A March C- engine: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+    down(r1,w0), up(r0), over addresses 0 to 255 with all data bits equal to
+    the background bit. It drives one broadcast bus, registered: ``bist_en``
+    (the macros' BIST_EN), ``bist_men``, ``bist_wen``, ``bist_ren``,
+    ``bist_addr``, ``bist_wdata``, ``bist_port_b`` and, with each read,
+    ``bist_check`` and ``bist_expect``. Every bank and tag store registers the
+    bus, drives its macro's BIST pins from those registers, captures the read
+    data at the pins, compares it with ``bist_expect`` delayed to match, and
+    sets its sticky fail bit on a mismatch. The fail bits clear when
+    ``bist_en`` rises. A tag store takes only addresses below 64. Two-port
+    macros run the March on port A, and the last element, up(r0), also on
+    port B. No access is made in the cycle before or after a change of
+    ``bist_en``. ``done`` pulses at the end, and the banks then initialize.
