@@ -246,8 +246,8 @@ Outcome of requests that meet
 Case                                             Outcome
 ================================================ ======================================
 trigger and second-level request in one cycle    independent
-request for a tag whose trigger is in the same   dropped, the tag is not yet in use
-cycle or the cycle before
+request sampled at the same edge as the trigger  dropped, the tag is not yet in use
+that takes its tag
 two requests for one tag                         the first decides, the second is
                                                  dropped
 pool full and an accept                          reject, counted

@@ -1,0 +1,199 @@
+Umbrine-RDO design review
+=========================
+
+Before any design work the plan was reviewed against the requirements by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across the block's edges and corners, the clock and power plans,
+and the design's own hazards. Only faults that could be shown with a failing
+case were kept. The plan was then fixed, and *Umbrine-RDO specification* and
+*Umbrine-RDO interface* describe the fixed design. Rows R1 to R13 come from that
+review, and rows R14 to R17 from a second review of the fixed plan.
+
+A high fault gives wrong events or stops the block in ordinary operation, a
+medium one does so after an error, in a corner case or in the 8-bank build, and
+a low one is a layout margin that the plan had wrong. A bench run is named by
+its ``+test=`` argument, a layout finding is covered by the record of a run in
+``runs/``, and ``make model`` runs the model check of the bank's list protocol.
+
+None of the covering tests or runs has been made yet, because the testbench,
+the model and the layout flow are still being written. Every row is therefore
+marked "not run yet", and a row changes only when its test passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 12 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - With ``ro_ready`` held low, accepts fill the request pool and the next
+       reject is dropped. Its tag stays in use, and within 64 triggers the
+       rotation stops on it and refuses every trigger until reset.
+     - high
+     - A reject sets the tag's bit in a 64-bit reject map and needs no pool
+       entry. An accept or region-of-interest request that finds the pool
+       full, and a type-3 request, become rejects and are counted.
+     - test=backpressure
+     - not run yet
+   * - R2
+     - Column 5 sends eight hits at one a cycle. The bank counted the tag as
+       closed at cycle 7 but wrote its head and count at about cycle 16, so a
+       waiting reject read the field of the tag's previous use and put free
+       cells on the free list a second time.
+     - high
+     - The tag store advances a lane's closed-tag pointer in the cycle after
+       it has written the lane's field, and walks take closure from that
+       pointer.
+     - make model, test=full
+     - not run yet
+   * - R3
+     - With all 64 tags in use, trigger 64 is refused and trigger 65 gets
+       tag 0, while the command decoder maps trigger 64 to tag 0. Every later
+       decision then names the next trigger's event.
+     - high
+     - ``trg_refused`` pulses in place of the broadcast, four cycles after the
+       refused trigger, and the decoder's count waits with the rotation. It
+       takes the trigger interface's 2.5 ns as its budget.
+     - test=refuse
+     - not run yet
+   * - R4
+     - An idle column keeps its 8 credits through BIST, and 8 more granted
+       after it overflow the 8-word input buffer at about the seventeenth word
+       of a burst. BIST after a disable in mid-traffic also freed every cell
+       while 20 tags were still in use.
+     - high
+     - BIST starts only while STATUS.IDLE is high, and a start at any other
+       time gets ``apb_pslverr``. Credits are granted only after a reset, and
+       ``rst_n`` also resets the matrix's column senders.
+     - test=bist, test=credits
+     - not run yet
+   * - R5
+     - After 64 triggers a 6-bit issue pointer wraps to the value of a bank
+       pointer that has closed nothing, so 64 open tags look like none. The
+       block then starts a request on stale data or deadlocks.
+     - medium
+     - The issue counter and the closed-tag pointers are 7 bits wide.
+     - test=refuse, make model
+     - not run yet
+   * - R6
+     - Column 2's empty word for tag 5 is lost. Tag 6's hits are then stored
+       as tag 5, and every later event of that bank is off by one.
+     - medium
+     - Each word's tag is checked against the lane's open tag. A word for a
+       later outstanding tag closes the skipped tags as empty, and a word for
+       a closed or unknown tag is dropped. Both are counted.
+     - test=protocol
+     - not run yet
+   * - R7
+     - Column 5 carries two 200-hit events in a row with triggers 160 cycles
+       apart. Bank 5 falls 480 cycles behind, and because frees waited for all
+       16 banks, every other bank would need 320 cells and drops hits.
+     - medium
+     - Each bank starts its part of a request as soon as it has closed the
+       tag.
+     - test=full
+     - not run yet
+   * - R8
+     - In the 8-bank build the hits of one tag from two buses interleave in one
+       chain, and the 32-bit cell cannot say which bus each came from, so the
+       walks read and free the wrong cells.
+     - medium
+     - Each bus gets its own half of the macro (128 cells), its own free list
+       and its own tag-store field, and port A serves the two buses in turn.
+     - bench at ``NUM_BANKS`` = 8
+     - not run yet
+   * - R9
+     - Port B was counted as half used, but a readout walk held its slot for
+       the whole frame. Under the sustained workload readouts held about 0.8
+       of a slot while rejects needed 0.9.
+     - medium
+     - Port B serves three walks a lane (one readout, two frees), each at
+       most one read every two cycles, and a readout walk that waits for
+       output-buffer space issues no read.
+     - test=workload
+     - not run yet
+   * - R10
+     - Two banks of about 4,450 placed cells in one 220 x 970 um channel come
+       to about 75% local density, against 45% for the block.
+     - medium
+     - Each bank's placement region also takes the strip beside its own macro,
+       and the output buffers are placed in the south band. The first
+       synthesis's area by unit sets the sizes.
+     - first placement
+     - not run yet
+   * - R11
+     - At the slow corner the SRAM hold is about 1.06 ns on data and mask and
+       0.96 ns on address at a 0.15 ns clock slew, so most macro input nets
+       need a delay cell even with an early macro clock.
+     - low
+     - The macro clock offset is chosen from both the read path and the input
+       hold, and the channels keep room for about 1,400 delay cells.
+     - first clock tree
+     - not run yet
+   * - R12
+     - The strip beside the tag store is 185 um wide, not 267 um, and the
+       quad's 440 or so vertical signals take 57% of its Metal2 and Metal4
+       tracks before the supply vias.
+     - low
+     - That strip is kept free of cells.
+     - first global route
+     - not run yet
+   * - R13
+     - The trailer's truncation bit had no source, because head and count
+       fill the tag-store field.
+     - low
+     - An event's count on one bus stops at 255 and further hits are dropped
+       and counted. The bit now comes from the lost map of R15.
+     - test=full
+     - not run yet
+   * - R14
+     - A core reset alone restarted the rotation at tag 0 while the command
+       decoder's count ran on, and a trigger sent in the first cycles after
+       the reset was neither broadcast nor refused, so the decoder's count
+       fell out of step.
+     - high
+     - An integration rule. The decoder's count is reset by ``rst_n``, and it
+       sends no trigger while ``rst_n`` is low or at the first two ``clk``
+       edges after ``rst_n`` rises. ``trg_refused`` is kept.
+     - test=reset
+     - not run yet
+   * - R15
+     - An event that lost hits to a full bank was read out as complete, and a
+       complete event of exactly 255 hits on one bus was marked truncated.
+     - medium
+     - A 64-bit lost map in the trigger unit is set when a lane drops a hit of
+       a tag (no free cell, or its count at 255) or closes the tag by a skip,
+       and cleared when the tag is issued. It drives the trailer's truncation
+       bit.
+     - test=full
+     - not run yet
+   * - R16
+     - A reset of one domain could change the address, direction, write data,
+       read data or error flag of the APB crossing while the other domain
+       still sampled them.
+     - high
+     - These crossing registers have no reset and change only while the
+       handshake is idle on both sides. The APB side keeps its own
+       synchronized view of the core reset.
+     - test=reset, in each cycle of an APB transfer
+     - not run yet
+   * - R17
+     - With eight banks the readout did not say which column bus a hit came
+       from.
+     - medium
+     - The hit word carries the 4-bit bus number (bits 27 to 24) in both
+       builds.
+     - bench at ``NUM_BANKS`` = 8
+     - not run yet
+
+Cases that were worked and found sound include the four-cycle broadcast
+pipeline, the north-edge pin count (512 inputs and 23 outputs), 8 credits for
+the column credit loop, the link chase with a masked record write at one hit
+per two cycles, the tag store at about five accesses per trigger, the readout
+at 0.8 of a word a cycle, the port budgets, a clock tree path of about 2.5 ns
+against 3.0 ns, and chains of about 790 flops. *Umbrine-RDO budgets* derives
+these figures.
