@@ -1,0 +1,419 @@
+# Clock tree: trunk to the control column and the quads, trees below it, SRAM clocks early
+#
+# Sourced twice in the clock tree step. Before the tree (PRE_CTS_TCL) it builds the trunk and
+# hands the tree builder its nets through CTS_ARGS. After the tree and before any timing repair
+# (first in POST_CTS_TCL, with SKIP_CTS_REPAIR_TIMING = 1) it hangs each SRAM's clock pins on
+# the tree where they arrive early by the chosen offset.
+
+proc cts_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc cts_name {object} {
+    return [string map {\\ {}} [$object getName]]
+}
+
+proc cts_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc cts_is_gate {master} {
+    return [expr {[$master findMTerm GCLK] ne "NULL"}]
+}
+
+# A buffer or inverter of the tree: one signal input, one output
+proc cts_is_repeater {master} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            incr inputs
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            incr outputs
+        }
+    }
+    return [expr {$inputs == 1 && $outputs == 1 && [$master getType] eq "CORE" && ![cts_is_gate $master]}]
+}
+
+proc cts_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Walk a clock network from a net: returns {sinks repeater_nets gated_nets}
+proc cts_walk {net} {
+    set sinks {}
+    set repeated [list $net]
+    set gated {}
+    set queue [list $net 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue current behind_gate]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {([cts_is_gate $master] && [[$iterm getMTerm] getName] eq "CLK") || [cts_is_repeater $master]} {
+                set next [[cts_output $inst] getNet]
+                if {$next eq "NULL"} {
+                    continue
+                }
+                set gate [expr {$behind_gate || [cts_is_gate $master]}]
+                if {$gate} {
+                    lappend gated $next
+                } else {
+                    lappend repeated $next
+                }
+                lappend queue $next $gate
+            } elseif {![cts_is_gate $master]} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return [list $sinks $repeated $gated]
+}
+
+proc cts_pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Move a point out of any macro, to the side of the macro that is nearest
+proc cts_clear_of_macros {block x y} {
+    set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x <= [$box xMin] - $margin || $x >= [$box xMax] + $margin || $y <= [$box yMin] - $margin || $y >= [$box yMax] + $margin} {
+            continue
+        }
+        set moves [list \
+            [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+            [list [expr {[$box xMax] + $margin - $x}] [expr {[$box xMax] + $margin}] $y] \
+            [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+            [list [expr {[$box yMax] + $margin - $y}] $x [expr {[$box yMax] + $margin}]]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax], $x))}]
+    set y [expr {max([$core yMin], min([$core yMax], $y))}]
+    return [list $x $y]
+}
+
+proc cts_buffer {block master name x y} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+if {![info exists ::cts_taps]} {
+
+    # Trunk before the tree
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set units [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set buffer_master [$db findMaster [cts_env CTS_TRUNK_BUFFER sg13g2_buf_16]]
+    set clock_port [$block findBTerm [cts_env CTS_TRUNK_CLOCK clk]]
+    if {$clock_port eq "NULL"} {
+        error "no clock port [cts_env CTS_TRUNK_CLOCK clk]"
+    }
+    set root_net [$clock_port getNet]
+
+    # A port buffer from the flow stays ahead of the trunk
+    while {[llength [$root_net getITerms]] == 1 && [cts_is_repeater [[lindex [$root_net getITerms] 0] getInst]]} {
+        set root_net [[cts_output [[lindex [$root_net getITerms] 0] getInst]] getNet]
+    }
+
+    # Port place, moved into the core
+    set pin_box ""
+    foreach pin [$clock_port getBPins] {
+        if {[$pin getPlacementStatus] ne "NONE"} {
+            set pin_box [$pin getBBox]
+        }
+    }
+    if {$pin_box eq ""} {
+        error "clock port [$clock_port getName] is not placed"
+    }
+    lassign [cts_clear_of_macros $block [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+        [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]] root_x root_y
+
+    # Loads by region: the control column at the west, then four equal quads
+    set control_edge [expr {[$core xMin] + int([cts_env CTS_CONTROL_WIDTH 200] * $units)}]
+    set quad_width [expr {([$core xMax] - $control_edge) / 4.0}]
+    set regions {control quad0 quad1 quad2 quad3}
+    set loads [dict create]
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [cts_pin_centre $iterm] x y
+        if {$x < $control_edge} {
+            set region control
+        } else {
+            set region quad[expr {min(3, int(($x - $control_edge) / $quad_width))}]
+        }
+        dict lappend loads $region $iterm
+    }
+
+    # Trunk: a driver at the port for each region, a wide wire to a tap at the region's load centre
+    create_ndr -name clock_trunk -width {*2} -spacing {*2}
+    set ::cts_taps {}
+    set trunk_nets [list [cts_name $root_net]]
+    foreach region $regions {
+        if {![dict exists $loads $region]} {
+            continue
+        }
+        set members [dict get $loads $region]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            lassign [cts_pin_centre $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        lassign [cts_clear_of_macros $block [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] tap_x tap_y
+
+        set driver [cts_buffer $block $buffer_master clock_trunk_buffer_$region $root_x $root_y]
+        set tap [cts_buffer $block $buffer_master clock_tap_buffer_$region $tap_x $tap_y]
+        set trunk [odb::dbNet_create $block clock_trunk_$region]
+        set leaf [odb::dbNet_create $block clock_tap_$region]
+        foreach net [list $trunk $leaf] {
+            $net setSigType CLOCK
+        }
+        [$driver findITerm A] connect $root_net
+        [$driver findITerm X] connect $trunk
+        [$tap findITerm A] connect $trunk
+        [$tap findITerm X] connect $leaf
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        lappend trunk_nets clock_trunk_$region
+        lappend ::cts_taps clock_tap_$region
+        set_dont_touch [get_cells [list clock_trunk_buffer_$region clock_tap_buffer_$region]]
+        puts "clock trunk: $region [llength $members] loads, tap at\
+            ([format %.0f [expr {double($tap_x) / $units}]], [format %.0f [expr {double($tap_y) / $units}]]) um"
+    }
+    foreach net $trunk_nets {
+        assign_ndr -ndr clock_trunk -net $net
+        set_dont_touch [get_nets $net]
+    }
+
+    # Trees behind the clock gates first, then the taps and the other clocks' roots in the flow's own
+    # call. Built in that order, the upper trees count the time behind each gate and balance the
+    # gated registers against the free ones; a gated net that is not listed keeps no tree at all.
+    set roots $::cts_taps
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set port [$block findBTerm [get_full_name $source]]
+            if {$port ne "NULL" && [$port getNet] ne $root_net && [cts_name [$port getNet]] ni $trunk_nets} {
+                lappend roots [cts_name [$port getNet]]
+            }
+        }
+    }
+    set gated_nets {}
+    foreach start $roots {
+        lassign [cts_walk [$block findNet $start]] sinks repeated gated
+        foreach net $gated {
+            lappend gated_nets [cts_name $net]
+        }
+    }
+    set tree_args [concat [list \
+        -sink_clustering_size [cts_env CTS_CLUSTER_SIZE 8] \
+        -buf_list [cts_env CTS_BUF_LIST {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}] \
+        -root_buf sg13g2_buf_16 \
+        -apply_ndr none \
+        -balance_levels \
+        -sink_clustering_enable \
+        -repair_clock_nets] [cts_env CTS_TREE_ARGS ""]]
+    if {[llength $gated_nets]} {
+        clock_tree_synthesis -clk_nets [lsort -unique $gated_nets] {*}$tree_args
+    }
+    set ::env(CTS_ARGS) [concat [list -clk_nets [lsort -unique $roots]] $tree_args]
+    puts "clock trunk: [llength $::cts_taps] taps, [llength [lsort -unique $gated_nets]] gated trees, [llength $roots] roots"
+
+} else {
+
+    # SRAM clocks after the tree
+    #
+    # The read (5.25 to 5.30 ns from the macro clock, 5% late derate) leaves about 0.27 ns of the
+    # 6.25 ns cycle, and data and mask need about 1.06 ns of hold at the slow corner. Every
+    # picosecond by which the macro clock leads its registers adds to both, so we take 0.45 ns from
+    # the registers' mean arrival, but never more than the skew limit less 0.1 ns below the latest
+    # register, since the macro pins count in the 0.6 ns skew over all sinks.
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set units [$block getDbUnitsPerMicron]
+    set offset [cts_env CTS_MACRO_OFFSET 0.45]
+    set skew_limit [cts_env CTS_SKEW_LIMIT 0.6]
+    set skew_margin 0.1
+    set tolerance 0.05
+    set macro_buffer [$db findMaster sg13g2_buf_4]
+
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+
+    # Sinks of the core clock below the trunk
+    set sinks {}
+    set repeated {}
+    foreach tap $::cts_taps {
+        lassign [cts_walk [$block findNet $tap]] tap_sinks tap_repeated tap_gated
+        set sinks [concat $sinks $tap_sinks]
+        set repeated [concat $repeated $tap_repeated]
+    }
+    set register_arrivals {}
+    set macro_pins [dict create]
+    foreach iterm $sinks {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            dict lappend macro_pins $inst $iterm
+        } else {
+            lappend register_arrivals [get_property [get_pins [cts_name $inst]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        }
+    }
+    if {![llength $register_arrivals]} {
+        error "no registers below the clock taps"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+    set latest [tcl::mathfunc::max {*}$register_arrivals]
+    set target [expr {max($mean - $offset, $latest - $skew_limit + $skew_margin)}]
+    puts "clock macros: registers mean [format %.3f $mean], latest [format %.3f $latest] ns, macro target [format %.3f $target] ns"
+
+    # Candidate sources: nets of the ungated tree with room for one more load
+    proc cts_arrival {iterm} {
+        return [get_property [get_pins [cts_name [$iterm getInst]]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+
+    set number 0
+    dict for {macro pins} $macro_pins {
+        set old_nets [lsort -unique [lmap iterm $pins { $iterm getNet }]]
+        lassign [cts_pin_centre [lindex $pins 0]] pin_x pin_y
+        set box [$macro getBBox]
+        set side [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - 8 * $units : [$box yMax] + 4 * $units}]
+        set buffer [cts_buffer $block $macro_buffer clock_macro_buffer_$number $pin_x $side]
+        set net [odb::dbNet_create $block clock_macro_$number]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $net
+        }
+
+        # Leaf buffers left without loads go
+        foreach old $old_nets {
+            while {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+                set driver [cts_driver $old]
+                if {$driver eq "" || ![cts_is_repeater [[$driver getInst] getMaster]] || [string match clock_tap_* [cts_name $old]]} {
+                    break
+                }
+                set inst [$driver getInst]
+                set upstream [[lindex [lmap iterm [$inst getITerms] {
+                    expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $old
+                set repeated [lmap item $repeated { expr {$item eq $old ? [continue] : $item} }]
+                set old $upstream
+            }
+        }
+
+        # Pick the tree net whose arrival plus the buffer's own delay is nearest the target, then correct
+        set buffer_delay 0.15
+        set tried {}
+        set best_round ""
+        set input [$buffer findITerm A]
+        for {set round 0} {$round < 4} {incr round} {
+            set best ""
+            foreach candidate $repeated {
+                if {[llength [$candidate getITerms]] >= 8 || $candidate in $tried} {
+                    continue
+                }
+                set driver [cts_driver $candidate]
+                if {$driver eq ""} {
+                    continue
+                }
+                lassign [cts_pin_centre $driver] x y
+                set error [expr {abs([cts_arrival $driver] + $buffer_delay - $target)
+                    + 0.0002 * (abs($x - $pin_x) + abs($y - $pin_y)) / $units}]
+                if {$best eq "" || $error < [lindex $best 0]} {
+                    set best [list $error $candidate]
+                }
+            }
+            if {$best eq ""} {
+                break
+            }
+            set source [lindex $best 1]
+            lappend tried $source
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect $source
+            estimate_parasitics -placement
+            set arrival [cts_arrival [lindex $pins 0]]
+            set buffer_delay [expr {$arrival - [cts_arrival [cts_driver $source]]}]
+            if {$best_round eq "" || abs($arrival - $target) < [lindex $best_round 0]} {
+                set best_round [list [expr {abs($arrival - $target)}] $source]
+            }
+            if {abs($arrival - $target) <= $tolerance} {
+                break
+            }
+        }
+        if {$best_round eq ""} {
+            error "no clock net with room for [cts_name $macro]"
+        }
+        set source [lindex $best_round 1]
+        $input disconnect
+        $input connect $source
+        estimate_parasitics -placement
+        set arrival [cts_arrival [lindex $pins 0]]
+
+        # Still early: small buffers in front of the macro buffer
+        set pad_master [$db findMaster sg13g2_buf_1]
+        for {set pad 0} {$pad < 4 && $arrival < $target - $tolerance} {incr pad} {
+            set delay [cts_buffer $block $pad_master clock_macro_pad_buffer_${number}_$pad $pin_x $side]
+            set padded [odb::dbNet_create $block clock_macro_pad_${number}_$pad]
+            $padded setSigType CLOCK
+            $input disconnect
+            [$delay findITerm A] connect $source
+            [$delay findITerm X] connect $padded
+            $input connect $padded
+            estimate_parasitics -placement
+            set later [cts_arrival [lindex $pins 0]]
+            if {abs($later - $target) > abs($arrival - $target)} {
+                $input disconnect
+                $input connect $source
+                [$delay findITerm A] disconnect
+                [$delay findITerm X] disconnect
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $padded
+                estimate_parasitics -placement
+                break
+            }
+            set arrival $later
+            set input [$delay findITerm A]
+        }
+        puts "clock macros: [cts_name $macro] at [format %.3f $arrival] ns from [cts_name $source]"
+        incr number
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
