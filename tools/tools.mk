@@ -1,0 +1,21 @@
+# Synthesis and layout tools
+# Every command line that names the team's tools stands here; the Makefile uses only these variables.
+
+THREADS ?= 8
+LAYOUT_EXE = /usr/local/bin/laypnr
+
+# Synthesis: gatesyn runs tools/synth.tcl, which reads the variables below
+SYNTH_CMD = env SYNTH_DIR=$(BUILD)/synth SYNTH_THREADS=$(THREADS) NUM_BANKS=$(NUM_BANKS) \
+    SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/rdo_flow.sdc \
+    gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl
+
+# Layout: OpenROAD-flow-scripts stages on laypnr
+FLOW_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) NUM_BANKS=$(NUM_BANKS) PROJECT_DIR=$(CURDIR) RDO_BUILD=$(CURDIR)/$(BUILD)
+
+# A database written out as DEF for the open tools, which can't read laypnr's database
+DEF_CMD = env RDO_ODB=$(1) RDO_DEF=$(2) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/write_def.tcl
+
+# Placed timing at the slow corner
+TIMING_CMD = env RDO_ODB=$(1) RDO_REPORTS=$(2) RDO_SDC=$(3) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) \
+    flow/report_timing.tcl
