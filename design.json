@@ -33,7 +33,19 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=roi +seed=2",
+      "+test=credits +seed=3",
+      "+test=full +seed=4",
+      "+test=protocol +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=refuse +seed=7",
+      "+test=apb +seed=8",
+      "+test=bist +seed=9",
+      "+test=bist_fault +bist_fault=13 +seed=10",
+      "+test=reset +seed=11"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/rdo_model.sv",

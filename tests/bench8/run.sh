@@ -1,0 +1,80 @@
+#!/bin/bash
+# Runs the testbench against rdo_top built with NUM_BANKS = 8, with the expectations of that build
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+out=build/bench8
+mkdir -p "$out"
+
+# the bench with the parameter set on the design instance
+sed 's/^\( *\)rdo_top dut (/\1rdo_top #(.NUM_BANKS(8)) dut (/' tb/rdo_tb.sv > "$out/rdo_tb.sv"
+if ! grep -q 'rdo_top #(.NUM_BANKS(8)) dut (' "$out/rdo_tb.sv"; then
+    echo "bench8: the design instance was not found in tb/rdo_tb.sv"
+    exit 1
+fi
+
+# clock gate cell for the simulator, since the kit's model uses a primitive
+cat > "$out/sg13g2_slgcp_1.v" <<'CELL'
+module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
+    reg enable_latch;
+    always_latch
+        if (!CLK)
+            enable_latch = GATE | SCE;
+    assign GCLK = CLK & enable_latch;
+endmodule
+CELL
+
+# design files in the order that design.json gives
+rtl=$(python3 -c '
+import glob, json
+design = json.load(open("design.json"))
+for pattern in design["files"]:
+    for name in sorted(glob.glob(pattern)):
+        print(name)
+')
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
+    --top-module rdo_tb -Mdir "$out/obj" \
+    "$out/sg13g2_slgcp_1.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+    $rtl tb/rdo_model.sv "$out/rdo_tb.sv" > "$out/build.log" 2>&1 || {
+    grep -A4 '%Error' "$out/build.log" | head -40
+    echo "bench8: build failed, see $out/build.log"
+    exit 1
+}
+
+# the same runs as design.json, with 8-bank expectations (128 cells a bus, half the sustained ingest)
+runs=(
+    "+test=workload +seed=1"
+    "+test=roi +seed=2"
+    "+test=credits +seed=3"
+    "+test=full +seed=4"
+    "+test=protocol +seed=5"
+    "+test=backpressure +seed=6"
+    "+test=refuse +seed=7"
+    "+test=apb +seed=8"
+    "+test=bist +seed=9"
+    "+test=bist_fault +bist_fault=5 +seed=10"
+    "+test=bist_fault +bist_fault=17 +seed=13"
+    "+test=reset +seed=11"
+)
+passed=0
+failed=0
+for run in "${runs[@]}"; do
+    name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+    log="$out/$name.log"
+    # shellcheck disable=SC2086
+    timeout 300 "$out/obj/Vrdo_tb" $run +banks=8 +period_ns=6.25 > "$log" 2>&1 || true
+    last=$(grep -v '^- ' "$log" | tail -n 1)
+    if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+        passed=$((passed + 1))
+        echo "pass $name $(grep '^FIGURE' "$log" || true)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name: $(grep -m 3 -E 'ERROR|BENCH FAIL' "$log" | tr '\n' ' ')"
+    fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
