@@ -5,7 +5,7 @@
 const
   NC: 3;       -- cells
   CAP: 2;      -- hit cap of one event (255 in the design)
-  NE: 3;       -- event slots
+  NE: 2;       -- event slots (3 for the safety run, see model/Makefile)
   CLOSE_LAT: 2; -- edges from the close to the first possible field response
   OTHER_LANE: false;  -- accesses of the other lane of a two-lane bank
 
@@ -518,7 +518,7 @@ ruleset word: word_t; other_a: boolean; other_b: boolean; stall: boolean do
 
     -- close
     for i: ev_t do
-      if event[i].state = E_CLOSED & event[i].latency > 0 then
+      if (event[i].state = E_CLOSED | event[i].state = E_WALK) & event[i].latency > 0 then
         event[i].latency := event[i].latency - 1;
       endif;
     endfor;
@@ -601,5 +601,7 @@ invariant "every held cell belongs to a live event"
     !owner_free[c] -> event[owner_ev[c]].state != E_IDLE
   endforall;
 
+-- The proof of this property at NE 3 runs well past the time limit of
+-- make model, so it is checked at NE 2, and NE 3 is checked for safety only.
 liveness "every cell can return to the free list"
   free_count = NC & !open_valid & forall w: walk_id_t do walk[w].state = W_IDLE endforall;

@@ -56,8 +56,8 @@ runs=(
     "+test=refuse +seed=7"
     "+test=apb +seed=8"
     "+test=bist +seed=9"
-    "+test=bist_fault +bist_fault=5 +seed=10"
-    "+test=bist_fault +bist_fault=17 +seed=13"
+    "+test=bist +bist_fault=5 +seed=10"
+    "+test=bist +bist_fault=17 +seed=13"
     "+test=reset +seed=11"
 )
 passed=0

@@ -1,0 +1,288 @@
+Umbrine-RDO bank
+================
+
+A bank stores the hits of one column bus (or two, in the 8-bank build) as
+linked lists in one ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macro. Each hit takes
+one cell. A cell holds the 24-bit record and an 8-bit link to the next cell, so
+an event is a chain of cells that starts at a head and is as long as its hit
+count. Cells that hold no hit form the free list. Port A takes cells from the
+head of the free list and writes the records. Port B walks the chains of
+decided events, sends the records of a readout and joins every walked chain
+to the tail of the free list. The bank's interfaces are in *Umbrine-RDO
+specification*, section Unit interfaces, and what is seen at the pins in
+*Umbrine-RDO interface*.
+
+The RTL is ``rdo_bank`` (pins, port arbitration, capture registers, output
+path, initialization and BIST), ``rdo_bank_lane`` (one lane a bus),
+``rdo_bank_walk`` (one list walk) and ``rdo_bank_fifo`` (the input buffer and
+the free queue).
+
+Cell format
+-----------
+
+========== ======================== ===============================
+Bits       Contents                 Written by
+========== ======================== ===============================
+31..20     record bits 23..12       port A, record write
+19..12     link                     initialization, port B splice
+11..0      record bits 11..0        port A, record write
+========== ======================== ===============================
+
+The link sits on data bits 12 to 19 because their pins flank the address pins
+of the macro. The record write uses the bit mask ``32'hFFF0_0FFF`` and the
+splice the mask ``32'h000F_F000``, so neither disturbs the other's field.
+
+Registers of a lane
+-------------------
+
+============== ===== ===================================================
+Register       Bits  Contents
+============== ===== ===================================================
+free_head      8     next cell to take, when no link is pending
+free_tail      8     last cell of the free list
+free_count     9     cells in the free list, 0 to 256
+open_ptr       7     sequence number of the open tag
+open_head      8     first cell of the open event
+open_count     8     hits stored for the open event, 0 to 255
+link_ready     1     the port A capture register holds the next free cell
+============== ===== ===================================================
+
+Bank operation
+--------------
+
+Every signal that comes from the control column or along the quad is
+registered where it enters the bank: ``issue_ptr``, ``closed_ptr``, the
+``cmd_free_*`` and ``cmd_ro_*`` commands and the whole BIST bus. A lane
+therefore sees a tag issued, closed or commanded one cycle after the source
+register changed.
+
+A column word enters the lane's 8-word input buffer. The lane decides on the
+word at the head of the buffer in one cycle against its open pointer and the
+registered issue pointer, and every word that leaves the buffer gives one
+``credit_return`` pulse. A word for a later outstanding tag first closes the
+open tag as empty (one close per skipped tag, each taken through the close
+handshake) and is then decided again. A word for a closed or unknown tag is
+dropped. An empty end-of-event word closes the open tag. A hit is taken when
+the open event holds fewer than 255 hits and the free list is not empty.
+Otherwise it is dropped with ``lost_valid``, and if it carries the
+end-of-event flag it still closes the tag. No new word is decided while a close
+waits for the tag store, because the close moves the open tag.
+
+Port A: the chase and the masked write
+--------------------------------------
+
+Port A serves the initialization and the takes. A take costs two port A
+cycles, a link read and a record write.
+
+===== ========================================================================
+Cycle Action
+===== ========================================================================
+T0    the head word is a hit that can be stored, port A is granted
+T1    port A reads the link of the cell being taken, the count drops by one,
+      the close is raised if the hit ends its event
+T2    port A writes the record into the same cell with the record mask, a new
+      take may be granted
+T3    the link is in the capture register, and a take granted at T2 reads its
+      cell from there
+===== ========================================================================
+
+Because the link of a free cell already points to the next free cell, a take
+needs no write of the link, and the cells of an event end up chained in the
+order in which they were taken. The capture register holds the link for one
+cycle only. A take in that cycle uses it as its read address directly.
+Otherwise ``free_head`` copies it. The bank sustains one hit every two cycles,
+and a burst at one word a cycle waits in the input buffer.
+
+A take that empties the free list discards its link read, since the link of
+the last free cell is not yet valid.
+
+The walks
+---------
+
+Each lane has one readout walk and two free walks. A walk waits until its tag
+is no longer outstanding against the registered ``closed_ptr``, asks the tag
+store for its field, and then chases its chain on port B at one cell every two
+cycles. The read data is captured at the macro pins, and the following read
+of the same walk uses the captured link as its address in the cycle after the
+capture. A free walk reads the links of the first count minus one cells and so
+finds the last cell of the chain. A readout walk reads every cell and sends
+each record on. An event with no hit needs no read and no splice.
+
+Port B serves one access a cycle in this order: a splice, the readout walk,
+the older free walk, the younger free walk. With two lanes a turn bit that
+toggles every cycle decides between the lanes. Free commands queue in an
+8-entry free queue and start on the two free walks in turn. The free walks
+splice in the order in which they started, so ``free_retire`` pulses come in
+the order of the free commands.
+
+In a readout, the lane's bit of ``cmd_ro_mask`` (bit ``FIRST_BUS + lane``)
+selects whether its walk sends records at all. A walk that sends no records
+behaves as a free walk. The bank reserves one output credit for every record
+read and checks the row window on the capture register two cycles later. A
+record inside the window goes to the output register, and a record outside it
+gives its credit back. The walk issues no read while the bank holds no credit
+(``ro_stall``), so its port B cycles go to the free walks. After its splice
+the walk sends one token, once no record of the lane is on its way and a
+credit is free.
+
+The splice and the port rule
+----------------------------
+
+A walk that has reached the last cell of its chain joins the chain to the free
+list with one port B write: the link of ``free_tail`` becomes the chain's head.
+In the same cycle ``free_tail`` takes the chain's last cell and
+``free_count`` grows by the chain's count.
+
+The macro has no collision handling, so port A and port B must never access
+one cell in a cycle in which either writes. Walk reads cannot meet port A.
+They read cells of closed events only, and a close reaches the walks through
+the tag store at least five cycles after the last record write of its event.
+The splice, however, writes the free tail, which port A reads or writes when
+the list holds one or two cells. The rule is that a splice waits in any cycle
+in which port A accesses the cell in ``free_tail`` (the read of a take, the
+record write of a take, or an initialization write). Port B then serves walk
+reads in that cycle, and the splice goes through a cycle or two later.
+
+The forwarding rule
+-------------------
+
+When a splice meets an empty free list, the link that it writes belongs to a
+cell that has already been taken, and the allocator's last link read was
+discarded. The splice therefore loads ``free_head`` with the chain's head
+directly. In that case the old tail is the last cell taken, possibly a cell of
+the event that is still open. Its new link points to the next cell that event
+will take, so the chain of the open event stays intact.
+
+A splice in the cycle of the take of the last free cell (count one) is not
+such a case. The list is not yet empty, the splice write lands at the edge
+before the take's link read, and the read returns the new head. A splice in
+the cycle after, while the read of the last cell is on port A, waits under
+the port rule.
+
+Example (one lane, cells 0 to 2): event 5 holds cells 0 and 1, and cell 2 is
+the only free cell, so ``free_head`` and ``free_tail`` are both 2. A hit of the
+open event takes cell 2, and its link read is discarded. The free walk of
+event 5 then splices: it waits while port A reads and writes cell 2, then
+writes link(2) = 0, sets ``free_tail`` to 1, ``free_count`` to 2 and, because
+the list was empty, ``free_head`` to 0. The next hit of the open event takes
+cell 0, which its chain now reaches through link(2).
+
+Initialization
+--------------
+
+After reset, and after every BIST run, the bank writes every cell once over
+port A in 256 cycles: link to the next address, record zero, full mask. At the
+start of a pass each lane sets its free list to all of its cells (head
+``BASE``, tail ``BASE + CELLS - 1``, count ``CELLS``). ``init_busy`` is high
+during the pass, and no word is decided and no port B access is made.
+``init_done`` rises at the end of the first pass after reset and stays high
+until the next reset, so the column port grants its credits once. A pass
+after BIST starts two cycles after ``bist_done`` reaches the bank, so no
+access follows a change of ``bist_en`` directly.
+
+BIST
+----
+
+The bank registers the BIST bus where it arrives and drives the macro's BIST
+pins from those registers, port A or port B as ``bist_port_b`` selects. The
+data pins all carry ``bist_wdata`` and the mask is all ones. The read data is
+taken in the same capture registers at the pins as in functional operation,
+two cycles after the registered ``bist_check``, and all 32 bits are compared
+with ``bist_expect`` delayed by two cycles. A mismatch sets the sticky
+``bist_fail``, which clears in the cycle after ``bist_en`` rises at the bank.
+While ``bist_en`` is high the lanes decide no word and make no access.
+
+The 8-bank build
+----------------
+
+With ``LANES`` at 2 a bank serves buses ``FIRST_BUS`` and ``FIRST_BUS + 1``.
+Lane 0 owns cells 0 to 127 and lane 1 cells 128 to 255, each with its own free
+list, open event, walks, close port and tag-store field. The initialization
+links cell 127 to cell 128, which is harmless because a list is bounded by its
+count. Port A goes to the two lanes in turn when both have a take, so a bank
+takes at most one hit every two cycles for both buses together. Port B and
+the token grant alternate on a turn bit. Records carry the bus number
+``FIRST_BUS + lane`` in ``out_data`` bits 27..24.
+
+Model check
+-----------
+
+The list protocol is checked with two Murphi models in ``model/``, run by
+``make model`` in that directory (rumur, then ``gcc -O2 -mcx16``, two threads,
+240 s limit for each run). Deadlock detection is rumur's default (a state
+from which no rule changes anything fails).
+
+``bank_messages.m`` is the message model. It holds the trigger, the column
+buses (including a bus that loses an end-of-event word), the lanes' tag
+check, the tag store's close writes and closed pointers, the drain's readouts
+and free dispatch, the walks as single steps, the tokens, the retires and the
+tag release. It asserts that closes are in order, that a walk reads the field
+of the current use of its tag and finds as many cells as the count, that
+retires follow the dispatch order, and that no tag is released while a lane
+holds its cells or has not closed it. Its liveness property is that every tag
+can be released.
+
+``bank_pipeline.m`` is the cycle model of one lane. One rule is one clock
+edge, with port A's read, write and capture register, the discard, port B's
+walks, splice and capture register, the free list registers and the
+forwarding rule as the RTL has them. Field responses come after a fixed close
+latency, and the readout stall is a free input at every edge. It asserts that
+the two ports never meet on a cell with a write, that the allocator takes only
+free cells, that walks stay on their chain, that a readout returns its
+records in order and unaltered, and that every spliced chain is as long as
+its count. Its invariants are that the free list, read through the memory from
+its head, holds exactly the free cells and ends at ``free_tail``, and that
+every held cell belongs to a live event. Its liveness property is that the
+lane can always return to all cells free with no walk running.
+
+================================ ===================================== =========== ============ ======
+Run                              Sizes                                 States      Rules fired  Time
+================================ ===================================== =========== ============ ======
+bank_messages                    2 banks, 2 tags, 1 cell, cap 1,       3,444,710   16,852,189   108 s
+                                 buffer 1, queues 2
+bank_pipeline                    3 cells, cap 2, 2 events, latency 2   257,165     1,097,948    6 s
+bank_pipeline_safety             3 cells, cap 2, 3 events, latency 2,  5,175,191   27,192,188   76 s
+                                 no liveness
+================================ ===================================== =========== ============ ======
+
+All three runs end with no error, and ``make model`` takes about 3.5 minutes
+with compilation (3 min 21 s on the last run). The liveness proof of the
+pipeline model at 3 events did not finish within 25 minutes, so the pipeline
+liveness is proved at 2 events only. Three events are needed for a free walk and a readout walk to
+run while a third event is open, and that case is covered for safety and for
+the absence of stuck states, but not for liveness. A mutated model in which
+the splice ignores port A fails with the assertion on the free tail within a
+few seconds.
+
+Left out of the models:
+
+* the other lane of a two-lane bank (``OTHER_LANE`` is false), the tag
+  store's arbitration and the field request queue of a lane (a fixed latency
+  stands for them), the input buffer timing and the output buffer beyond its
+  stall,
+* sizes of the design (256 cells, 255 hits, 64 tags, 8-word buffers),
+* the row window (the message model sends every record or none),
+* initialization and BIST.
+
+The two-lane bank, the field queue, the window, the output credits and BIST
+are exercised instead by the bank testbench at both lane counts.
+
+Decisions taken in the models and the RTL:
+
+* A splice waits for any port A access to the free tail, rather than
+  forwarding data between the ports.
+* A splice onto an empty list forwards its head to ``free_head``, and a take
+  that empties the list discards its link read.
+* Splices go before walk reads on port B, and the readout walk before the
+  free walks.
+* Free walks splice in the order in which they started, to keep the retire
+  order.
+* A close latency counts down in the cycles after the close whether or not a
+  walk for the tag has already started. Earlier runs of the pipeline model
+  stopped counting once the walk had started. They used rumur's weaker
+  deadlock check, which hid the resulting stuck walk. The sequence is kept as
+  a port test in ``tests/cases/bank_free_during_close.txt``.
+* When a bus loses the end-of-event word of the newest tag, its lane can only
+  close that tag on a word of a later tag, so the message model keeps the
+  newest end-of-event word of every bus. A bus that never ends a tag holds that
+  tag in use until its next tag's word arrives.
