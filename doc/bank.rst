@@ -65,8 +65,12 @@ handshake) and is then decided again. A word for a closed or unknown tag is
 dropped. An empty end-of-event word closes the open tag. A hit is taken when
 the open event holds fewer than 255 hits and the free list is not empty.
 Otherwise it is dropped with ``lost_valid``, and if it carries the
-end-of-event flag it still closes the tag. No new word is decided while a close
-waits for the tag store, because the close moves the open tag.
+end-of-event flag it still closes the tag. The open pointer moves on when a
+close is loaded into the lane's close register, so hits of the next tag are
+stored while the close waits for the tag store. A word that would load another
+close (an end-of-event word, or a word for a later tag) waits until the close
+register is free. Walks never use the open pointer, only the tag store's
+``closed_ptr``.
 
 Port A: the chase and the masked write
 --------------------------------------
@@ -285,4 +289,5 @@ Decisions taken in the models and the RTL:
 * When a bus loses the end-of-event word of the newest tag, its lane can only
   close that tag on a word of a later tag, so the message model keeps the
   newest end-of-event word of every bus. A bus that never ends a tag holds that
-  tag in use until its next tag's word arrives.
+  tag in use until its next tag's word arrives
+  (``tests/cases/bank_lost_eoe_newest.txt``).

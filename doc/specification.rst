@@ -105,7 +105,9 @@ Bank (``rdo_bank``, ``NUM_BANKS`` copies)
     ``close_*``
         One close a lane at a time, as a valid/ready handshake with the tag,
         the head cell and the hit count of the event (0 to 255). The lane
-        advances its open pointer when the close is taken.
+        advances its open pointer when it loads the close, so hits of the
+        next tag go on while the tag store is busy, and a word that would
+        load a second close waits.
     ``closed_ptr``
         The tag store's count of closes written for the lane. A walk for tag
         ``t`` may start once ``t`` is no longer outstanding against
