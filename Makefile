@@ -15,19 +15,20 @@ include tools/tools.mk
 FLOOR_SCRIPTS := $(addprefix flow/,config.mk plan.tcl die_size.tcl tracks.tcl fastroute.tcl pins.tcl \
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
 
-.PHONY: all synth floorplan place timing check image clean
+.PHONY: all synth floorplan place timing check image early bench bench8 model ci clean
 
 all: check timing
 
 # Runs $(3) when the content of the files $(2) or the words $(4) differ from the last run of stage $(1), or when
-# one of its results $(5) is missing
+# one of its results $(5) is missing. Each run's wall time goes to $(STAMPS)/times.txt.
 define staged
 	@mkdir -p $(STAMPS)
 	@sum=$$( (cat $(2); echo "$(4)") | sha256sum | cut -c1-64); \
 	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$sum" ] && ls $(5) > /dev/null 2>&1; then \
 	    echo "$(1): inputs unchanged"; \
 	else \
-	    rm -f $(STAMPS)/$(1) && $(3) && echo $$sum > $(STAMPS)/$(1); \
+	    start=$$(date +%s); rm -f $(STAMPS)/$(1) && $(3) && echo $$sum > $(STAMPS)/$(1) && \
+	    echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(STAMPS)/times.txt; \
 	fi
 endef
 
@@ -43,7 +44,8 @@ floorplan: synth
 
 # Global and detailed placement with repair
 place: floorplan
-	$(call staged,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/lift_regions.tcl flow/place_repair.tcl,\
+	$(call staged,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/global_place.tcl \
+	    flow/lift_regions.tcl flow/scan_stitch.tcl flow/place_repair.tcl,\
 	    $(FLOW_CMD) do-place && \
 	    $(call DEF_CMD,$(RESULTS)/3_place.odb,$(RESULTS)/3_place.def),,$(RESULTS)/3_place.odb)
 
@@ -55,12 +57,37 @@ timing: place
 
 # Floorplan and scan targets on the placed design
 check: place
-	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
+	    --units $(BUILD)/synth/units.tsv --chains $(BUILD)/scan_chains.txt
+
+# Constraints and taps on the placed, stitched design
+EARLY_OUT ?= build/signoff/rdo.early
+early: place
+	signoff run signoff/rdo.toml -j $(THREADS) --early $(RESULTS)/3_place.def --out $(EARLY_OUT)
 
 # Layout picture of the placed design
 image: place
 	env QT_QPA_PLATFORM=offscreen RDO_DEF=$(CURDIR)/$(RESULTS)/3_place.def RDO_PNG=$(CURDIR)/$(REPORTS)/place/layout.png \
 	    openroad -no_init -exit flow/layout_image.tcl
+
+# Constraints and taps of every mode on the placed design, by the sign-off command's early run
+early: place
+	signoff run signoff/rdo.toml --early $(RESULTS)/3_place.def -j $(THREADS) --out build/signoff/rdo.early
+
+# Testbench on the RTL, and on the 8-bank build
+bench:
+	signoff run signoff/rdo.toml --only design,bench -j $(THREADS) --out build/signoff/rdo.bench
+
+bench8:
+	bash tests/bench8/run.sh
+
+# Model check of the bank's list protocol, outside CI
+model:
+	$(MAKE) -C model model
+
+# Landing checks
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)
