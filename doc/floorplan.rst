@@ -1,0 +1,193 @@
+Umbrine-RDO floorplan
+=====================
+
+Umbrine-RDO is one flat block in a rectangle three times as wide as it is tall,
+with the pixel matrix along its north edge. A control column at the west end
+holds the trigger, drain, APB, register and BIST logic, and four quads of equal
+width follow from west to east. Each quad serves four column buses: it holds the
+stores of its four banks and its tag store in one SRAM column at its east side,
+the bank logic in the channels between the stores, and the tag store control,
+walk command and merge stages in a band along the south edge. The floorplan is
+built by the hooks in ``flow/`` from the synthesized netlist, so every size
+below follows from the netlist's area and the macros' LEF.
+
+The figures in this document are those of the latest layout run (see
+``runs/README.rst``). They move with the synthesized area, and the scripts
+derive them again on every run.
+
+Outline
+-------
+
+The core holds the synthesized standard cells and the 20 SRAMs at 62%
+utilization::
+
+    core area = (cell area + macro area) / 0.62
+    width     = sqrt(3 x core area),  height = width / 3
+
+The macros take 1.742 mm2 (16 bank stores of 702.83 x 136.97 um and 4 tag
+stores of 784.48 x 64.36 um). With 1.589 mm2 of cells this gives 5.372 mm2, so
+a core of about 4,015 x 1,342 um. The width is rounded up to whole sites
+(0.48 um) and the height to whole rows (3.78 um). The core sits 6.72 um
+(14 sites) from the west and east die edges and 7.56 um (two rows) from the
+north and south ones, so the rows and both track grids line up from the die
+origin. The core is 4,015.20 x 1,341.90 um (355 rows) and the die
+4,028.64 x 1,357.02 um.
+
+Scan flip-flops replace the plain ones right after the floorplan is made, which
+takes the utilization from 61.8% to 70%, and placement ends at 70.3%.
+
+Columns
+-------
+
+==========================  ============  =====================================
+Part                        Width (um)    Derivation
+==========================  ============  =====================================
+control column              220.32        area of its units with their scan
+                                          flip-flops, over the core height at a
+                                          density of 0.65, plus a 24 um open
+                                          strip; at least 200
+quad (each)                 949           the rest of the core in four, on the
+                                          site grid
+SRAM column                 702.83        bank store width, flush with the
+                                          quad's east side
+strip beside bank stores    246           quad width less the bank store
+strip beside the tag store  164           quad width less the tag store
+==========================  ============  =====================================
+
+Quad stack
+----------
+
+From north to south each quad holds:
+
+=====================  ===========  ==========================================
+Band                   Height (um)  Contents
+=====================  ===========  ==========================================
+north band             78.5         column ports 4q to 4q+3, in column order
+bank store 0, R0       136.97       pins facing south
+channel A              184.3        logic of banks 0 and 1
+bank store 1, MX       136.97       pins facing north
+gap                    18.0         blocked under the stores
+bank store 2, R0       136.97       pins facing south
+channel B              184.3        logic of banks 2 and 3
+bank store 3, MX       136.97       pins facing north
+gap                    18.8         blocked under the stores
+tag store, R0          64.36        pins facing south
+south band             245.7        tag store control, walk commands, quad
+                                    merge and the four output buffers
+=====================  ===========  ==========================================
+
+The north band and the gaps are at least 75 and 16 um. The south band is at
+least 200 um and tall enough for the fullest quad's south units at a density of
+0.65 over a 40 um open foot. The two channels share what is left, and every
+macro's lower edge is rounded down onto the row grid, which is why the gaps
+come out a little over 16 um.
+
+SRAM placement
+--------------
+
+``flow/macro_place.tcl`` finds the macros by master and instance name
+(``g_bank[b].u_bank.u_store.u_macro`` and ``g_quad[q].u_tag_store.u_store.u_macro``),
+and places bank b in quad b / 4, slot b mod 4, at the positions above, fixed and
+on the 0.005 um manufacturing grid. Every signal pin of both macros lies on the
+lower long edge (y = 0 in the LEF, Metal2), so R0 faces the pins south and MX
+north. Stores 0 and 1 thus face each other across channel A, stores 2 and 3
+across channel B, and the tag store faces the south band. Metal1 to Metal4 are
+blocked over the macros, so the vertical wires from the north band to banks 2
+and 3, and from every bank to the south band, run in the strip west of the SRAM
+column.
+
+Regions and keep-outs
+---------------------
+
+The regions steer global placement, and are lifted before repair
+(``runs/lift_regions.rst``):
+
+=============  ===========================================================
+Region         Boxes
+=============  ===========================================================
+bank b         the strip beside its own store, and its two fifths of the
+               channel next to its store's pins
+south q        the south band of quad q above its 40 um foot
+control        the control column less its 24 um east strip
+=============  ===========================================================
+
+At the latest floorplan the bank regions stand at 0.67 to 0.70, the south
+regions at 0.72 and the control region at 0.66 of their rows. The middle fifth of each
+channel, the north bands, the south foot and the control column's east strip
+are left open for the column ports, the root merge and framer (which settle by
+the readout pins at the south centre), the port buffers, the clock tree and
+repair. Hard placement blockages cover the strip beside each tag store (164 by
+64 um), kept for the quad's vertical wiring, and the gaps under the stores.
+Each SRAM also has a 10 um soft halo.
+
+Pins
+----
+
+``flow/pins.tcl`` places every port. Signal pins are on Metal2 on the north and
+south edges and on Metal3 on the west edge.
+
+=====  =====  ==============================================================
+Edge   Pins   Order and pitch
+=====  =====  ==============================================================
+north  535    ``tag_valid`` and ``tag_id`` over the control column, then one
+              group of 33 pins per column bus at a 2.4 um pitch, centred
+              over its quarter of its quad (``col_valid``, ``col_eoe``,
+              ``col_tag``, ``col_hit``, ``col_credit``), columns 0 to 15 from
+              west to east
+west   129    from the north end down at a 4.2 um pitch: the 43 trigger pins,
+              the 81 APB pins, ``pclk``, ``presetn``, ``rst_n``, ``test_mode``
+              and ``scan_en``
+south  67     the 34 readout pins centred on ``clk`` at the middle of the
+              edge, and under each quad the scan inputs and outputs of its
+              four chains
+=====  =====  ==============================================================
+
+A column group spans 77 um, so its pins stand directly above the column port
+registers that take them.
+
+Power grid
+----------
+
+==============  ==========  ========  ========================================
+Layer           Width (um)  Pitch     Use
+==============  ==========  ========  ========================================
+Metal1          0.44        row       rails on every row
+Metal5          3.0         16 um     horizontal, over each SRAM only
+TopMetal1       10.0        100 um    vertical straps, VDD and VSS 50 um apart
+TopMetal2       10.0        100 um    horizontal straps
+TopMetal2 taps  12 x 12     --        five VDD and five VSS at the south edge
+==============  ==========  ========  ========================================
+
+Over each SRAM the Metal5 straps cross its vertical Metal4 supply pins (VDD!
+and VDDARRAY! on VDD, VSS! on VSS) and reach the TopMetal1 straps above. At a
+16 um pitch a VDD strap crosses both the periphery supply and the array supply
+of each macro, which part at 47 um on the bank store and at 39 um on the tag
+store. Metal5 carries no supply anywhere else. The taps are the block's only
+supply pins. Each sits at a tenth of the die width, alternating VDD and VSS,
+over the TopMetal1 strap of its net, which is carried on to the die edge under
+the tap and joined to it by 30 TopVia2 cuts.
+
+With the derated limits (0.42 of the LEF's), a 10 um TopMetal1 strap carries
+63 mA, a 10 um TopMetal2 strap 67 mA, a 12 um tap 80 mA, a tap's cut array
+126 mA and a 3 um Metal5 strap 2.5 mA. The drop and current at peak power are
+checked once the routed block has a workload.
+
+Clocking
+--------
+
+``clk`` enters at the south centre and ``pclk`` on the west edge, by the APB
+pins. Up to placement both clocks are ideal. Clock gates are the instantiated
+``sg13g2_slgcp_1`` cells of ``rdo_clock_gate``, kept through synthesis, and
+their test enable is joined to ``scan_en`` together with the scan flip-flops.
+The clock tree, its trunk rule and the early SRAM clock follow at the clock
+tree stage.
+
+Scan
+----
+
+``flow/scan_swap.tcl`` replaces every flip-flop with its scan twin under the
+same name (``sg13g2_dfrbpq_1`` by ``sg13g2_sdfrbpq_1`` and so on), with SCE on
+``scan_en``. Until the chains are stitched, after the first global placement,
+SCD reads the flop's own output. ``scripts/check_floorplan.py`` holds the placed
+design to these rules, to the pin sides, the SRAM orientations and the
+keep-outs.
