@@ -34,7 +34,8 @@ origin. The core is 4,015.20 x 1,341.90 um (355 rows) and the die
 4,028.64 x 1,357.02 um.
 
 Scan flip-flops replace the plain ones right after the floorplan is made, which
-takes the utilization from 61.8% to 70%, and placement ends at 70.3%.
+takes the utilization from 61.8% to 70%, and placement with its repair buffers
+ends at 70.4%.
 
 Columns
 -------
@@ -187,7 +188,17 @@ Scan
 
 ``flow/scan_swap.tcl`` replaces every flip-flop with its scan twin under the
 same name (``sg13g2_dfrbpq_1`` by ``sg13g2_sdfrbpq_1`` and so on), with SCE on
-``scan_en``. Until the chains are stitched, after the first global placement,
-SCD reads the flop's own output. ``scripts/check_floorplan.py`` holds the placed
-design to these rules, to the pin sides, the SRAM orientations and the
-keep-outs.
+``scan_en``. Until the chains are stitched, SCD reads the flop's own output.
+Once global placement is done and the regions are lifted,
+``flow/scan_stitch.tcl`` cuts the flops into 16 chains by location. Each quad
+gives its flops to its four chains in stripes from west to east, and the
+control column's flops are shared out at the heads of all chains. A chain
+that changes clock does so once, through a lockup latch. With the bank RTL the
+23,265 flops form chains of 1,454 and 1,455, 1,771 of them from the control
+column, with one lockup latch. The order is written to
+``build/rdo/scan_chains.txt``.
+
+``scripts/check_floorplan.py`` holds the placed design to these rules: every
+flop a scan flop with its enable on ``scan_en``, 16 balanced chains that list
+each scan flop once, each ``scan_out`` driven by its chain, and further the
+pin sides, the SRAM orientations and the keep-outs.

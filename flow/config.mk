@@ -69,7 +69,7 @@ export RDO_PIN_HORIZONTAL = Metal3
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(RDO_FLOW)/lift_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(RDO_FLOW)/global_place.tcl
 export POST_RESIZE_TCL = $(RDO_FLOW)/place_repair.tcl
 export RDO_SETUP_MARGIN = 0.05
 

@@ -1,23 +1,20 @@
 Runs
 ====
 
-Layout runs of the block at full size (16 banks, 20 SRAMs), slow corner with
-5% derates and 190 ps setup uncertainty, ideal clocks up to placement. Hold is
-read before the clock tree and only shows what the tree stage must repair.
-Routing has not been run yet, so overflow and DRC are not known. Area is the
-standard cell area at placement.
+Each run is from ``make place`` and ``make timing``, at the slow corner with
+ideal clocks. Area is the standard cell area after detailed placement.
 
-================  ===========  =========  ==========  ==========  ========  =====  ============  ========================
-Run               Stage        WNS (ns)   TNS (ns)    Hold (ns)   Overflow  DRC    Area (mm2)    Record
-================  ===========  =========  ==========  ==========  ========  =====  ============  ========================
-fences            global pl.   --         --          --          --        --     --            ``fences.rst``
-south band        global pl.   --         --          --          --        --     --            ``fences.rst``
-regions kept      placement    -10.213    -53059      -0.715      --        --     --            ``lift_regions.rst``
-regions lifted    placement    -0.631     -50.2       -0.679      --        --     --            ``lift_regions.rst``
-scan_en bound     placement    0.050      0.000       -0.689      --        --     2.99          ``lift_regions.rst``
-supply taps       floorplan    --         --          --          --        --     --            ``supply_taps.rst``
-first bank RTL    placement    0.157      0.000       -0.629      --        --     2.04          ``first_rtl.rst``
-================  ===========  =========  ==========  ==========  ========  =====  ============  ========================
+========================  ==========  =========  =========  =========  ========  ====  ===========================
+Run                       stage       WNS (ns)   TNS (ns)   hold (ns)  overflow  DRC   area
+========================  ==========  =========  =========  =========  ========  ====  ===========================
+fences.rst (1)            global pl.  none       none       none       none      none  placeholder bank
+fences.rst (2)            global pl.  none       none       none       none      none  placeholder bank
+lift_regions.rst          placed      -10.213    -53059     not read   not read  none  placeholder bank
+lift_regions.rst (fixed)  placed      0.050      0.000      not read   not read  none  placeholder bank
+supply_taps.rst           floorplan   none       none       none       none      none  placeholder bank
+real_bank.rst             placed      0.121      0.000      -0.615     0.096     none  3,794,405 um2 with SRAMs, 70%
+========================  ==========  =========  =========  =========  ========  ====  ===========================
 
-The first six runs had a placeholder in place of the bank RTL, which was not yet
-written. ``rdo_place.png`` shows the placed block of the last run.
+No run has reached routing, so no DRC count exists yet. ``early_ports.rst``
+records the early sign-off run on the placed design of ``real_bank.rst``.
+``layout_place.png`` shows that placement.

@@ -71,6 +71,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--units", default="build/rdo/synth/units.tsv")
     parser.add_argument("--max-utilization", type=float, default=0.80)
+    parser.add_argument("--chains", help="chain listing of the scan stitch")
+    parser.add_argument("--chain-count", type=int, default=16)
     arguments = parser.parse_args()
 
     settings = read_config(arguments.config)
@@ -213,6 +215,40 @@ def main():
     wrong = [name for name in sorted(scan | gates) if not from_scan_en(loads.get(name, {}).get("SCE", ""))]
     check(not wrong, "%d scan flip-flops or clock gates whose test enable is not scan_en, such as %s" % (
         len(wrong), wrong[:2]))
+
+    # Scan chains: the stitch's listing holds every scan flip-flop once, in the planned number of chains
+    if arguments.chains is not None and check(os.path.exists(arguments.chains),
+                                              "no scan chain listing %s" % arguments.chains):
+        chains = {}
+        unread = 0
+        for line in open(arguments.chains):
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) != 4 or not words[0].isdigit() or not words[1].isdigit():
+                unread += 1
+                continue
+            chains.setdefault(int(words[0]), []).append((int(words[1]), words[2]))
+        check(unread == 0, "%d unread lines in the chain listing" % unread)
+        check(sorted(chains) == list(range(arguments.chain_count)),
+              "%d scan chains, not %d" % (len(chains), arguments.chain_count))
+        listed = [name for links in chains.values() for _, name in links]
+        check(len(listed) == len(set(listed)), "%d flip-flops listed twice" % (len(listed) - len(set(listed))))
+        check(set(listed) == scan, "%d scan flip-flops in no chain, %d listed names not placed" % (
+            len(scan - set(listed)), len(set(listed) - scan)))
+        for chain, links in sorted(chains.items()):
+            check(sorted(position for position, _ in links) == list(range(len(links))),
+                  "chain %d positions are not 0 to %d" % (chain, len(links) - 1))
+        lengths = [len(links) for links in chains.values()]
+        if lengths:
+            print("%d scan chains of %d to %d flip-flops" % (len(chains), min(lengths), max(lengths)))
+            check(max(lengths) - min(lengths) <= 1, "chain lengths %d to %d are not balanced" % (
+                min(lengths), max(lengths)))
+        for chain in range(arguments.chain_count):
+            net = next((net for net, port in ports_on.items() if port == "scan_out[%d]" % chain), None)
+            driver = masters.get(driven_by.get(net), "")
+            check(net is not None and driver and not driver.startswith("sg13g2_tie"),
+                  "scan_out[%d] is not driven by its chain (%s)" % (chain, driver or "no driver"))
 
     # Pins: sides, column order and layers; each shape as (layer, x0, y0, x1, y1) on the die
     pins = {}
