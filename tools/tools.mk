@@ -1,7 +1,8 @@
 # Synthesis and layout tools
 # Every command line that names the team's tools stands here; the Makefile uses only these variables.
 
-THREADS ?= 8
+# Every tool runs on exactly eight threads, also when make is given another count
+override THREADS := 8
 LAYOUT_EXE = /usr/local/bin/laypnr
 
 # Synthesis: gatesyn runs tools/synth.tcl, which reads the variables below
