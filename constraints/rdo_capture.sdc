@@ -46,5 +46,5 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 # With test_mode high the reset synchronizers are bypassed, so rst_n and presetn reach the clear pins directly.
 # The tester changes them only while the clocks are stopped, so their delay is bounded by one core period and hold
 # is not checked.
-set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n presetn}] ;# reset pins bounded by one core period
+set_false_path -hold -from [get_ports {rst_n presetn}] ;# reset pins change only with the clocks stopped
