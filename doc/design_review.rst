@@ -15,9 +15,11 @@ a low one is a layout margin that the plan had wrong. A bench run is named by
 its ``+test=`` argument, a layout finding is covered by the record of a run in
 ``runs/``, and ``make model`` runs the model check of the bank's list protocol.
 
-None of the covering tests or runs has been made yet, because the testbench,
-the model and the layout flow are still being written. Every row is therefore
-marked "not run yet", and a row changes only when its test passes.
+A row is marked "passes" when its bench run or model check passes on the
+RTL as committed (all twelve bench runs, the 8-bank bench and ``make model``
+pass). The layout rows wait for their runs: the block has been placed, but the
+region densities and the congestion map have not been read, and the clock tree
+and global routing have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +40,7 @@ marked "not run yet", and a row changes only when its test passes.
        entry. An accept or region-of-interest request that finds the pool
        full, and a type-3 request, become rejects and are counted.
      - test=backpressure
-     - not run yet
+     - passes
    * - R2
      - Column 5 sends eight hits at one a cycle. The bank counted the tag as
        closed at cycle 7 but wrote its head and count at about cycle 16, so a
@@ -49,7 +51,7 @@ marked "not run yet", and a row changes only when its test passes.
        it has written the lane's field, and walks take closure from that
        pointer.
      - make model, test=full
-     - not run yet
+     - passes
    * - R3
      - With all 64 tags in use, trigger 64 is refused and trigger 65 gets
        tag 0, while the command decoder maps trigger 64 to tag 0. Every later
@@ -59,7 +61,7 @@ marked "not run yet", and a row changes only when its test passes.
        refused trigger, and the decoder's count waits with the rotation. It
        takes the trigger interface's 2.5 ns as its budget.
      - test=refuse
-     - not run yet
+     - passes
    * - R4
      - An idle column keeps its 8 credits through BIST, and 8 more granted
        after it overflow the 8-word input buffer at about the seventeenth word
@@ -70,7 +72,7 @@ marked "not run yet", and a row changes only when its test passes.
        time gets ``apb_pslverr``. Credits are granted only after a reset, and
        ``rst_n`` also resets the matrix's column senders.
      - test=bist, test=credits
-     - not run yet
+     - passes
    * - R5
      - After 64 triggers a 6-bit issue pointer wraps to the value of a bank
        pointer that has closed nothing, so 64 open tags look like none. The
@@ -78,7 +80,7 @@ marked "not run yet", and a row changes only when its test passes.
      - medium
      - The issue counter and the closed-tag pointers are 7 bits wide.
      - test=refuse, make model
-     - not run yet
+     - passes
    * - R6
      - Column 2's empty word for tag 5 is lost. Tag 6's hits are then stored
        as tag 5, and every later event of that bank is off by one.
@@ -87,7 +89,7 @@ marked "not run yet", and a row changes only when its test passes.
        later outstanding tag closes the skipped tags as empty, and a word for
        a closed or unknown tag is dropped. Both are counted.
      - test=protocol
-     - not run yet
+     - passes
    * - R7
      - Column 5 carries two 200-hit events in a row with triggers 160 cycles
        apart. Bank 5 falls 480 cycles behind, and because frees waited for all
@@ -96,7 +98,7 @@ marked "not run yet", and a row changes only when its test passes.
      - Each bank starts its part of a request as soon as it has closed the
        tag.
      - test=full
-     - not run yet
+     - passes
    * - R8
      - In the 8-bank build the hits of one tag from two buses interleave in one
        chain, and the 32-bit cell cannot say which bus each came from, so the
@@ -105,7 +107,7 @@ marked "not run yet", and a row changes only when its test passes.
      - Each bus gets its own half of the macro (128 cells), its own free list
        and its own tag-store field, and port A serves the two buses in turn.
      - bench at ``NUM_BANKS`` = 8
-     - not run yet
+     - passes
    * - R9
      - Port B was counted as half used, but a readout walk held its slot for
        the whole frame. Under the sustained workload readouts held about 0.8
@@ -115,7 +117,7 @@ marked "not run yet", and a row changes only when its test passes.
        most one read every two cycles, and a readout walk that waits for
        output-buffer space issues no read.
      - test=workload
-     - not run yet
+     - passes
    * - R10
      - Two banks of about 4,450 placed cells in one 220 x 970 um channel come
        to about 75% local density, against 45% for the block.
@@ -149,7 +151,7 @@ marked "not run yet", and a row changes only when its test passes.
      - An event's count on one bus stops at 255 and further hits are dropped
        and counted. The bit now comes from the lost map of R15.
      - test=full
-     - not run yet
+     - passes
    * - R14
      - A core reset alone restarted the rotation at tag 0 while the command
        decoder's count ran on, and a trigger sent in the first cycles after
@@ -160,7 +162,7 @@ marked "not run yet", and a row changes only when its test passes.
        sends no trigger while ``rst_n`` is low or at the first two ``clk``
        edges after ``rst_n`` rises. ``trg_refused`` is kept.
      - test=reset
-     - not run yet
+     - passes
    * - R15
      - An event that lost hits to a full bank was read out as complete, and a
        complete event of exactly 255 hits on one bus was marked truncated.
@@ -170,7 +172,7 @@ marked "not run yet", and a row changes only when its test passes.
        and cleared when the tag is issued. It drives the trailer's truncation
        bit.
      - test=full
-     - not run yet
+     - passes
    * - R16
      - A reset of one domain could change the address, direction, write data,
        read data or error flag of the APB crossing while the other domain
@@ -180,7 +182,7 @@ marked "not run yet", and a row changes only when its test passes.
        handshake is idle on both sides. The APB side keeps its own
        synchronized view of the core reset.
      - test=reset, in each cycle of an APB transfer
-     - not run yet
+     - passes
    * - R17
      - With eight banks the readout did not say which column bus a hit came
        from.
@@ -188,7 +190,7 @@ marked "not run yet", and a row changes only when its test passes.
      - The hit word carries the 4-bit bus number (bits 27 to 24) in both
        builds.
      - bench at ``NUM_BANKS`` = 8
-     - not run yet
+     - passes
 
 Cases that were worked and found sound include the four-cycle broadcast
 pipeline, the north-edge pin count (512 inputs and 23 outputs), 8 credits for

@@ -20,26 +20,29 @@ tree, routing and the whole sign-off run are still to come.
 | Sustained ingest | 8,000 hits a kcycle or more | 8,000 | bench `test=workload`, commit 9a1234e |
 | Testbench on RTL | every run passes | 12 of 12 | `make bench`, commit 9a1234e |
 | Bank protocol model check | no error, under 5 minutes | no error, 3 min 21 s | `make model`, commit 9a1234e |
-| Core clock, slow corner, 5% OCV | 6.25 ns | WNS +0.157 ns at placement, ideal clocks | `runs/first_rtl.rst` |
-| Size | about 95,000 placed cells (locked bound 190,000) | 85,770 placed, 69,907 synthesized | `runs/first_rtl.rst` |
+| Core clock, slow corner, 5% OCV | 6.25 ns | WNS +0.157 ns at placement, ideal clocks | `runs/first_rtl.rst` (bank RTL before the close change) |
+| Size | about 95,000 placed cells (locked bound 190,000) | 86,527 placed, 69,812 synthesized | `runs/real_bank.rst` |
 | Outline | 3:1, 62% starting utilization | 4,015 x 1,342 um core, 61.8% before scan swap | `runs/first_rtl.rst` |
 | Clock skew and insertion delay | 0.6 ns and 3.0 ns | not measured yet | |
 | Hold, slow and fast corners | no violation | not measured yet (no clock tree) | |
 | Static IR drop at peak power | 1.6% | not measured yet | |
 | Supply electromigration | 0.42 of the LEF's DC limit | not measured yet | |
-| Scan | 16 balanced chains | not stitched yet | |
+| Scan | 16 balanced chains | 16 chains of 1,454 to 1,455 flops, one lockup latch; shift not simulated yet | `runs/real_bank.rst` |
 | DRC, LVS, antennas | clean | not run yet | |
 | BIST on the final netlist | passes | not run yet (passes on RTL) | bench `test=bist` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 70% of 30 (pending), control passes | `signoff run --only mutants`, commit f58d1e5 |
+| Constraints, every mode | sign-off's early run | lock, sdc, constrained, exceptions pass | `make early` on the stitched placement |
 
 ## What is closed and what is open
 
 Closed: the interface and unit specification, the design review table, the
-model check of the bank's list protocol, the full RTL at 16 banks, the
+model check of the bank's list protocol, the full RTL at 16 banks (the 8-bank build also passes the bench), the
 self-checking testbench with its reference model (all twelve runs pass on the
 RTL), constraints for the three modes, synthesis and placement at full size
-with timing met at the slow corner.
+with timing met at the slow corner, scan chains stitched, and the early run of
+the sign-off command passing on the placed design.
 
-Open: scan stitching in the flow, the clock tree, routing, GDS, the whole
+Open: the mutant score (21 of 30 caught, survivors listed in `signoff/pending`), the scan shift simulation, the clock tree, routing, GDS, the whole
 sign-off run and its pending list, coverage, gate-level simulation, IR drop and
 electromigration at peak power, and RTL freeze. The 8-bank build is tested by
 `make bench8` but not laid out. Open items stand in `signoff/pending`.
