@@ -70,10 +70,6 @@ image: place
 	env QT_QPA_PLATFORM=offscreen RDO_DEF=$(CURDIR)/$(RESULTS)/3_place.def RDO_PNG=$(CURDIR)/$(REPORTS)/place/layout.png \
 	    openroad -no_init -exit flow/layout_image.tcl
 
-# Constraints and taps of every mode on the placed design, by the sign-off command's early run
-early: place
-	signoff run signoff/rdo.toml --early $(RESULTS)/3_place.def -j $(THREADS) --out build/signoff/rdo.early
-
 # Testbench on the RTL, and on the 8-bank build
 bench:
 	signoff run signoff/rdo.toml --only design,bench -j $(THREADS) --out build/signoff/rdo.bench
