@@ -8,7 +8,7 @@ of linked lists (one two-port 256x32 SRAM each, with four 64x64 tag stores),
 and on the second-level decision sends the event as a frame on a 32-bit
 valid/ready stream or frees it unread. Control and memory BIST are on APB.
 
-![Placed block](runs/rdo_place.png)
+![Placed block](runs/layout_place.png)
 
 The block is not signed off. It has been placed at full size, and the clock
 tree, routing and the whole sign-off run are still to come.
@@ -20,7 +20,7 @@ tree, routing and the whole sign-off run are still to come.
 | Sustained ingest | 8,000 hits a kcycle or more | 8,000 | bench `test=workload`, commit 9a1234e |
 | Testbench on RTL | every run passes | 12 of 12 | `make bench`, commit 9a1234e |
 | Bank protocol model check | no error, under 5 minutes | no error, 3 min 21 s | `make model`, commit 9a1234e |
-| Core clock, slow corner, 5% OCV | 6.25 ns | WNS +0.157 ns at placement, ideal clocks | `runs/first_rtl.rst` (bank RTL before the close change) |
+| Core clock, slow corner, 5% OCV | 6.25 ns | WNS +0.121 ns, TNS 0, at placement with ideal clocks | `runs/real_bank.rst` |
 | Size | about 95,000 placed cells (locked bound 190,000) | 86,527 placed, 69,812 synthesized | `runs/real_bank.rst` |
 | Outline | 3:1, 62% starting utilization | 4,015 x 1,342 um core, 61.8% before scan swap | `runs/first_rtl.rst` |
 | Clock skew and insertion delay | 0.6 ns and 3.0 ns | not measured yet | |
