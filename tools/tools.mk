@@ -12,7 +12,11 @@ SYNTH_CMD = env SYNTH_DIR=$(BUILD)/synth SYNTH_THREADS=$(THREADS) NUM_BANKS=$(NU
 
 # Layout: OpenROAD-flow-scripts stages on laypnr
 FLOW_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-    OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) NUM_BANKS=$(NUM_BANKS) PROJECT_DIR=$(CURDIR) RDO_BUILD=$(CURDIR)/$(BUILD)
+    OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) NUM_BANKS=$(NUM_BANKS) PROJECT_DIR=$(CURDIR) RDO_BUILD=$(CURDIR)/$(BUILD) \
+    CTS_TREE_ARGS="$(CTS_TREE_ARGS)"
+
+# The tree builder's bound on skew, with a reserve for routing, well inside the 0.6 ns over all sinks
+CTS_TREE_ARGS = -max_skew 0.25
 
 # A database written out as DEF for the open tools, which can't read laypnr's database
 DEF_CMD = env RDO_ODB=$(1) RDO_DEF=$(2) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/write_def.tcl
@@ -20,3 +24,8 @@ DEF_CMD = env RDO_ODB=$(1) RDO_DEF=$(2) $(LAYOUT_EXE) -exit -no_init -threads $(
 # Placed timing at the slow corner
 TIMING_CMD = env RDO_ODB=$(1) RDO_REPORTS=$(2) RDO_SDC=$(3) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) \
     flow/report_timing.tcl
+
+# Clock skew and insertion delay of a layout database $(1), with the SPEF files of folder $(2) if given
+CLOCK_CMD = env CLOCK_DB=$(1) CLOCK_SPEF_DIR=$(2) CLOCK_SDC=constraints/rdo_flow.sdc \
+    SET_RC_TCL=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+    $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/clock_report.tcl
