@@ -11,11 +11,12 @@ STAMPS := $(BUILD)/stamps
 export FLOW_HOME
 
 include tools/tools.mk
+include flow/kit.mk
 
-FLOOR_SCRIPTS := $(addprefix flow/,config.mk plan.tcl die_size.tcl tracks.tcl fastroute.tcl pins.tcl \
+FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks.tcl fastroute.tcl pins.tcl \
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
 
-.PHONY: all synth floorplan place timing check image early bench bench8 model ci clean
+.PHONY: all synth floorplan place cts clock grt route final timing check image early bench bench8 model ci clean
 
 all: check timing
 
@@ -48,6 +49,35 @@ place: floorplan
 	    flow/lift_regions.tcl flow/scan_stitch.tcl flow/place_repair.tcl,\
 	    $(FLOW_CMD) do-place && \
 	    $(call DEF_CMD,$(RESULTS)/3_place.odb,$(RESULTS)/3_place.def),,$(RESULTS)/3_place.odb)
+
+# Clock tree, SRAM clocks and timing repair with the tree built
+cts: place
+	$(call staged,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/cts.tcl flow/post_cts.tcl \
+	    flow/plan.tcl constraints/rdo_flow.sdc,\
+	    $(FLOW_CMD) do-cts,$(CTS_TREE_ARGS),$(RESULTS)/4_cts.odb)
+
+# Clock skew and insertion delay over all sinks at both corners, after the tree
+clock: cts
+	$(call staged,clock,$(RESULTS)/4_cts.odb scripts/clock_report.tcl constraints/rdo_flow.sdc,\
+	    mkdir -p $(REPORTS)/cts && \
+	    { $(call CLOCK_CMD,$(RESULTS)/4_cts.odb,) > $(REPORTS)/cts/clock.log 2>&1 || \
+	      { grep 'CLOCK REPORT' $(REPORTS)/cts/clock.log; false; }; } && \
+	    grep -E '^clock |^  |CLOCK REPORT' $(REPORTS)/cts/clock.log,,$(REPORTS)/cts/clock.log)
+
+# Global routing with SRAM-edge diodes, repair and antenna repair
+grt: cts
+	$(call staged,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/fastroute.tcl flow/macro_antennas.tcl,\
+	    $(FLOW_CMD) do-grt,,$(RESULTS)/5_1_grt.odb)
+
+# Detailed routing, antenna repair and fill cells
+route: grt
+	$(call staged,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk,\
+	    $(FLOW_CMD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(RESULTS)/5_route.odb)
+
+# Metal fill, final report, netlist, DEF and the merged GDS
+final: route
+	$(call staged,final,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk,\
+	    $(FLOW_CMD) do-finish do-gds,,$(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v)
 
 # Placed timing at the slow corner, worst paths by unit
 timing: place

@@ -13,18 +13,7 @@ export NUM_CORES ?= 8
 export OR_SEED = 1
 
 # Kit views, slow and fast corners with both SRAMs in each
-KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM_2P = RM_IHPSG13_2P_256x32_c2_bm_bist
-SRAM_1P = RM_IHPSG13_1P_64x64_c2_bm_bist
-export ADDITIONAL_LEFS = $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef
-export ADDITIONAL_GDS = $(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds $(KIT)/sg13g2_sram/gds/$(SRAM_1P).gds
-export CORNERS = slow fast
-export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(KIT)/sg13g2_sram/lib/$(SRAM_2P)_slow_1p08V_125C.lib \
-                        $(KIT)/sg13g2_sram/lib/$(SRAM_1P)_slow_1p08V_125C.lib
-export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(KIT)/sg13g2_sram/lib/$(SRAM_2P)_fast_1p32V_m55C.lib \
-                        $(KIT)/sg13g2_sram/lib/$(SRAM_1P)_fast_1p32V_m55C.lib
+include $(RDO_FLOW)/kit.mk
 
 # Synthesis
 # The netlist comes from the project's own synthesis step, so the flow only reads it.
@@ -77,3 +66,21 @@ export RDO_SETUP_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+
+# Clock tree: the project's trunk and SRAM clocks around the tree builder (flow/cts.tcl). The tree
+# builder's own timing repair is skipped; flow/post_cts.tcl reads the SDC again with the tree built and
+# repairs setup and hold at both corners.
+export PRE_CTS_TCL = $(RDO_FLOW)/cts.tcl
+export POST_CTS_TCL = $(RDO_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export RDO_SDC = $(PROJECT_DIR)/constraints/rdo_flow.sdc
+export CTS_CLUSTER_SIZE = 8
+export CTS_MACRO_OFFSET = 0.45
+export CTS_SKEW_LIMIT = 0.6
+
+# Routing: diodes at the SRAM edges before global routing, antenna repair after it, fill without decap
+export PRE_GLOBAL_ROUTE_TCL = $(RDO_FLOW)/macro_antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1

@@ -158,7 +158,10 @@ if {![info exists ::cts_taps]} {
         [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]] root_x root_y
 
     # Loads by region: the control column at the west, then four equal quads
-    set control_edge [expr {[$core xMin] + int([cts_env CTS_CONTROL_WIDTH 200] * $units)}]
+    # The column's east edge as the floorplan built it (flow/plan.tcl)
+    source $::env(RDO_FLOW)/plan.tcl
+    ::plan::compute
+    set control_edge [expr {int(round([::plan::get control_ux] * $units))}]
     set quad_width [expr {([$core xMax] - $control_edge) / 4.0}]
     set regions {control quad0 quad1 quad2 quad3}
     set loads [dict create]

@@ -1,8 +1,9 @@
 # Clock skew and insertion delay over all sinks, macro clock pins included, at the slow and fast corners
 #
 # openroad -exit scripts/clock_report.tcl with CLOCK_DB (an .odb, or a .def with TECH_LEF, SC_LEF and
-# ADDITIONAL_LEFS), CLOCK_SDC, SLOW_LIB_FILES and FAST_LIB_FILES (macro views included) and SET_RC_TCL.
-# Each corner runs in a session of its own, so that no figure mixes the two.
+# ADDITIONAL_LEFS), CLOCK_SDC (read with the tree built), SLOW_LIB_FILES and FAST_LIB_FILES (macro views
+# included) and SET_RC_TCL. With CLOCK_SPEF_DIR, each corner reads CORNER.spef from there in place of
+# the placement estimate. Each corner runs in a session of its own, so that no figure mixes the two.
 
 set skew_limit 0.6
 set insertion_limit 3.0
@@ -61,10 +62,15 @@ if {[catch {
     } else {
         read_db $database
     }
+    set ::clock_tree_built 1
     read_sdc $sdc
     source $rc
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
+        read_spef $::env(CLOCK_SPEF_DIR)/$corner.spef
+    } else {
+        estimate_parasitics -placement
+    }
 } message]} {
     puts "CLOCK REPORT FAIL: $corner: $message"
     exit 1
