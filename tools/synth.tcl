@@ -43,6 +43,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Clock gates stay as instantiated, also those that are always enabled
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
+# Reset bypass muxes stay kit muxes, so the raw reset is cut off from the registers in functional mode
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1" *]
+
 synthesize
 
 # Results
