@@ -19,7 +19,14 @@ module rdo_reset_sync (
         end
     end
 
-    // scan test drives the registers' resets straight from the port
-    assign rst_n_out = test_mode ? rst_n : stage2;
+    // Scan test drives the registers' resets straight from the port. The bypass is
+    // a kit mux, so that synthesis can't fold the raw reset into the released one
+    // and let it reach the registers in functional mode.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage2),
+        .A1 (rst_n),
+        .S  (test_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule

@@ -14,7 +14,12 @@ if ! grep -q 'rdo_top #(.NUM_BANKS(8)) dut (' "$out/rdo_tb.sv"; then
     exit 1
 fi
 
-# clock gate cell for the simulator, since the kit's model uses a primitive
+# clock gate and mux cells for the simulator, since the kit's models use primitives
+cat > "$out/sg13g2_mux2_1.v" <<'CELL'
+module sg13g2_mux2_1 (output X, input A0, input A1, input S);
+    assign X = S ? A1 : A0;
+endmodule
+CELL
 cat > "$out/sg13g2_slgcp_1.v" <<'CELL'
 module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
     reg enable_latch;
@@ -37,7 +42,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
     --top-module rdo_tb -Mdir "$out/obj" \
-    "$out/sg13g2_slgcp_1.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$out/sg13g2_slgcp_1.v" "$out/sg13g2_mux2_1.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
     $rtl tb/rdo_model.sv "$out/rdo_tb.sv" > "$out/build.log" 2>&1 || {
     grep -A4 '%Error' "$out/build.log" | head -40
