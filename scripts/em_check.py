@@ -30,15 +30,20 @@ def read_lefs(paths):
                 limit = re.search(r"^\s*DCCURRENTDENSITY\s+AVERAGE\s+([\d.eE+-]+)\s*;", body, re.M)
                 if limit:
                     limits[name] = float(limit.group(1))
-        for match in re.finditer(r"^\s*VIA\s+(\S+).*?$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        # The kit's technology LEF writes some fixed vias as "Via"
+        for match in re.finditer(r"^\s*VIA\s+(\S+).*?$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S | re.I):
             name, body = match.groups()
-            cuts, layer = {}, None
+            cuts, boxes, layer = {}, {}, None
             for line in body.splitlines():
                 if found := re.match(r"\s*LAYER\s+(\S+)\s*;", line):
                     layer = found.group(1)
-                elif re.match(r"\s*RECT\b", line) and layer:
+                elif (found := re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)) and layer:
                     cuts[layer] = cuts.get(layer, 0) + 1
-            vias[name] = cuts
+                    box = [float(value) for value in found.groups()]
+                    boxes.setdefault(layer, []).append(box)
+            vias[name] = {layer: (count, max(max(abs(box[0]), abs(box[2])) for box in boxes[layer]),
+                                  max(max(abs(box[1]), abs(box[3])) for box in boxes[layer]))
+                          for layer, count in cuts.items()}
         for match in re.finditer(r"^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
             size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2), re.M)
             if size:
@@ -57,12 +62,21 @@ def read_def(path, nets, lef_vias, sizes):
         layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", entry)
         if name and layers:
             rowcol = re.search(r"\+\s*ROWCOL\s+(\d+)\s+(\d+)", entry)
-            cuts = int(rowcol.group(1)) * int(rowcol.group(2)) if rowcol else 1
-            generated[name.group(1)] = {layers.group(2): cuts}
+            rows, columns = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
+            size = re.search(r"\+\s*CUTSIZE\s+(\d+)\s+(\d+)", entry)
+            spacing = re.search(r"\+\s*CUTSPACING\s+(\d+)\s+(\d+)", entry)
+            if not size:
+                raise CheckError(f"{path}: via {name.group(1)} has no CUTSIZE")
+            cut_x, cut_y = float(size.group(1)) / units, float(size.group(2)) / units
+            gap_x, gap_y = (float(spacing.group(1)) / units, float(spacing.group(2)) / units) if spacing else (0.0, 0.0)
+            generated[name.group(1)] = {layers.group(2): (rows * columns, (columns * cut_x + (columns - 1) * gap_x) / 2,
+                                                          (rows * cut_y + (rows - 1) * gap_y) / 2)}
         elif name:
             cuts = {}
-            for layer in re.findall(r"\+\s*RECT\s+(\S+)", entry) + re.findall(r"\bRECT\s+(\S+)", entry):
-                cuts[layer] = cuts.get(layer, 0) + 1
+            for layer, *box in re.findall(r"\bRECT\s+(\S+)\s+\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", entry):
+                count, half_x, half_y = cuts.get(layer, (0, 0.0, 0.0))
+                box = [float(value) / units for value in box]
+                cuts[layer] = (count + 1, max(half_x, abs(box[0]), abs(box[2])), max(half_y, abs(box[1]), abs(box[3])))
             generated[name.group(1)] = cuts
 
     wires, points = {}, {}
@@ -97,8 +111,9 @@ def read_def(path, nets, lef_vias, sizes):
                 cuts = generated.get(name_of_via) or lef_vias.get(name_of_via)
                 if not cuts:
                     raise CheckError(f"{path}: via {name_of_via} is defined nowhere")
-                for cut, count in cuts.items():
-                    points.setdefault(cut, []).append((track[-1], count))
+                for cut, (count, half_x, half_y) in cuts.items():
+                    x, y = track[-1]
+                    points.setdefault(cut, []).append(((x - half_x, y - half_y, x + half_x, y + half_y), count))
     macros = []
     section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
     for entry in (section.group(1).split(";") if section else []):
@@ -127,6 +142,40 @@ def nearby(table, point):
     return [item for di in (-1, 0, 1) for dj in (-1, 0, 1) for item in table.get((i + di, j + dj), [])]
 
 
+def join_arrays(vias, gap=1.5):
+    """Vias of one cut layer whose boxes lie within gap of each other, as one array: the analysis puts an array's
+    current through a few of its cuts, while the metal on both sides spreads it over all of them."""
+    parent = list(range(len(vias)))
+
+    def root(item):
+        while parent[item] != item:
+            parent[item] = parent[parent[item]]
+            item = parent[item]
+        return item
+
+    table = index(range(len(vias)), lambda item: vias[item][0])
+    for item, (box, _) in enumerate(vias):
+        for other in nearby(table, ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)):
+            if other > item and box_gap(box, vias[other][0]) <= gap:
+                parent[root(other)] = root(item)
+    arrays = {}
+    for item, (box, count) in enumerate(vias):
+        joined = arrays.get(root(item))
+        if joined:
+            box = (min(box[0], joined[0][0]), min(box[1], joined[0][1]), max(box[2], joined[0][2]), max(box[3], joined[0][3]))
+            count += joined[1]
+        arrays[root(item)] = (box, count)
+    return list(arrays.values())
+
+
+def box_gap(first, second):
+    return math.hypot(max(first[0] - second[2], 0.0, second[0] - first[2]), max(first[1] - second[3], 0.0, second[1] - first[3]))
+
+
+def box_distance(point, box):
+    return math.hypot(max(box[0] - point[0], 0.0, point[0] - box[2]), max(box[1] - point[1], 0.0, point[1] - box[3]))
+
+
 def inside(point, box, slack=0.005):
     return box[0] - slack <= point[0] <= box[2] + slack and box[1] - slack <= point[1] <= box[3] + slack
 
@@ -137,6 +186,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="the layout DEF that sign-off read")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then macro LEFs")
     parser.add_argument("--net", action="append", default=None, help="supply nets; default VDD and VSS")
+    parser.add_argument("--strap-layers", nargs="+", default=["Metal5", "TopMetal1", "TopMetal2"],
+                        help="routing layers of the straps; segments on other layers are rails or via landings")
     parser.add_argument("--share", type=float, default=0.7 * 0.6, help="allowed share of the LEF limit")
     parser.add_argument("--worst", type=int, default=5, help="worst items printed for each net")
     options = parser.parse_args()
@@ -150,14 +201,16 @@ def main():
                 cut_between[(order[position - 1][0], order[position + 1][0])] = order[position][0]
         wires, points, macros = read_def(options.layout, set(nets), lef_vias, sizes)
         wire_index = {layer: index(items, lambda item: item[0]) for layer, items in wires.items()}
-        via_index = {layer: index(items, lambda item: (*item[0], *item[0])) for layer, items in points.items()}
+        points = {layer: join_arrays(items) for layer, items in points.items()}
+        via_index = {layer: index(items, lambda item: item[0]) for layer, items in points.items()}
         macro_index = index(macros, lambda box: box)
 
         for net in nets:
             path = Path(options.ir) / f"{net}.current.csv"
             if not path.exists():
                 raise CheckError(f"no file {path}")
-            worst, judged, skipped, pins = [], 0, 0, 0
+            worst, judged, skipped, pins, rails = [], 0, 0, 0, 0
+            via_current = {}
             with open(path, newline="") as stream:
                 reader = csv.reader(stream)
                 header = [column.strip() for column in next(reader, [])]
@@ -176,6 +229,9 @@ def main():
                         raise CheckError(f"{path}:{number}: value out of range in {row}")
                     bottom, top = row[0].strip(), row[3].strip()
                     bucket = (int(first[0] // BUCKET), int(first[1] // BUCKET))
+                    if bottom == top and bottom not in options.strap_layers:
+                        rails += 1
+                        continue
                     if bottom == top:
                         if bottom not in limits:
                             raise CheckError(f"{path}:{number}: layer {bottom} has no DCCURRENTDENSITY")
@@ -198,19 +254,20 @@ def main():
                         cut = cut_between.get((bottom, top)) or cut_between.get((top, bottom))
                         if cut is None or cut not in limits:
                             raise CheckError(f"{path}:{number}: no cut layer with a DCCURRENTDENSITY between {bottom} and {top}")
+                        # A via array is one box; every step of the grid through it adds to its current
                         near = []
                         for point in (second, first):
-                            cell = (int(point[0] // BUCKET), int(point[1] // BUCKET))
-                            near += [(math.dist(point, place), count) for place, count in via_index.get(cut, {}).get(cell, [])]
-                        near = [item for item in near if item[0] <= 2.0]
+                            near += [(box_distance(point, box), box, count) for box, count in nearby(via_index.get(cut, {}), point)]
+                        near = [item for item in near if item[0] <= 1.0]
                         if not near:
                             if any(inside(first, box) for box in macro_index.get(bucket, [])):
                                 skipped += 1
                                 continue
                             raise CheckError(f"{path}:{number}: no {cut} via of {net} in the DEF near {row[:6]}")
-                        cuts = min(near)[1]
-                        capacity = cuts * limits[cut]
-                        where = f"{cut} {cuts} cuts at ({second[0]:g}, {second[1]:g})"
+                        _, box, cuts = min(near)
+                        via_current[(cut, box)] = via_current.get((cut, box), (cuts, 0.0))[0], \
+                            via_current.get((cut, box), (cuts, 0.0))[1] + amperes
+                        continue
                     judged += 1
                     share = amperes * 1e3 / capacity
                     worst.append((share, where, amperes))
@@ -218,10 +275,20 @@ def main():
                         failed += 1
                         if failed <= 20:
                             print(f"EM FAIL: {net} {where}: {amperes * 1e3:.4g} mA is {share:.3f} of the limit, over {options.share:.2f}")
+            for (cut, box), (cuts, amperes) in via_current.items():
+                judged += 1
+                share = amperes * 1e3 / (cuts * limits[cut])
+                where = f"{cut} {cuts} cuts at ({(box[0] + box[2]) / 2:g}, {(box[1] + box[3]) / 2:g})"
+                worst.append((share, where, amperes))
+                if share > options.share:
+                    failed += 1
+                    if failed <= 20:
+                        print(f"EM FAIL: {net} {where}: {amperes * 1e3:.4g} mA is {share:.3f} of the limit, over {options.share:.2f}")
             if not judged:
                 raise CheckError(f"{path}: no segment or via judged")
             worst.sort(reverse=True)
-            print(f"{net}: {judged} segments and vias judged; left out {skipped} on macro pins and {pins} steps at cell pins; worst:")
+            print(f"{net}: {judged} strap segments and vias judged; left out {skipped} on macro pins, {pins} steps at cell pins"
+                  f" and {rails} segments of rails and via landings; worst:")
             for share, where, amperes in worst[:options.worst]:
                 print(f"  {share:.3f} of the limit, {amperes * 1e3:.4g} mA, {where}")
     except (CheckError, OSError, StopIteration, AttributeError) as error:
