@@ -1,35 +1,78 @@
-# Scan shift and X check on the simulator (included from the Makefile)
+# Scan shift and X check on the simulator, on the layout netlist and the RTL
 
+BUILD ?= build/rdo
+RESULTS ?= $(BUILD)/orfs/results/ihp-sg13g2/rdo/base
+LAYOUT_EXE ?= /usr/local/bin/laypnr
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SCAN_NETLIST ?= build/rdo/final.v
-SCAN_CHAINS ?= build/rdo/scan_chains.txt
-SCAN_WORK ?= build/scan_shift
+DFT_BUILD ?= build/dft
+
+# These checks run beside layout jobs on a shared machine, so they keep to a few threads
+DFT_THREADS ?= 2
+
+# Layout netlist, written from the placed database unless a netlist is named
+DFT_ODB ?= $(RESULTS)/3_place.odb
+DFT_NETLIST ?= $(DFT_BUILD)/3_place.v
+
+$(DFT_NETLIST): $(DFT_ODB) tools/write_netlist.tcl
+	mkdir -p $(dir $@)
+	env RDO_ODB=$(DFT_ODB) RDO_NETLIST=$@ $(LAYOUT_EXE) -exit -no_init -threads $(DFT_THREADS) tools/write_netlist.tcl \
+	    > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+# Scan shift
+SCAN_NETLIST ?= $(DFT_NETLIST)
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+SCAN_WORK ?= $(DFT_BUILD)/scan_shift
 SCAN_LIBERTY ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                 $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
                 $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --chain-count 16 \
+    $(addprefix --liberty ,$(SCAN_LIBERTY)) \
+    --simulator 'poppy sim -f {files} --top {top} --threads $(DFT_THREADS) --build-threads $(DFT_THREADS)'
 
-# Two threads: the shift runs beside other jobs on a shared machine
-.PHONY: scan-shift
-scan-shift:
-	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	    $(addprefix --liberty ,$(SCAN_LIBERTY)) --work $(SCAN_WORK) \
-	    --simulator 'poppy sim -f {files} --top {top} --threads 2'
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad
 
-XCHECK_RTL ?= $(wildcard rtl/*.v)
-XCHECK_WORK ?= build/xcheck
+scan-shift: $(SCAN_NETLIST)
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(SCAN_WORK)
+
+# The shift must fail on one chain when a link is cut and when two neighbours trade places
+scan-shift-bad: $(SCAN_NETLIST)
+	@for kind in cut swap; do \
+	    mkdir -p $(SCAN_WORK)_$$kind && \
+	    python3 tests/dft/break_chain.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --kind $$kind \
+	        -o $(SCAN_WORK)_$$kind/netlist.v || exit 1; \
+	    if $(SCAN_SHIFT) --netlist $(SCAN_WORK)_$$kind/netlist.v --work $(SCAN_WORK)_$$kind > $(SCAN_WORK)_$$kind/shift.log; \
+	    then echo "scan-shift-bad: the shift passed with a chain $$kind"; exit 1; fi; \
+	    grep 'FAIL' $(SCAN_WORK)_$$kind/shift.log; \
+	    grep -q '^SCAN SHIFT FAIL: 1 of 16 chains' $(SCAN_WORK)_$$kind/shift.log || exit 1; \
+	done; echo 'scan-shift-bad: both broken chains found'
+
+# X check on the RTL with the kit's cell and SRAM models
+XCHECK_RTL ?= $(sort $(wildcard rtl/*.v))
+XCHECK_WORK ?= $(DFT_BUILD)/xcheck
 XCHECK_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                 $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                 $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                 $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                 $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+XCHECK_SIM = poppy sim -f files.f --top rdo_xcheck --seed 1 -nospecify --threads $(DFT_THREADS) \
+    --build-threads $(DFT_THREADS)
 
 # Passes only on exit 0 with the closing line printed, so a run cut short fails
-.PHONY: xcheck
 xcheck:
 	mkdir -p $(XCHECK_WORK)
 	printf '%s\n' $(abspath scripts/xcheck.sv $(XCHECK_RTL)) $(XCHECK_MODELS) > $(XCHECK_WORK)/files.f
-	cd $(XCHECK_WORK) && poppy sim -f files.f --top rdo_xcheck --seed 1 -nospecify --threads 2 > xcheck.log 2>&1; \
-	    status=$$?; grep -m 20 'ERROR' xcheck.log; \
+	cd $(XCHECK_WORK) && $(XCHECK_SIM) > xcheck.log 2>&1; \
+	    status=$$?; grep -m 20 -A1 'ERROR' xcheck.log; grep '^XCHECK done' xcheck.log; \
 	    if [ $$status -eq 0 ] && grep -q '^XCHECK done' xcheck.log; then echo 'XCHECK PASS'; \
 	    else echo "XCHECK FAIL: see $(XCHECK_WORK)/xcheck.log"; exit 1; fi
+
+# Without reset the check must report unknown control outputs
+xcheck-bad:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xcheck XCHECK_WORK=$(XCHECK_WORK)_bad \
+	    XCHECK_SIM='$(XCHECK_SIM) +skip_reset' > /dev/null 2>&1 && \
+	    { echo 'xcheck-bad: the X check passed without reset'; exit 1; } || true
+	@grep -m 4 'ERROR' $(XCHECK_WORK)_bad/xcheck.log
+	@grep -q 'ERROR.* is x* in reset' $(XCHECK_WORK)_bad/xcheck.log && echo 'xcheck-bad: unknown outputs found without reset'
+
+include tools/eqcheck.mk
