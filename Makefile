@@ -11,12 +11,13 @@ STAMPS := $(BUILD)/stamps
 export FLOW_HOME
 
 include tools/tools.mk
+include tools/scan.mk
 include flow/kit.mk
 
 FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks.tcl fastroute.tcl pins.tcl \
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
 
-.PHONY: all synth floorplan place cts clock grt route final timing check image early bench bench8 model ci clean
+.PHONY: all synth floorplan place cts clock clock-final em signoff grt route final timing check image early bench bench8 model ci clean
 
 all: check timing
 
@@ -64,6 +65,20 @@ clock: cts
 	      { grep 'CLOCK REPORT' $(REPORTS)/cts/clock.log; false; }; } && \
 	    grep -E '^clock |^  |CLOCK REPORT' $(REPORTS)/cts/clock.log,,$(REPORTS)/cts/clock.log)
 
+# Clock skew and insertion delay of the routed block, with extracted parasitics when a folder of them is given
+CLOCK_SPEF_DIR ?=
+clock-final:
+	mkdir -p $(REPORTS)/final
+	$(call CLOCK_CMD,$(RESULTS)/6_final.odb,$(CLOCK_SPEF_DIR)) > $(REPORTS)/final/clock.log 2>&1; status=$$?; \
+	    grep -E '^clock |^  |CLOCK REPORT' $(REPORTS)/final/clock.log; exit $$status
+
+# Supply electromigration from sign-off's static analysis
+EM_IR ?= build/signoff/rdo/ir
+EM_DEF ?= build/signoff/rdo/layout/final.def
+em:
+	python3 scripts/em_check.py --ir $(EM_IR) --def $(EM_DEF) \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(addprefix --lef ,$(ADDITIONAL_LEFS))
+
 # Global routing with SRAM-edge diodes, repair and antenna repair
 grt: cts
 	$(call staged,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/fastroute.tcl flow/macro_antennas.tcl,\
@@ -110,6 +125,10 @@ bench8:
 # Model check of the bank's list protocol, outside CI
 model:
 	$(MAKE) -C model model
+
+# The whole sign-off from the sources, with the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 # Landing checks
 ci:

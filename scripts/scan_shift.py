@@ -181,7 +181,9 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endm
 def read_netlist(paths, top):
     text = "\n".join(Path(path).read_text() for path in paths)
     modules = {match.group(1): match.start() for match in re.finditer(r"^\s*module\s+([\w$]+)", text, re.M)}
-    used = {match.group(1) for match in INSTANCE.finditer(text)} - KEYWORDS - set(modules)
+    cells = {match.group(2).removeprefix("\\"): match.group(1) for match in INSTANCE.finditer(text)
+             if match.group(1) not in KEYWORDS and match.group(1) not in modules}
+    used = set(cells.values())
     if top is None:
         instantiated = {match.group(1) for match in INSTANCE.finditer(text)}
         tops = [name for name in modules if name not in instantiated]
@@ -199,11 +201,12 @@ def read_netlist(paths, top):
             ports.append((match.group(1), (match.group(2) or "").replace(" ", ""), name.strip()))
     if not ports:
         raise CheckError(f"no ports read from module {top}")
-    return top, ports, used
+    return top, ports, cells
 
 
 def read_chains(path):
     chains = {}
+    names = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
@@ -211,15 +214,20 @@ def read_chains(path):
         if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit():
             raise CheckError(f"{path}:{number}: cannot read '{line}'")
         chains.setdefault(int(fields[0]), []).append(int(fields[1]))
+        names[(int(fields[0]), int(fields[1]))] = fields[2]
     for chain, positions in chains.items():
         if sorted(positions) != list(range(len(positions))):
             raise CheckError(f"{path}: chain {chain} has gaps or repeats in its positions")
     if not chains:
         raise CheckError(f"{path}: no chains")
-    return {chain: len(positions) for chain, positions in sorted(chains.items())}
+    listed = list(names.values())
+    if len(set(listed)) != len(listed):
+        raise CheckError(f"{path}: an instance is listed twice")
+    return {chain: [names[(chain, position)] for position in range(len(positions))]
+            for chain, positions in sorted(chains.items())}
 
 
-def testbench(top, ports, lengths, patterns, cycles, options):
+def testbench(top, ports, chains, states, patterns, cycles, options):
     clocks = set(options.clock)
     held = dict(item.split("=", 1) for item in options.hold)
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;", "    reg source;", "    integer cycle;"]
@@ -237,7 +245,7 @@ def testbench(top, ports, lengths, patterns, cycles, options):
         else:
             lines.append(f"    wire {width}{name};")
         connections.append(f".{name}({name})")
-    for chain, length in lengths.items():
+    for chain in chains:
         bits = "".join(str(bit) for bit in patterns[chain])
         lines.append(f"    localparam [0:{cycles - 1}] pattern_{chain} = {cycles}'b{bits};")
         lines.append(f"    reg [0:{cycles - 1}] seen_{chain};")
@@ -246,16 +254,21 @@ def testbench(top, ports, lengths, patterns, cycles, options):
     lines.append("    initial begin")
     lines.append("        source = 1'b0;")
     lines.append(f"        for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin")
-    for chain in lengths:
+    for chain in chains:
         lines.append(f"            {options.scan_in}[{chain}] = pattern_{chain}[cycle];")
     lines.append(f"            #{half} source = 1'b1;")
     lines.append(f"            #{half / 2};")
-    for chain in lengths:
+    for chain in chains:
         lines.append(f"            seen_{chain}[cycle] = {options.scan_out}[{chain}];")
     lines.append(f"            #{half / 2} source = 1'b0;")
     lines.append("        end")
-    for chain in lengths:
+    for chain in chains:
         lines.append(f'        $display("SCAN_OUT {chain} %b", seen_{chain});')
+
+    # Unload: every flop's state in chain order, to hold the order against the chain file
+    for chain, order in chains.items():
+        bits = ", ".join(f"dut.\\{name} .{states[name]}" for name in order)
+        lines.append(f'        $display("SCAN_STATE {chain} %b", {{{bits}}});')
     lines.append('        $display("SCAN_DONE");')
     lines.append("        $finish;")
     lines.append("    end")
@@ -283,6 +296,7 @@ def main():
     parser.add_argument("--hold", action="append", default=None, help="PORT=VALUE held through the shift")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--chain-count", type=int, help="chains that the file must list")
     parser.add_argument("--period", type=float, default=25.0, help="shift clock period, ns")
     parser.add_argument("--extra", type=int, default=128, help="cycles compared beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
@@ -293,9 +307,12 @@ def main():
     options.hold = options.hold or ["test_mode=1", "scan_en=1", "rst_n=1", "presetn=1"]
 
     try:
-        top, ports, used = read_netlist(options.netlist, options.top)
-        lengths = read_chains(options.chains)
+        top, ports, cells = read_netlist(options.netlist, options.top)
+        chains = read_chains(options.chains)
+        lengths = {chain: len(order) for chain, order in chains.items()}
+        used = set(cells.values())
         models = {}
+        flop_state = {}
         for path in options.liberty:
             library = parse_liberty(path)
             types = {group.args[0]: (int(group.attrs["bit_from"]), int(group.attrs["bit_to"]))
@@ -303,45 +320,71 @@ def main():
             for cell in library.find("cell"):
                 if cell.args[0] in used and cell.args[0] not in models:
                     models[cell.args[0]] = cell_model(cell, types)
+                    if cell.find("ff"):
+                        flop_state[cell.args[0]] = cell.find("ff")[0].args[0]
         if missing := sorted(used - set(models)):
             raise CheckError(f"no Liberty model for {', '.join(missing[:5])}")
 
+        # Chains against the netlist: count, balance, and every flip-flop on exactly one chain
+        if options.chain_count is not None and len(chains) != options.chain_count:
+            raise CheckError(f"{len(chains)} chains in {options.chains}, not {options.chain_count}")
+        if max(lengths.values()) - min(lengths.values()) > 1:
+            raise CheckError(f"chains of {min(lengths.values())} to {max(lengths.values())} flops are not balanced")
+        listed = {name for order in chains.values() for name in order}
+        flops = {name for name, cell in cells.items() if cell in flop_state}
+        if unknown := sorted(listed - set(cells)):
+            raise CheckError(f"{len(unknown)} listed instances are not in the netlist, such as {unknown[0]}")
+        if not_flops := sorted(listed - flops):
+            raise CheckError(f"{len(not_flops)} listed instances are no flip-flops, such as {not_flops[0]}")
+        if unlisted := sorted(flops - listed):
+            raise CheckError(f"{len(unlisted)} flip-flops are on no chain, such as {unlisted[0]}")
+        states = {name: flop_state[cells[name]] for name in listed}
+
         random.seed(options.seed)
         cycles = max(lengths.values()) + options.extra
-        patterns = {chain: [random.randint(0, 1) for _ in range(cycles)] for chain in lengths}
+        patterns = {chain: [random.randint(0, 1) for _ in range(cycles)] for chain in chains}
         work = Path(options.work)
         work.mkdir(parents=True, exist_ok=True)
-        (work / "scan_shift_tb.v").write_text(testbench(top, ports, lengths, patterns, cycles, options))
+        (work / "scan_shift_tb.v").write_text(testbench(top, ports, chains, states, patterns, cycles, options))
         (work / "cells.v").write_text("`timescale 1ns/1ps\n" + "\n".join(models[name] for name in sorted(models)))
         sources = [str((work / "scan_shift_tb.v").resolve()), str((work / "cells.v").resolve())]
         sources += [str(Path(path).resolve()) for path in options.netlist]
         (work / "files.f").write_text("\n".join(sources) + "\n")
 
         command = options.simulator.format(files="files.f", top="scan_shift_tb")
-        print(f"scan shift: {len(lengths)} chains, {cycles} cycles: {command}", flush=True)
+        print(f"scan shift: {len(chains)} chains, {cycles} cycles: {command}", flush=True)
         run = subprocess.run(command, shell=True, cwd=work, capture_output=True, text=True)
         (work / "simulation.log").write_text(run.stdout + run.stderr)
         seen = dict(re.findall(r"^SCAN_OUT (\d+) ([01xzXZ]+)$", run.stdout, re.M))
+        unloaded = dict(re.findall(r"^SCAN_STATE (\d+) ([01xzXZ]+)$", run.stdout, re.M))
         if run.returncode != 0 or "SCAN_DONE" not in run.stdout:
             raise CheckError(f"the simulation failed (exit {run.returncode}); see {work / 'simulation.log'}")
 
         failed = 0
         for chain, length in lengths.items():
             bits = seen.get(str(chain), "").lower()
-            if len(bits) != cycles:
+            state = unloaded.get(str(chain), "").lower()
+            if len(bits) != cycles or len(state) != length:
                 raise CheckError(f"chain {chain}: no complete output in the simulation log")
             delays = delay_of(patterns[chain], bits, options.extra)
-            if delays == [length]:
-                print(f"chain {chain:2}: {length} flops, pattern out after {length} cycles")
+
+            # After the last edge, position p holds the bit shifted in cycles - 1 - p edges before
+            wrong = [position for position in range(length)
+                     if state[position] != str(patterns[chain][cycles - 1 - position])]
+            if delays == [length] and not wrong:
+                print(f"chain {chain:2}: {length} flops, pattern out after {length} cycles, order as listed")
                 continue
             failed += 1
             unknown = bits[length - 1:].count("x") + bits[length - 1:].count("z")
+            where = ", ".join(f"{position} {chains[chain][position]}" for position in wrong[:3])
             print(f"chain {chain:2}: {length} flops, FAIL: pattern out after {delays or 'no delay'}"
-                  f" ({unknown} unknown bits after the fill)")
+                  f" ({unknown} unknown bits after the fill), {len(wrong)} flops out of order"
+                  + (f" from position {where}" if wrong else ""))
         if failed:
             print(f"SCAN SHIFT FAIL: {failed} of {len(lengths)} chains")
             return 1
-        print(f"SCAN SHIFT PASS: {len(lengths)} chains, {sum(lengths.values())} flops")
+        print(f"SCAN SHIFT PASS: {len(lengths)} chains of {min(lengths.values())} to {max(lengths.values())},"
+              f" {sum(lengths.values())} flops")
         return 0
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"SCAN SHIFT FAIL: {error}")
