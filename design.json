@@ -43,8 +43,8 @@
       "+test=refuse +seed=7",
       "+test=apb +seed=8",
       "+test=bist +seed=9",
-      "+test=bist +bist_fault=13 +seed=10",
-      "+test=bist +bist_fault=18 +seed=12",
+      "+test=bist +bist_fault_mask=aaaaa +seed=10",
+      "+test=bist +bist_fault_mask=55555 +seed=12",
       "+test=reset +seed=11"
     ]
   },
