@@ -84,9 +84,9 @@ grt: cts
 	$(call staged,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/fastroute.tcl flow/macro_antennas.tcl,\
 	    $(FLOW_CMD) do-grt,,$(RESULTS)/5_1_grt.odb)
 
-# Detailed routing, antenna repair and fill cells
+# Detailed routing, antenna repair, the ECO on extracted wires and fill cells
 route: grt
-	$(call staged,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk,\
+	$(call staged,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/eco.tcl,\
 	    $(FLOW_CMD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(RESULTS)/5_route.odb)
 
 # Metal fill, final report, netlist, DEF and the merged GDS

@@ -48,3 +48,15 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 # is not checked.
 set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n presetn}] ;# reset pins bounded by one core period
 set_false_path -hold -from [get_ports {rst_n presetn}] ;# reset pins change only with the clocks stopped
+
+# Crossings between clk and pclk
+# The register crossing's request, held data and answer pass between the two trees, which are built apart. The
+# tester pulses clk and pclk in separate capture cycles, and as in function the handshake holds the data while the
+# other side samples it, so these paths are bounded by one core period and their hold is not checked. The scan
+# path through the lockup latch from pclk to clk is left timed.
+set apb_side [get_cells {u_apb.xfer_req* u_apb.xfer_addr* u_apb.xfer_write* u_apb.xfer_wdata*}]
+set core_side [get_cells {u_regs.xfer_ack* u_regs.xfer_rdata* u_regs.xfer_err*}]
+set_max_delay 6.25 -ignore_clock_latency -from $apb_side -to [get_clocks clk] ;# crossing data, one core period
+set_false_path -hold -from $apb_side -to [get_clocks clk] ;# held by the handshake while sampled
+set_max_delay 6.25 -ignore_clock_latency -from $core_side -to [get_clocks pclk] ;# crossing data, one core period
+set_false_path -hold -from $core_side -to [get_clocks pclk] ;# held by the handshake while sampled

@@ -21,9 +21,12 @@ export SYNTH_NETLIST_FILES = $(RDO_BUILD)/synth/rdo_top.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/rdo_flow.sdc
 
 # Floorplan
-# Die and core come from the netlist's area at 62% utilization and 3:1, long side north.
+# Die and core: the netlist's area at 62% utilization and 3:1, long side north, unless the size is given.
 export RDO_UTILIZATION = 0.62
 export RDO_ASPECT = 3.0
+# Held at the size that the first routed run gave (62% of the synthesized area then), since a core two sites
+# wider moved the SRAMs under the grid's TopVia1 stacks and broke cut spacing.
+export RDO_CORE_SIZE = 4015.20 1341.90
 export PRE_FLOORPLAN_TCL = $(RDO_FLOW)/die_size.tcl
 export MAKE_TRACKS = $(RDO_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(RDO_FLOW)/fastroute.tcl
@@ -41,7 +44,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Floorplan geometry in um, read by the hooks through flow/plan.tcl
 # The control column and the south band are least sizes, and grow with their units' area at the region density.
 export NUM_BANKS ?= 16
-export RDO_CONTROL_WIDTH = 200
+export RDO_CONTROL_WIDTH = 240
 export RDO_NORTH_BAND = 75
 export RDO_BANK_GAP = 16
 export RDO_TAG_GAP = 16
@@ -53,6 +56,10 @@ export RDO_OPEN_CONTROL = 24
 export RDO_PIN_PITCH = 2.4
 export RDO_PIN_VERTICAL = Metal2
 export RDO_PIN_HORIZONTAL = Metal3
+# TopMetal1 supply straps, also read by the SRAM placement
+export RDO_STRAP_WIDTH = 10.0
+export RDO_STRAP_PITCH = 100.0
+export RDO_STRAP_OFFSET = 25.0
 
 # Placement
 export PLACE_DENSITY = 0.68
@@ -84,3 +91,15 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
+
+# Repair margins: routed wires load the drivers more than the estimate that repair sees (30% on capacitance
+# was tried: no pin fewer over its limit, and 0.59 ns of setup lost)
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
+# ECO after detailed routing, on extracted wires (flow/eco.tcl). The flow extracts at nominal RC, and sign-off's
+# slow corner has 12% more capacitance, so the margins cover that.
+export POST_DETAIL_ROUTE_TCL = $(RDO_FLOW)/eco.tcl
+export ECO_CAP_MARGIN = 15
+export ECO_SLEW_MARGIN = 15
+export ECO_HOLD_MARGIN = 0.05

@@ -23,6 +23,14 @@ set core_area [expr {($cell_area + $macro_area) / $::env(RDO_UTILIZATION)}]
 set core_width [expr {sqrt($core_area * $::env(RDO_ASPECT))}]
 set core_width [expr {ceil($core_width / 0.48) * 0.48}]
 set core_height [expr {ceil($core_area / $core_width / 3.78) * 3.78}]
+
+# A fixed core, once given, keeps the SRAMs and the grid where they were signed off
+if {[info exists ::env(RDO_CORE_SIZE)] && $::env(RDO_CORE_SIZE) ne ""} {
+    lassign $::env(RDO_CORE_SIZE) core_width core_height
+    if {abs($core_width / 0.48 - round($core_width / 0.48)) > 1e-6 || abs($core_height / 3.78 - round($core_height / 3.78)) > 1e-6} {
+        error "RDO_CORE_SIZE $::env(RDO_CORE_SIZE) is not on the site and row grid"
+    }
+}
 set margin_x 6.72
 set margin_y 7.56
 
@@ -36,6 +44,7 @@ puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "core_area_um2 %.1f" [expr {$core_width * $core_height}]]
 puts $report [format "core_um %.2f x %.2f" $core_width $core_height]
+puts $report [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report "die_area $::env(DIE_AREA)"
 puts $report "core_area $::env(CORE_AREA)"
 close $report

@@ -1,4 +1,4 @@
-# Picture of a placed DEF: cells, SRAMs, regions, blockages and pins, without wiring
+# Picture of a DEF: cells, SRAMs, regions, blockages and pins, with the signal wiring if RDO_WIRES is 1
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -12,5 +12,12 @@ foreach {control value} {
     "Layers/TopMetal2" true "Shape Types/Pins" true "Shape Types/Routing/*" false
 } {
     lappend options -display_option [list $control $value]
+}
+if {[info exists ::env(RDO_WIRES)] && $::env(RDO_WIRES)} {
+    foreach {control value} {
+        "Layers/*" true "Nets/*" true "Nets/Power" false "Nets/Ground" false "Shape Types/Routing/*" true
+    } {
+        lappend options -display_option [list $control $value]
+    }
 }
 save_image -width 2000 {*}$options $::env(RDO_PNG)

@@ -16,7 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 100.0 -offset 25.0
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(RDO_STRAP_WIDTH) -pitch $::env(RDO_STRAP_PITCH) \
+    -offset $::env(RDO_STRAP_OFFSET)
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.0 -offset 25.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

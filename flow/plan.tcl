@@ -69,6 +69,29 @@ proc ::plan::unit_area {kind {index ""}} {
     return $area
 }
 
+# An SRAM edge under a TopMetal1 strap makes the SRAM grid's TopVia1 array overlap the rails' via stacks beside
+# it, so a quad's SRAM column moves west, a site at a time, until every edge of its SRAMs clears every strap by a
+# micron. The straps of both nets alternate at half the pitch from the offset, as flow/pdn.tcl draws them.
+proc ::plan::clear_of_straps {east widths} {
+    set half [expr {$::env(RDO_STRAP_WIDTH) / 2.0 + 1.0}]
+    set step [expr {$::env(RDO_STRAP_PITCH) / 2.0}]
+    set first [expr {$::plan::core_lx + $::env(RDO_STRAP_OFFSET)}]
+    for {set tries 0} {$tries < 100} {incr tries} {
+        set clear 1
+        foreach edge [concat [list $east] [lmap width $widths { expr {$east - $width} }]] {
+            set nearest [expr {$first + round(($edge - $first) / $step) * $step}]
+            if {abs($edge - $nearest) < $half} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            return $east
+        }
+        set east [expr {$east - 0.48}]
+    }
+    utl::error FLW 904 "No SRAM column clear of the supply straps west of x = $east."
+}
+
 proc ::plan::compute {} {
     variable core_lx
     variable core_ly
@@ -78,6 +101,7 @@ proc ::plan::compute {} {
     variable die_uy
     variable quad_lx
     variable quad_ux
+    variable column_ux
     variable stack
     variable sram_2p
     variable sram_1p
@@ -109,6 +133,11 @@ proc ::plan::compute {} {
     lassign [master_size $sram_1p] tag_width tag_height
     if {$quad_width < $tag_width} {
         utl::error FLW 907 [format "Quads of %.1f um are narrower than the tag store (%.1f um)." $quad_width $tag_width]
+    }
+
+    # East edge of each quad's SRAM column
+    for {set q 0} {$q < 4} {incr q} {
+        set column_ux($q) [clear_of_straps $quad_ux($q) [list $bank_width $tag_width]]
     }
     set north $::env(RDO_NORTH_BAND)
 

@@ -44,8 +44,9 @@ set south_ly [::plan::row_floor [expr {$core_ly + $::env(RDO_OPEN_SOUTH)}]]
 for {set q 0} {$q < 4} {incr q} {
     set lx $::plan::quad_lx($q)
     set ux $::plan::quad_ux($q)
-    set strip_ux [expr {$ux - $bank_width}]
-    set tag_lx [expr {$ux - $tag_width}]
+    set column_ux $::plan::column_ux($q)
+    set strip_ux [expr {$column_ux - $bank_width}]
+    set tag_lx [expr {$column_ux - $tag_width}]
     set groups(south,$q) [::plan::region south_$q [list [list $lx $south_ly $ux $tag_y]]]
 
     # Banks in pairs around a channel: the upper bank takes the north part, the lower one the south part
@@ -75,6 +76,11 @@ for {set q 0} {$q < 4} {incr q} {
     set last_y [lindex $bank_y [expr {$per_quad - 1}]]
     ::plan::blockage [list $strip_ux [expr {$tag_y + $tag_height}] $ux $last_y]
     ::plan::blockage [list $lx $tag_y $tag_lx [expr {$tag_y + $tag_height}]]
+
+    # East of a column that stands off its quad's edge for the supply straps
+    if {$column_ux < $ux} {
+        ::plan::blockage [list $column_ux $tag_y $ux [expr {[lindex $bank_y 0] + $bank_height}]]
+    }
 }
 
 # Cells into their groups

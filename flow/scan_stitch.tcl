@@ -321,6 +321,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         error "no port scan_in\[$chain\]"
     }
     set previous_net [$port getNet]
+    if {$previous_net eq "NULL"} {
+        set previous_net [odb::dbNet_create $block "scan_in_$chain"]
+        $port connect $previous_net
+    }
+
+    # A port buffer beside the chain's first flip-flop, so the port drives one buffer input
+    if {[llength [$previous_net getITerms]] == 0} {
+        set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+        set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+        [$buffer findITerm A] connect $previous_net
+        [$buffer findITerm X] connect $buffered
+        place_beside $buffer [lindex $chains $chain 0]
+        set previous_net $buffered
+    }
     set previous ""
     set position 0
     foreach inst [lindex $chains $chain] {

@@ -126,7 +126,7 @@ def main():
         print("starting utilization %.1f%% of the synthesized netlist" % (100 * start))
         check(abs(start - target) < 0.01, "starting utilization %.3f is not %s" % (start, target))
 
-    # SRAMs: count, orientation, manufacturing grid, inside the core and flush with their quad's east side
+    # SRAMs: count, orientation, manufacturing grid, inside the core and on one east edge in each quad
     banks = sorted((cell for cell in macros if cell[1] == BANK_STORE), key=lambda cell: cell[0])
     tags = [cell for cell in macros if cell[1] == TAG_STORE]
     check(len(banks) in (8, 16) and len(tags) == 4, "%d bank stores and %d tag stores" % (len(banks), len(tags)))
@@ -152,8 +152,9 @@ def main():
             quad_east.setdefault(int(found.group(1)), set()).add(round(x + width, 3))
     for quad, edges in sorted(quad_east.items()):
         check(len(edges) == 1, "quad %d SRAMs are not flush on one east edge: %s" % (quad, sorted(edges)))
-    check(max((edge for edges in quad_east.values() for edge in edges), default=0) == round(core_ux, 3),
-          "the east quad's SRAMs are not flush with the core")
+    # A column stands up to half a strap pitch (50 um) west of its quad's edge, clear of the TopMetal1 straps
+    east = max((edge for edges in quad_east.values() for edge in edges), default=0)
+    check(core_ux - 50.0 <= east <= core_ux + 1e-6, "the east quad's SRAMs end at %.2f, not within 50 um of the core's edge" % east)
 
     # Keep-outs: no cell inside a hard placement blockage, and one beside each tag store
     blockages = [[int(value) / scale for value in box] for box in re.findall(

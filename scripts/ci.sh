@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's function checks beside the full-size flow
+# Landing checks: sign-off's function checks beside the full-size flow to GDS and its layout checks
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -36,15 +36,24 @@ signoff_step() {
 
 # The function checks use six cores and the flow eight; they run side by side.
 (
-    step function signoff_step function signoff/rdo.toml --only lock,design,bench,mutants -j 6 --out build/signoff/rdo.function
+    step function signoff_step function signoff/rdo.toml --only lock,design,bench,mutants,coverage -j 6 \
+        --out build/signoff/rdo.function
     step bench8 bash tests/bench8/run.sh
     echo "$passed $failed$failures" > "$log/function.summary"
 ) &
 function_job=$!
 
-step flow make place
+# The block from synthesis to GDS, then sign-off's layout, netlist and timing checks on it
+final=build/rdo/orfs/results/ihp-sg13g2/rdo/base/6_final.v
+step flow make final
 step floorplan make check
 step early make early
+step clock make clock
+step layout signoff_step layout signoff/rdo.toml -j 8 --out build/signoff/rdo.layout --only \
+    structure,equiv,crossings,placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
+step equivalence make eqcheck EQ_NETLIST=$final
+step scan_shift make scan-shift SCAN_NETLIST=$final
+step xcheck make xcheck
 
 wait "$function_job"
 read -r function_passed function_failed function_failures < "$log/function.summary"

@@ -2,7 +2,7 @@
 #
 # openroad -exit scripts/clock_report.tcl with CLOCK_DB (an .odb, or a .def with TECH_LEF, SC_LEF and
 # ADDITIONAL_LEFS), CLOCK_SDC (read with the tree built), SLOW_LIB_FILES and FAST_LIB_FILES (macro views
-# included) and SET_RC_TCL. With CLOCK_SPEF_DIR, each corner reads CORNER.spef from there in place of
+# included) and SET_RC_TCL. With CLOCK_SPEF_DIR, each corner reads its CORNER_*.spef (sign-off's parasitics) from there in place of
 # the placement estimate. Each corner runs in a session of its own, so that no figure mixes the two.
 
 set skew_limit 0.6
@@ -67,7 +67,11 @@ if {[catch {
     source $rc
     set_propagated_clock [all_clocks]
     if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
-        read_spef $::env(CLOCK_SPEF_DIR)/$corner.spef
+        set spef [glob -nocomplain $::env(CLOCK_SPEF_DIR)/${corner}_*.spef]
+        if {[llength $spef] != 1} {
+            error "no single ${corner}_*.spef in $::env(CLOCK_SPEF_DIR)"
+        }
+        read_spef [lindex $spef 0]
     } else {
         estimate_parasitics -placement
     }

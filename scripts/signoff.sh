@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Whole sign-off: the block from its sources to GDS, every sign-off check, then the project's own checks
+set -u
+cd "$(dirname "$0")/.."
+out=build/signoff/rdo
+own=build/signoff/own
+mkdir -p "$own"
+
+# An own check's miss stands open when signoff/pending lists its key
+pending() {
+    grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+failed=""
+own_check() {
+    local key=$1
+    shift
+    if "$@" > "$own/$key.log" 2>&1; then
+        echo "PASS  $key"
+    elif pending "$key"; then
+        echo "OPEN  $key (listed in signoff/pending), see $own/$key.log"
+    else
+        echo "FAIL  $key, see $own/$key.log"
+        tail -n 15 "$own/$key.log"
+        failed="$failed $key"
+    fi
+}
+
+make final && make clock || exit 1
+
+signoff run signoff/rdo.toml -j 8 --out "$out" ${SIGNOFF_ARGS:-} | tee build/signoff/rdo.verdict
+status=${PIPESTATUS[0]}
+if [ "$status" -ne 0 ] || ! grep -Eq '^SIGNOFF (PASS|OPEN)' build/signoff/rdo.verdict; then
+    failed="$failed signoff"
+fi
+
+# Own checks on the signed-off layout and on sign-off's own files
+own_check clock_tree make --no-print-directory clock-final CLOCK_SPEF_DIR="$out/parasitics"
+own_check electromigration make --no-print-directory em EM_IR="$out/ir" EM_DEF="$out/layout/final.def"
+own_check scan_shift make --no-print-directory scan-shift
+own_check xcheck make --no-print-directory xcheck
+own_check equivalence make --no-print-directory eqcheck
+
+[ -z "$failed" ] || { echo "failed:$failed"; exit 1; }
+echo "sign-off and own checks: nothing failed that signoff/pending doesn't list"
