@@ -276,6 +276,61 @@ if {![info exists ::cts_taps]} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 
+    # Trunk balance
+    #
+    # Each tap's tree is balanced in itself, but the taps' trunks differ in length and their trees in depth, so
+    # the regions' registers arrived up to 0.8 ns apart. Buffers in front of each early tap bring the mean
+    # arrival of its registers to that of the latest tap.
+    proc cts_register_mean {tap} {
+        lassign [cts_walk [[ord::get_db_block] findNet $tap]] sinks repeated gated
+        set total 0.0
+        set count 0
+        foreach iterm $sinks {
+            if {![[[$iterm getInst] getMaster] isBlock]} {
+                set total [expr {$total + [get_property [get_pins [cts_name [$iterm getInst]]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
+                incr count
+            }
+        }
+        return [expr {$count ? $total / $count : 0.0}]
+    }
+    set balance_master [$db findMaster [cts_env CTS_BALANCE_BUFFER sg13g2_buf_4]]
+    set means [dict create]
+    foreach tap $::cts_taps {
+        dict set means $tap [cts_register_mean $tap]
+    }
+    set latest_mean [tcl::mathfunc::max {*}[dict values $means]]
+    foreach tap $::cts_taps {
+        set region [string range $tap [string length clock_tap_] end]
+        set tap_buffer [$block findInst clock_tap_buffer_$region]
+        set input [$tap_buffer findITerm A]
+        set location [$tap_buffer getLocation]
+        set mean [dict get $means $tap]
+        set count 0
+        set trunk [get_nets clock_trunk_$region]
+        unset_dont_touch [get_cells clock_tap_buffer_$region]
+        unset_dont_touch $trunk
+        while {$mean < $latest_mean - $tolerance && $count < 40} {
+            set upstream [$input getNet]
+            set buffer [cts_buffer $block $balance_master clock_balance_buffer_${region}_$count {*}$location]
+            set net [odb::dbNet_create $block clock_balance_${region}_$count]
+            $net setSigType CLOCK
+            $input disconnect
+            [$buffer findITerm A] connect $upstream
+            [$buffer findITerm X] connect $net
+            $input connect $net
+            estimate_parasitics -placement
+            set mean [cts_register_mean $tap]
+            incr count
+        }
+        set_dont_touch [get_cells clock_tap_buffer_$region]
+        set_dont_touch $trunk
+        for {set number 0} {$number < $count} {incr number} {
+            set_dont_touch [get_cells clock_balance_buffer_${region}_$number]
+            set_dont_touch [get_nets clock_balance_${region}_$number]
+        }
+        puts "clock balance: $region [format %.3f [dict get $means $tap]] to [format %.3f $mean] ns with $count buffers"
+    }
+
     # Sinks of the core clock below the trunk
     set sinks {}
     set repeated {}
