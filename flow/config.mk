@@ -103,3 +103,4 @@ export POST_DETAIL_ROUTE_TCL = $(RDO_FLOW)/eco.tcl
 export ECO_CAP_MARGIN = 15
 export ECO_SLEW_MARGIN = 15
 export ECO_HOLD_MARGIN = 0.05
+export ECO_ROUNDS = 3

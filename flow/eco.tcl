@@ -32,9 +32,10 @@ set limits [eco_violations $reports/eco_before.txt]
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 
-if {$limits == 0 && $setup >= 0 && $hold >= 0} {
-    puts "eco: nothing to repair"
-} else {
+# A round repairs with the margins, reroutes and extracts again. A buffer that a round adds can take a long
+# route, so up to ECO_ROUNDS rounds run until a repair changes nothing.
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+
     # Cells and their nets before the repair
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -84,7 +85,11 @@ if {$limits == 0 && $setup >= 0 && $hold >= 0} {
             incr destroyed
         }
     }
-    puts "eco: [dict size $touched] nets touched, $destroyed wires taken up"
+    puts "eco: round $round, [dict size $touched] nets touched, $destroyed wires taken up"
+    if {![dict size $touched]} {
+        global_route -end_incremental
+        break
+    }
 
     global_route -end_incremental
     detailed_route {*}$::all_args
@@ -93,6 +98,8 @@ if {$limits == 0 && $setup >= 0 && $hold >= 0} {
         detailed_route {*}$::all_args
     }
 
-    eco_extract 5_2_route_eco
-    eco_violations $reports/eco_after.txt
+    eco_extract 5_2_route_eco_$round
+    set limits [eco_violations $reports/eco_round_$round.txt]
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
 }
