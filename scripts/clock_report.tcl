@@ -186,6 +186,11 @@ foreach clock [all_clocks] {
         $mean $skew $skew_limit $last $insertion_limit [expr {$last - [tcl::mathfunc::min {*}$early]}]]
     if {[llength $macro_late]} {
         puts [format "  macro clock pins %.3f to %.3f ns" [tcl::mathfunc::min {*}$macro_late] [tcl::mathfunc::max {*}$macro_late]]
+        set register_late [lmap item $late { expr {[string match */*_CLK [lindex $item 1]] || [string match *u_macro/* [lindex $item 1]] ? [continue] : [lindex $item 0]} }]
+        if {[llength $register_late]} {
+            puts [format "  registers alone %.3f to %.3f ns, skew %.3f ns" [tcl::mathfunc::min {*}$register_late] \
+                [tcl::mathfunc::max {*}$register_late] [expr {[tcl::mathfunc::max {*}$register_late] - [tcl::mathfunc::min {*}$register_late]}]]
+        }
     }
     if {$skew > $skew_limit} {
         puts [format "CLOCK REPORT FAIL: %s: clock %s skew %.3f ns over %.2f" $corner $name $skew $skew_limit]
