@@ -20,4 +20,4 @@ if {[info exists ::env(RDO_WIRES)] && $::env(RDO_WIRES)} {
         lappend options -display_option [list $control $value]
     }
 }
-save_image -width 2000 {*}$options $::env(RDO_PNG)
+save_image -width [expr {[info exists ::env(RDO_WIDTH)] ? $::env(RDO_WIDTH) : 2000}] {*}$options $::env(RDO_PNG)

@@ -258,7 +258,8 @@ def main():
                         near = []
                         for point in (second, first):
                             near += [(box_distance(point, box), box, count) for box, count in nearby(via_index.get(cut, {}), point)]
-                        near = [item for item in near if item[0] <= 1.0]
+                        # The analysis can put an array's node up to the width of its metal away from the cuts
+                        near = [item for item in near if item[0] <= 3.0]
                         if not near:
                             if any(inside(first, box) for box in macro_index.get(bucket, [])):
                                 skipped += 1

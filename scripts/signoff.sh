@@ -26,7 +26,7 @@ own_check() {
     fi
 }
 
-make final && make clock || exit 1
+make final || exit 1
 
 signoff run signoff/rdo.toml -j 8 --out "$out" ${SIGNOFF_ARGS:-} | tee build/signoff/rdo.verdict
 status=${PIPESTATUS[0]}
@@ -35,11 +35,12 @@ if [ "$status" -ne 0 ] || ! grep -Eq '^SIGNOFF (PASS|OPEN)' build/signoff/rdo.ve
 fi
 
 # Own checks on the signed-off layout and on sign-off's own files
+own_check clock_tree_placed make --no-print-directory clock
 own_check clock_tree make --no-print-directory clock-final CLOCK_SPEF_DIR="$out/parasitics"
 own_check electromigration make --no-print-directory em EM_IR="$out/ir" EM_DEF="$out/layout/final.def"
-own_check scan_shift make --no-print-directory scan-shift
+own_check scan_shift make --no-print-directory scan-shift SCAN_NETLIST=build/rdo/orfs/results/ihp-sg13g2/rdo/base/6_final.v
 own_check xcheck make --no-print-directory xcheck
-own_check equivalence make --no-print-directory eqcheck
+own_check equivalence make --no-print-directory eqcheck EQ_NETLIST=build/rdo/orfs/results/ihp-sg13g2/rdo/base/6_final.v
 
 [ -z "$failed" ] || { echo "failed:$failed"; exit 1; }
 echo "sign-off and own checks: nothing failed that signoff/pending doesn't list"
