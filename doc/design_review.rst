@@ -17,9 +17,7 @@ its ``+test=`` argument, a layout finding is covered by the record of a run in
 
 A row is marked "passes" when its bench run or model check passes on the
 RTL as committed (all twelve bench runs, the 8-bank bench and ``make model``
-pass). The layout rows wait for their runs: the block has been placed, but the
-region densities and the congestion map have not been read, and the clock tree
-and global routing have not been run.
+pass). A layout row is marked "passes" with the run that showed it.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +124,7 @@ and global routing have not been run.
        and the output buffers are placed in the south band. The first
        synthesis's area by unit sets the sizes.
      - first placement
-     - not run yet
+     - passes (placed at 70%, routed with no router marker, ``runs/first_route.rst``)
    * - R11
      - At the slow corner the SRAM hold is about 1.06 ns on data and mask and
        0.96 ns on address at a 0.15 ns clock slew, so most macro input nets
@@ -135,7 +133,7 @@ and global routing have not been run.
      - The macro clock offset is chosen from both the read path and the input
        hold, and the channels keep room for about 1,400 delay cells.
      - first clock tree
-     - not run yet
+     - passes (hold met at every corner after repair at the tree and at global route, whole sign-off run)
    * - R12
      - The strip beside the tag store is 185 um wide, not 267 um, and the
        quad's 440 or so vertical signals take 57% of its Metal2 and Metal4
@@ -143,7 +141,7 @@ and global routing have not been run.
      - low
      - That strip is kept free of cells.
      - first global route
-     - not run yet
+     - passes (no gcell edge short of tracks, no router marker, ``runs/first_route.rst``)
    * - R13
      - The trailer's truncation bit had no source, because head and count
        fill the tag-store field.

@@ -31,7 +31,9 @@ a core of about 4,015 x 1,342 um. The width is rounded up to whole sites
 (14 sites) from the west and east die edges and 7.56 um (two rows) from the
 north and south ones, so the rows and both track grids line up from the die
 origin. The core is 4,015.20 x 1,341.90 um (355 rows) and the die
-4,028.64 x 1,357.02 um.
+4,028.64 x 1,357.02 um. Since the first routed run this size is given in
+``flow/config.mk`` (``RDO_CORE_SIZE``), so that later netlists no longer move
+the SRAMs under the supply grid.
 
 Scan flip-flops replace the plain ones right after the floorplan is made, which
 takes the utilization from 61.8% to 70%, and placement with its repair buffers
@@ -43,14 +45,15 @@ Columns
 ==========================  ============  =====================================
 Part                        Width (um)    Derivation
 ==========================  ============  =====================================
-control column              220.32        area of its units with their scan
+control column              240           area of its units with their scan
                                           flip-flops, over the core height at a
                                           density of 0.65, plus a 24 um open
-                                          strip; at least 200
+                                          strip (221.76 with the frozen RTL); at
+                                          least 240, so that it no longer moves
 quad (each)                 949           the rest of the core in four, on the
                                           site grid
-SRAM column                 702.83        bank store width, flush with the
-                                          quad's east side
+SRAM column                 702.83        bank store width, at the quad's east
+                                          side or up to 50 um west of it (below)
 strip beside bank stores    246           quad width less the bank store
 strip beside the tag store  164           quad width less the tag store
 ==========================  ============  =====================================
@@ -89,7 +92,12 @@ SRAM placement
 ``flow/macro_place.tcl`` finds the macros by master and instance name
 (``g_bank[b].u_bank.u_store.u_macro`` and ``g_quad[q].u_tag_store.u_store.u_macro``),
 and places bank b in quad b / 4, slot b mod 4, at the positions above, fixed and
-on the 0.005 um manufacturing grid. Every signal pin of both macros lies on the
+on the 0.005 um manufacturing grid. A quad's column then moves west a site at a
+time until every edge of its SRAMs is at least a micron clear of the 10 um
+TopMetal1 straps. An SRAM edge under a strap let the SRAM grid's TopVia1 array
+overlap the rails' via stacks beside it, which the router reported as 349
+cut-spacing and cut-short markers. The strip that a column leaves free at its
+quad's east side is blocked. Every signal pin of both macros lies on the
 lower long edge (y = 0 in the LEF, Metal2), so R0 faces the pins south and MX
 north. Stores 0 and 1 thus face each other across channel A, stores 2 and 3
 across channel B, and the tag store faces the south band. Metal1 to Metal4 are
@@ -170,8 +178,16 @@ the tap and joined to it by 30 TopVia2 cuts.
 
 With the derated limits (0.42 of the LEF's), a 10 um TopMetal1 strap carries
 63 mA, a 10 um TopMetal2 strap 67 mA, a 12 um tap 80 mA, a tap's cut array
-126 mA and a 3 um Metal5 strap 2.5 mA. The drop and current at peak power are
-checked once the routed block has a workload.
+126 mA and a 3 um Metal5 strap 2.5 mA. At the workload's 162.8 mW the
+static drop was 1.13% and the most loaded strap, a TopMetal1 strap beside a
+VSS tap, carried 29.8 mA, 0.199 of the LEF's limit (first whole sign-off run,
+``runs/first_route.rst``). ``scripts/em_check.py`` reads each segment's
+current from sign-off's ``ir/`` folder and judges the straps (Metal5,
+TopMetal1, TopMetal2) and every via. The analysis sends an array's current
+through a few of its cuts, so neighbouring vias of one cut layer are judged as
+one array. The Metal1 rails are not straps and are left out of the limit; the
+most loaded rail segment, at the south edge, carried 0.37 mA, 0.84 of the
+LEF's limit for a 0.44 um rail.
 
 Clocking
 --------
@@ -180,8 +196,45 @@ Clocking
 pins. Up to placement both clocks are ideal. Clock gates are the instantiated
 ``sg13g2_slgcp_1`` cells of ``rdo_clock_gate``, kept through synthesis, and
 their test enable is joined to ``scan_en`` together with the scan flip-flops.
-The clock tree, its trunk rule and the early SRAM clock follow at the clock
-tree stage.
+At the clock tree stage ``flow/cts.tcl`` builds a trunk of ``sg13g2_buf_16``
+from the ``clk`` port to one tap in the control column and one in each quad,
+at the centre of that region's sinks, on a double-width, double-spacing rule.
+The trees behind the 756 clock gates are built first and the taps' trees
+after them, so that the upper trees balance the gated registers against the
+free ones; every cluster has at most eight sinks, the kit's fanout limit.
+After the tree the SRAM clock pins are hung on tree nets that reach them
+0.45 ns before the registers' mean arrival (never more than the skew limit
+less 0.1 ns below the latest register), which buys the SRAM read path its
+margin. ``flow/post_cts.tcl`` then reads the constraints again with the tree
+built, so that the port budgets count from the mean arrival, and repairs setup
+and hold at both corners. The taps' trees are balanced each in itself, but the trunks differ in length
+and the trees in depth, so after the tree buffers go in front of each early
+tap until its registers' mean arrival is within 0.05 ns of the latest tap's
+(four buffers at the control column, two or three at three of the quads).
+``scripts/clock_report.tcl`` measures the tree over all sinks, SRAM pins
+included (``make clock`` after the tree, ``make clock-final`` on the routed
+block with sign-off's SPEF). On the routed block it read, at the slow corner,
+a skew of 0.744 ns over all sinks, of which the registers alone spread
+0.370 ns, and an insertion delay of 2.79 ns; at the fast corner 0.396 and
+1.34 ns. The limits are 0.6 and 3.0 ns. The skew over all sinks is open: the
+SRAM clocks' lead, set on placement estimates, grew by 0.18 ns in routing,
+and taking it back would take the same from the SRAM read paths, which are the
+block's worst setup paths (+0.135 ns).
+
+Routing
+-------
+
+Signals use Metal2 to Metal5 on tracks at the cells' grid (0.48 um across,
+0.42 um up). Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of
+Metal4 and Metal5 out of its capacity, which leaves room for the pins and
+for the detailed router. Before it, a diode is placed beside every SRAM input
+and every gate that an SRAM output drives, because the SRAM abstracts carry
+no antenna values. Antennas are repaired after global and after detailed
+routing. After detailed routing ``flow/eco.tcl`` extracts the wires, repairs
+capacitance, slew, setup and hold on them with 15% of each limit in hand, and
+routes again only the nets it touched. Fill is ``sg13g2_fill_1`` and
+``sg13g2_fill_2`` alone, since decap cells under the wiring break Metal1
+spacing.
 
 Scan
 ----

@@ -16,6 +16,11 @@ the reference model share. The floorplan, power grid and clock tree are in
 *Umbrine-RDO floorplan*, and the bank's list protocol and its model check in
 *Umbrine-RDO bank*.
 
+The RTL is frozen at commit ``d93c921`` (the reset synchronizer's test bypass
+as a kit mux), the last change that the first routed runs called for. From
+there on an RTL change needs a reason from a report, a review or a failing
+test, and its commit message gives that reason.
+
 Sizes
 -----
 

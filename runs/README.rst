@@ -1,20 +1,38 @@
 Runs
-====
+=====
 
-Each run is from ``make place`` and ``make timing``, at the slow corner with
-ideal clocks. Area is the standard cell area after detailed placement.
+Placement runs come from ``make place`` and ``make timing`` at the slow corner
+with ideal clocks; area there is the standard cell area after detailed
+placement. Routed runs are judged by the sign-off command on the routed layout
+(every mode, slow and fast corners with extracted parasitics and 5% OCV), and
+WNS, TNS and hold are its worst over all modes and corners. Overflow is the
+count of gcell edges short of tracks after global routing, and DRC the
+router's markers, then the kit's deck's where it ran (router / deck). Area is the standard cell
+area and utilization of sign-off's placement check.
 
-========================  ==========  =========  =========  =========  ========  ====  ===========================
-Run                       stage       WNS (ns)   TNS (ns)   hold (ns)  overflow  DRC   area
-========================  ==========  =========  =========  =========  ========  ====  ===========================
-fences.rst (1)            global pl.  none       none       none       none      none  placeholder bank
-fences.rst (2)            global pl.  none       none       none       none      none  placeholder bank
-lift_regions.rst          placed      -10.213    -53059     not read   not read  none  placeholder bank
-lift_regions.rst (fixed)  placed      0.050      0.000      not read   not read  none  placeholder bank
-supply_taps.rst           floorplan   none       none       none       none      none  placeholder bank
-real_bank.rst             placed      0.121      0.000      -0.615     0.096     none  3,794,405 um2 with SRAMs, 70%
-========================  ==========  =========  =========  =========  ========  ====  ===========================
+=================================  ==========  =========  =========  =========  ========  ========  ===========================
+Run                                stage       WNS (ns)   TNS (ns)   hold (ns)  overflow  DRC       area
+=================================  ==========  =========  =========  =========  ========  ========  ===========================
+fences.rst (1)                     global pl.  none       none       none       none      none      placeholder bank
+fences.rst (2)                     global pl.  none       none       none       none      none      placeholder bank
+lift_regions.rst                   placed      -10.213    -53059     not read   not read  none      placeholder bank
+lift_regions.rst (fixed)           placed      0.050      0.000      not read   not read  none      placeholder bank
+supply_taps.rst                    floorplan   none       none       none       none      none      placeholder bank
+real_bank.rst                      placed      0.121      0.000      -0.615     0.096     none      3,794,405 um2 with SRAMs, 70%
+first_route.rst (whole run 1)      GDS         -0.333     -0.340     -0.795     0         0 / 0     2,324,825 um2, 75.5%
+first_route.rst (reset mux)        routed      not run    not run    not run    0         349       not read
+first_route.rst (column at 240)    routed      not run    not run    not run    0         378       not read
+signoff_run.rst (straps cleared)   GDS         met        0.000      met        0         0         not read
+signoff_run.rst (30% cap margin)   GDS         -0.590     -8.803     met        0         0         not read
+signoff_run.rst (ECO, 5% margins)  GDS         0.068      0.000      0.060      0         0         not read
+signoff_run.rst (whole run 2)      GDS         0.008      0.000      0.093      0         0 / 0     2,323,105 um2, 75.5%
+signoff_run.rst (trunk balance)    GDS         0.135      0.000      0.081      0         0 / 0     2,309,285 um2, 75.2%
+signoff_run.rst (whole run 4)      GDS         0.135      0.000      0.081      0         0 / 0     2,309,824 um2, 75.2%
+=================================  ==========  =========  =========  =========  ========  ========  ===========================
 
-No run has reached routing, so no DRC count exists yet. ``early_ports.rst``
-records the early sign-off run on the placed design of ``real_bank.rst``.
-``layout_place.png`` shows that placement.
+``first_route.rst`` records the first routed block and the fixes from its
+whole sign-off run, failed runs included. ``signoff_run.rst`` records the
+whole sign-off runs of ``make signoff`` and the runs between them, with the
+failing items and the report's lines. ``layout_final.png`` shows the routed
+block, ``layout_place.png`` an earlier placement, and ``signoff.csv`` holds
+the main figures that sign-off's record check compares against.

@@ -77,16 +77,17 @@ straps by a micron (``flow/macro_place.tcl``), and the core size is held at
 Before and after
 ----------------
 
-==================================  ==================  ======================
-Item                                first routed run    with the fixes (next3)
-==================================  ==================  ======================
-setup, func slow (ns)               -0.333              see runs/README.rst
-hold, shift and capture (ns)        -0.795              see runs/README.rst
-pins over capacitance limit         7                   see runs/README.rst
+==================================  ==================  =========================
+Item                                first routed run    whole run 4 (29194df)
+==================================  ==================  =========================
+setup, worst mode and corner (ns)   -0.333              +0.135
+hold, worst mode and corner (ns)    -0.795              +0.081
+pins over capacitance limit         7                   0
 crossings unlisted                  14,924              0
 router markers                      0                   0
-==================================  ==================  ======================
+==================================  ==================  =========================
 
 Not checked in this run: the project's own electromigration, clock, scan
-shift and equivalence scripts, which ran afterwards on the same files (see
-``runs/README.rst``).
+shift and equivalence scripts. They ran on the later whole runs
+(``signoff_run.rst``); the EM script, run afterwards on this run's ``ir/``
+folder, gave 0.199 of the LEF's limit.
