@@ -47,7 +47,7 @@ the RTL at 16 banks (frozen), the testbench with its reference model, coverage
 and mutants, constraints for the three modes, synthesis, floorplan, scan,
 clock tree, routing with an ECO on extracted wires, fill and GDS at full size,
 and the project's scan shift, X check, electromigration and equivalence
-scripts. The whole sign-off run ends SIGNOFF PASS (29 checks passed; record, frozen, rebuilt, levels and faults not applicable), and CI passed on a clean clone of commit 5d231ae in 21 minutes.
+scripts. The whole sign-off run ends SIGNOFF PASS (29 checks passed; record, frozen, rebuilt, levels and faults not applicable), and CI passed on clean clones of commits 5d231ae and 1a54923 in 21 and 20 minutes.
 
 Open: the clock skew over all sinks, SRAM pins included (0.744 ns against 0.6 at the slow corner, in `signoff/pending` as `clock_tree`). The 8-bank build is tested by `make bench8` but not laid out
 (its quads are narrower than the tag store). Hand-off views other than the
