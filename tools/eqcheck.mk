@@ -13,13 +13,13 @@ EQ_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 comma := ,
 EQ_LIBERTY_LIST = $(subst ' ','$(comma) ',$(patsubst %,'%',$(strip $(EQ_LIBERTY))))
 
-.PHONY: eqcheck eqcheck-bad
+.PHONY: equivalence equivalence-bad
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the resolved
 # work folder with the reference, the netlist copy and the synthesis stages one folder below. The stages
 # only guide the search, so a run without them proves as much.
 # Scan is held off (scan_en and test_mode at 0), and scan_out leaves the reference and the netlist copy.
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_WORK) && mkdir -p $(EQ_WORK)/in
 	gatesyn ref --top rdo_top $(addprefix --lib ,$(EQ_LIBERTY)) -G NUM_BANKS=$(NUM_BANKS) --remove-port scan_out \
 	    --findings $(EQ_WORK)/in/ref.findings --threads $(EQ_THREADS) -o $(EQ_WORK)/in/ref.v $(EQ_RTL) \
@@ -38,10 +38,10 @@ eqcheck: $(EQ_NETLIST)
 	    else echo "EQCHECK FAIL (exit $$status): see $(EQ_WORK)/eqcheck.out"; exit 1; fi
 
 # The gate before apb_pready given the opposite function: the check must find the difference
-eqcheck-bad: $(EQ_NETLIST)
+equivalence-bad: $(EQ_NETLIST)
 	mkdir -p $(DFT_BUILD)
 	python3 tests/dft/swap_gate.py --netlist $(EQ_NETLIST) -o $(DFT_BUILD)/eqcheck_bad.v
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck EQ_NETLIST=$(DFT_BUILD)/eqcheck_bad.v \
-	    EQ_WORK=$(EQ_WORK)_bad && { echo 'eqcheck-bad: the check passed a changed gate'; exit 1; } || true
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence EQ_NETLIST=$(DFT_BUILD)/eqcheck_bad.v \
+	    EQ_WORK=$(EQ_WORK)_bad && { echo 'equivalence-bad: the check passed a changed gate'; exit 1; } || true
 	@grep -h 'suspect' $(EQ_WORK)_bad/eqcheck.out | sed 's/.*diagnosis: //'
-	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQ_WORK)_bad/eqcheck.out && echo 'eqcheck-bad: difference found'
+	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQ_WORK)_bad/eqcheck.out && echo 'equivalence-bad: difference found'
