@@ -62,7 +62,7 @@ step early make early
 own_step clock_tree_placed make clock
 step layout signoff_step layout signoff/rdo.toml -j 8 --out build/signoff/rdo.layout --only \
     structure,equiv,crossings,placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
-own_step equivalence make eqcheck EQ_NETLIST=$final
+own_step equivalence make equivalence EQ_NETLIST=$final
 own_step scan_shift make scan-shift SCAN_NETLIST=$final
 own_step xcheck make xcheck
 

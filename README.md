@@ -34,7 +34,7 @@ Figures are from the whole sign-off run recorded in `runs/signoff_run.rst`
 | Static IR drop at peak power | 1.6% | 1.12% (13.5 mV) at 162.6 mW, fed at the ten TopMetal2 taps alone | whole run |
 | Supply electromigration | 0.42 of the LEF's DC limit | 0.200 (TopMetal1 beside a VSS tap, 30.0 mA) | `make em` on the whole run's `ir/` |
 | Router, DRC, LVS, antennas | clean | router 0 markers, DRC and LVS pass (extra rules not run), antennas pass | whole run |
-| Equivalence of the final netlist | proved | sign-off's equiv and rtl pass; eqcheck proves it against the RTL | whole run, `make eqcheck` |
+| Equivalence of the final netlist | proved | sign-off's equiv and rtl pass; the equivalence checker proves it against the RTL | whole run, `make equivalence` |
 | Scan | 16 chains within one flop, shift through every chain | 16 chains of 1,454 to 1,455, one lockup latch; shift passes on the routed netlist | `make scan-shift` |
 | Four-state check after reset | no unknown control output | passes on the RTL | `make xcheck` |
 | Size | about 95,000 placed cells (locked bound 190,000) | 100,801 placed (70,054 synthesized); 2.310 mm2 of cells, 75.2% of the core with the SRAMs | whole run |
@@ -73,7 +73,7 @@ unless `signoff/pending` lists its key.
 | `make clock`, `make clock-final` | skew and insertion delay after the tree, and on the routed block |
 | `make early` | the sign-off command's early run on the placed DEF |
 | `make signoff` | the whole sign-off run and the project's own checks (about 35 minutes) |
-| `make em`, `make scan-shift`, `make xcheck`, `make eqcheck` | the project's own checks, also run by `make signoff` |
+| `make em`, `make scan-shift`, `make xcheck`, `make equivalence` | the project's own checks, also run by `make signoff` |
 | `make bench`, `make bench8` | the testbench on the RTL, and on the 8-bank build |
 | `make model` | the bank protocol model check (needs the Debian package rumur; outside CI) |
 | `make ci` | all landing checks |
