@@ -53,7 +53,7 @@ place: floorplan
 
 # Clock tree, SRAM clocks and timing repair with the tree built
 cts: place
-	$(call staged,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/cts.tcl flow/post_cts.tcl \
+	$(call staged,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/cts.tcl flow/clock_procs.tcl flow/post_cts.tcl \
 	    flow/plan.tcl constraints/rdo_flow.sdc,\
 	    $(FLOW_CMD) do-cts,$(CTS_TREE_ARGS),$(RESULTS)/4_cts.odb)
 
@@ -86,7 +86,7 @@ grt: cts
 
 # Detailed routing, antenna repair, the ECO on extracted wires and fill cells
 route: grt
-	$(call staged,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/eco.tcl,\
+	$(call staged,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/eco.tcl flow/clock_procs.tcl,\
 	    $(FLOW_CMD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(RESULTS)/5_route.odb)
 
 # Metal fill, final report, netlist, DEF and the merged GDS

@@ -104,3 +104,6 @@ export ECO_CAP_MARGIN = 15
 export ECO_SLEW_MARGIN = 15
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ROUNDS = 3
+# The flow extracts at nominal RC: its clock skew read 0.642 ns where sign-off's slow corner read 0.744 ns on
+# the same layout, so SRAM clocks are held within 0.47 ns of the latest register here to stay within 0.55 there.
+export ECO_CLOCK_WINDOW = 0.47

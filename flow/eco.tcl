@@ -27,6 +27,66 @@ proc eco_violations {file} {
     return $limits
 }
 
+# SRAM clocks on the routed wires
+#
+# Routing slows the registers' clock more than the SRAMs' (0.25 ns against 0.08 to 0.28 ns at sign-off's
+# slow corner), so the SRAM lead chosen on estimates grows past what the skew limit leaves. An SRAM whose
+# clock pins arrive more than ECO_CLOCK_WINDOW before the latest register gets small buffers in front of its
+# clock buffer, one at a time until it is inside. The read paths of those SRAMs had 0.23 ns or more to give.
+source $::env(RDO_FLOW)/clock_procs.tcl
+
+proc eco_macro_clocks {} {
+    set block [ord::get_db_block]
+    set pad_master [[ord::get_db] findMaster sg13g2_buf_1]
+    set window $::env(ECO_CLOCK_WINDOW)
+    set_propagated_clock [all_clocks]
+    lassign [cts_walk [[$block findBTerm clk] getNet]] sinks repeated gated
+    set latest 0.0
+    set macros [dict create]
+    foreach iterm $sinks {
+        set arrival [get_property [get_pins [cts_name [$iterm getInst]]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend macros [$iterm getInst] $iterm
+        } else {
+            set latest [expr {max($latest, $arrival)}]
+        }
+    }
+    set floor [expr {$latest - $window}]
+    puts "eco clocks: latest register [format %.3f $latest] ns, SRAM clocks from [format %.3f $floor] ns"
+
+    set number 0
+    set pads {}
+    dict for {macro pins} $macros {
+        set pin [lindex $pins 0]
+        set arrival [get_property [get_pins [cts_name $macro]/[[$pin getMTerm] getName]] arrival_max_rise]
+        set first $arrival
+        set input [[[cts_driver [$pin getNet]] getInst] findITerm A]
+        set location [[$input getInst] getLocation]
+        set count 0
+        while {$arrival < $floor && $count < 6} {
+            set pad [cts_buffer $block $pad_master eco_clock_pad_buffer_$number {*}$location]
+            set net [odb::dbNet_create $block eco_clock_pad_$number]
+            $net setSigType CLOCK
+            set upstream [$input getNet]
+            $input disconnect
+            [$pad findITerm A] connect $upstream
+            [$pad findITerm X] connect $net
+            $input connect $net
+            lappend pads eco_clock_pad_buffer_$number
+            set input [$pad findITerm A]
+            set arrival [get_property [get_pins [cts_name $macro]/[[$pin getMTerm] getName]] arrival_max_rise]
+            incr number
+            incr count
+        }
+        if {$count} {
+            puts "eco clocks: [cts_name $macro] [format %.3f $first] to [format %.3f $arrival] ns with $count buffers"
+        }
+    }
+    if {[llength $pads]} {
+        set_dont_touch [get_cells $pads]
+    }
+}
+
 eco_extract 5_2_route_pre_eco
 set limits [eco_violations $reports/eco_before.txt]
 set setup [sta::worst_slack_cmd max]
@@ -49,6 +109,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
 
     global_route -start_incremental
+    if {$round == 1} {
+        eco_macro_clocks
+    }
     repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
     repair_timing -setup -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
     detailed_placement
