@@ -76,3 +76,4 @@ xcheck-bad:
 	@grep -q 'ERROR.* is x* in reset' $(XCHECK_WORK)_bad/xcheck.log && echo 'xcheck-bad: unknown outputs found without reset'
 
 include tools/eqcheck.mk
+include tools/bist.mk
