@@ -17,7 +17,8 @@ include flow/kit.mk
 FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks.tcl fastroute.tcl pins.tcl \
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
 
-.PHONY: all synth floorplan place cts clock clock-final em signoff grt route final timing check image early bench bench8 model ci clean
+.PHONY: all synth floorplan place cts clock clock-final em signoff grt route final timing check image early bench bench8 model ci clean \
+    pin-orders pin-orders-bad
 
 all: check timing
 
@@ -104,6 +105,22 @@ timing: place
 check: place
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
 	    --units $(BUILD)/synth/units.tsv --chains $(BUILD)/scan_chains.txt
+
+# Pin order tables of the routed block for its neighbours, included by the integration notes
+PIN_DEF ?= $(RESULTS)/6_final.def
+pin-orders:
+	python3 scripts/pin_orders.py --def $(PIN_DEF) --interface doc/interface.rst --out doc/pins
+
+# The pin check must fail on a pin out of the column order, a missing pin and a pin on the wrong edge
+pin-orders-bad:
+	@mkdir -p build
+	@if python3 scripts/pin_orders.py --def tests/cases/pins_misplaced.def --check-only > build/pin_orders_bad.log; \
+	then cat build/pin_orders_bad.log; echo 'pin-orders-bad: the misplaced pins passed'; exit 1; fi
+	@cat build/pin_orders_bad.log
+	@grep -q 'out of the column order .* col_hit\[130\] where col_hit\[100\] belongs' build/pin_orders_bad.log && \
+	    grep -q 'tag_id\[2\]: missing' build/pin_orders_bad.log && \
+	    grep -q 'ro_valid: on the west edge, expected south' build/pin_orders_bad.log && \
+	    echo 'pin-orders-bad: all three faults found' || { echo 'pin-orders-bad: a fault went unreported'; exit 1; }
 
 # Constraints and taps on the placed, stitched design
 EARLY_OUT ?= build/signoff/rdo.early
