@@ -18,7 +18,7 @@ FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
 
 .PHONY: all synth floorplan place cts clock clock-final em signoff grt route final timing check image early bench bench8 model ci clean \
-    pin-orders pin-orders-bad
+    pin-orders pin-orders-bad floorplan-image
 
 all: check timing
 
@@ -131,6 +131,13 @@ early: place
 image: place
 	env QT_QPA_PLATFORM=offscreen RDO_DEF=$(CURDIR)/$(RESULTS)/3_place.def RDO_PNG=$(CURDIR)/$(REPORTS)/place/layout.png \
 	    openroad -no_init -exit flow/layout_image.tcl
+
+# Small floorplan picture for the README, from the routed DEF and the floorplan's regions
+FLOORPLAN_PNG ?= runs/floorplan_small.png
+floorplan-image:
+	env QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd def_file=$(RESULTS)/6_final.def \
+	    -rd regions=$(RESULTS)/2_floorplan.def -rd lef='$(strip $(ADDITIONAL_LEFS))' \
+	    -rd output=$(FLOORPLAN_PNG) -r flow/floorplan_image.py
 
 # Testbench on the RTL, and on the 8-bank build
 bench:

@@ -34,5 +34,6 @@ signoff_run.rst (whole run 4)      GDS         0.135      0.000      0.081      
 whole sign-off run, failed runs included. ``signoff_run.rst`` records the
 whole sign-off runs of ``make signoff`` and the runs between them, with the
 failing items and the report's lines. ``layout_final.png`` shows the routed
-block, ``layout_place.png`` an earlier placement, and ``signoff.csv`` holds
+block, ``floorplan_small.png`` its floorplan at the README's size (``make
+floorplan-image``), ``layout_place.png`` an earlier placement, and ``signoff.csv`` holds
 the main figures that sign-off's record check compares against.

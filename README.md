@@ -8,7 +8,12 @@ of linked lists (one two-port 256x32 SRAM each, with four 64x64 tag stores),
 and on the second-level decision sends the event as a frame on a 32-bit
 valid/ready stream or frees it unread. Control and memory BIST are on APB.
 
-![Routed block](runs/layout_final.png)
+![Floorplan of the routed block](runs/floorplan_small.png)
+
+The control column lies at the west end, and each of the four quads carries
+its SRAM column (four bank stores and a tag store) at its east side, the bank
+logic in the channels between facing stores and its south band along the
+south edge. `make floorplan-image` draws the picture from the routed DEF.
 
 The sign-off command passes on the routed block (SIGNOFF PASS). One of the
 project's own targets is still open and stands in `signoff/pending`: the clock
@@ -70,6 +75,7 @@ unless `signoff/pending` lists its key.
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, each redone only when its inputs' content changes |
 | `make timing`, `make check`, `make image` | placed timing by unit, floorplan and scan targets, layout picture |
+| `make floorplan-image` | the floorplan picture above, from the routed DEF |
 | `make clock`, `make clock-final` | skew and insertion delay after the tree, and on the routed block |
 | `make early` | the sign-off command's early run on the placed DEF |
 | `make signoff` | the whole sign-off run and the project's own checks (about 35 minutes) |
