@@ -1,14 +1,17 @@
 Umbrine-RDO integration notes
 =============================
 
-Umbrine-RDO is one flat hard block below the pixel matrix, about 4,080 by
-1,360 um with the long side to the north. The matrix's 16 column buses and the
-tag broadcast meet it on the north edge, the command decoder and APB on the
-west edge, and the serializers, the core clock, the scan ports and the supply
-taps on the south edge. These notes give what the block needs from the chip
-and what it hands back. Port behaviour is in *Umbrine-RDO interface*, and the
-floorplan, the pin positions and the tap positions are in *Umbrine-RDO
+Umbrine-RDO is one flat hard block below the pixel matrix, 4,028.64 by
+1,357.02 um with the long side to the north. The matrix's 16 column buses and
+the tag broadcast meet it on the north edge, the command decoder, APB, the
+resets and the test controls on the west edge, and the serializers, the core
+clock, the scan ports and the supply taps on the south edge. These notes give
+what the block needs from the chip and what it hands back. Port behaviour is in
+*Umbrine-RDO interface*, and the floorplan and power grid are in *Umbrine-RDO
 floorplan*.
+
+.. image:: ../runs/floorplan_small.png
+   :alt: Floorplan of the routed block: control column at the west end, four quads with their SRAM columns
 
 Matrix
 ------
@@ -44,15 +47,37 @@ the block's rotation:
 A trigger may come in every cycle, and requests may come in every cycle and in
 any tag order. The trigger interface has no back-pressure.
 
-Clocks and test
----------------
+Clocks
+------
 
-``clk`` enters at the south centre. Inside the block its insertion delay is at
-most 3.0 ns and its skew at most 0.6 ns over all sinks, macros included. The
-chip balances that insertion delay against the matrix, and the Liberty view of
-each corner gives it. Every I/O budget counts from the clock at the block's own
-registers (the mean arrival at its port registers), not from the clock pin, so
-the neighbours' share of each budget below is counted from that arrival too.
+=========  ==========  =============  ============================================
+Clock      Frequency   Pin            Use
+=========  ==========  =============  ============================================
+``clk``    160 MHz     south centre   the core: banks, tag stores, trigger, drain,
+                                      registers and BIST
+``pclk``   40 MHz      west edge      the APB slave alone
+=========  ==========  =============  ============================================
+
+In functional operation ``pclk`` is asynchronous to ``clk``. Every register
+lies in the core domain, so each APB transfer crosses to ``clk`` and back
+through a four-phase handshake and takes about six ``pclk`` cycles. The chip
+needs no phase or frequency relation between the two clocks in this mode. In
+scan shift and capture the tester drives ``clk`` and ``pclk`` from one 40 MHz
+source, in phase, and the block is timed with both clocks at 25 ns in those
+modes.
+
+Inside the block the insertion delay of ``clk`` is limited to 3.0 ns and its
+skew to 0.6 ns over all sinks, macros included. On the routed block with the
+parasitics of whole sign-off run 4 (``make clock-final``) the insertion delay
+is 2.79 ns and the skew 0.744 ns at the slow corner. The skew is an open item,
+since the SRAM clocks lead the registers on purpose and routing moved the
+registers 0.18 ns later. The registers alone spread 0.370 ns. The chip
+balances the insertion delay against the matrix, and the Liberty view of each
+corner gives it.
+
+Every I/O budget counts from the clock at the block's own registers (the mean
+arrival at its port registers), not from the clock pin, so the neighbours'
+share of each budget below is counted from that arrival too.
 
 ============================ ============== ===============================
 Interface                    Clock          Outside the block, each way
@@ -64,24 +89,202 @@ APB                          ``pclk``       12 ns
 scan ports (shift, capture)  40 MHz         5 ns
 ============================ ============== ===============================
 
-``pclk`` is the 40 MHz APB clock, asynchronous to ``clk``. In scan shift and
-capture the tester drives ``clk`` and ``pclk`` from one 40 MHz source, in phase,
-and the block times them together in those modes. ``test_mode`` and ``scan_en``
-are held low in functional operation. ``test_mode`` bypasses the reset
-synchronizers, so the tester drives the resets directly. The 16 chains run from
-``scan_in[15:0]`` to ``scan_out[15:0]`` on the south edge.
-
-Supply
+Resets
 ------
 
+``rst_n`` resets the core and ``presetn`` the APB slave. Both are active low,
+asserted asynchronously and released through a two-stage synchronizer in their
+own domain, so the logic leaves reset at the second rising edge of its clock
+after the reset rises. The two may be asserted and released in any order and at
+any time.
+
+=========== ============= =========================================================
+Reset       Minimum low   Also resets, outside the block
+=========== ============= =========================================================
+``rst_n``   2 ``clk``     the matrix's column senders (their credits) and the
+            cycles        command decoder's tag count
+``presetn`` 2 ``pclk``    nothing
+            cycles
+=========== ============= =========================================================
+
+The minimum lengths hold for any start state and for both resets together
+(*Umbrine-RDO budgets*, Reset lengths). After ``rst_n`` rises the block
+initializes its stores for about 260 cycles (``STATUS.INIT_BUSY``), refuses
+every trigger meanwhile, and then returns 8 credits on each bus. The block
+starts disabled, so software sets ``CTRL.ENABLE`` once the stores are ready.
+While the core is in reset, and up to the second ``pclk`` edge after ``rst_n``
+rises, an APB access completes at once with ``apb_pslverr``.
+
+A chip reset thus asserts ``rst_n`` for at least 12.5 ns together with the
+senders' and the decoder's own resets, and holds the decoder's first trigger
+back by two ``clk`` edges after the release. ``presetn`` needs at least 50 ns
+and may follow the chip's APB reset alone.
+
+Scan test
+---------
+
+The block carries 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``
+on the south edge. Chains 4q to 4q+3 lie under quad q, which holds most of
+their flops, and the control column's flops stand at the heads of all chains.
+Every flip-flop is a scan flip-flop, and ``scan_en`` also enables every clock
+gate, so every flop shifts in shift mode.
+
+=========  ==============  ============  ===========================================
+Mode       ``test_mode``   ``scan_en``   Clocks and resets
+=========  ==============  ============  ===========================================
+func       0               0             ``clk`` 160 MHz, ``pclk`` 40 MHz,
+                                         asynchronous, resets through the
+                                         synchronizers
+shift      1               1             ``clk`` and ``pclk`` from one 40 MHz
+                                         source in phase, ``rst_n`` and
+                                         ``presetn`` held high
+capture    1               0             40 MHz, with ``clk`` and ``pclk`` pulsed
+                                         in separate capture cycles
+=========  ==============  ============  ===========================================
+
+``test_mode`` bypasses the reset synchronizers, so in shift and capture the
+resets reach the clear pins directly. The tester changes ``rst_n`` and
+``presetn`` only while the clocks are stopped. In the routed block the chains
+hold 1,455 flops (chain 0) and 1,454 flops (chains 1 to 15), 23,265 in all, so
+one load takes 1,455 shift cycles, or 36.4 us at 40 MHz, and the unload of one
+pattern overlaps the load of the next. Chain 0 starts with the 56 ``pclk``
+flops of the APB slave and passes to the ``clk`` flops through one lockup latch
+(``scan_lockup_0``, open while ``pclk`` is low), which is why the two clocks
+must shift in phase. The chain order (chain, position from ``scan_in``, flop,
+clock) comes with the routed block. ``make scan-shift`` shifts a random pattern
+through all 16 chains of the routed netlist and reads every flop back in that
+order; it passes (16 chains, 23,265 flops, 28 s).
+
+In functional operation ``test_mode`` and ``scan_en`` must be held low. Each
+``scan_out`` is driven by the last flop of its chain through a buffer, so it
+toggles in functional operation as well.
+
+BIST
+----
+
+BIST runs a March C- test over all 20 macros at once from the APB registers.
+It overwrites every macro, so the block must be idle with no tag in use first.
+
+=======  ===============  ====  ==================================================
+Offset   Register         Type  Bits used here
+=======  ===============  ====  ==================================================
+0x004    CTRL             RW    bit 0 ENABLE
+0x008    STATUS           RO    bit 2 BIST_BUSY, bit 3 BIST_DONE, bit 4 BIST_FAIL,
+                                bit 5 IDLE
+0x00C    BIST_START       WO    bit 0 starts BIST
+0x010    BIST_FAIL        RO    bit m for macro m: 0 to 15 the bank stores in bank
+                                order, 16 to 19 the tag stores in quad order
+=======  ===============  ====  ==================================================
+
+The sequence:
+
+#. Write 0 to CTRL. From then on every trigger is refused.
+#. Let the decoder send the second-level decision of every tag still in use,
+   and let the serializers take every frame.
+#. Read STATUS until IDLE (bit 5) is set. IDLE also needs every bus to hold its
+   8 credits.
+#. Write 1 to BIST_START. If the block was not idle, the write ends with
+   ``apb_pslverr`` and nothing starts.
+#. Read STATUS until BIST_BUSY (bit 2) is clear and BIST_DONE (bit 3) is set.
+   A run takes about 3,000 ``clk`` cycles, which includes the initialization
+   of the bank stores that follows the test.
+#. Read BIST_FAIL (bit 4) of STATUS, and where it is set, BIST_FAIL for the
+   failing macros.
+#. Write 1 to CTRL to take triggers again.
+
+After a clean run STATUS reads 0x0000_0028 (IDLE and BIST_DONE), and after a
+run with a failing macro 0x0000_0038. The next start clears BIST_DONE and
+every BIST_FAIL bit. No credit is granted after BIST, because the senders keep
+theirs through it, and a BIST_START write while BIST runs ends with
+``apb_pslverr``. The testbench's BIST runs pass on the routed netlist
+(``make bist-final``): the clean run and the runs with a stuck cell in the
+macros of masks 0xAAAAA and 0x55555, where BIST_FAIL reads exactly the mask.
+
+Supply and power
+----------------
+
 The block is fed only at its five VDD and five VSS taps on TopMetal2 along the
-south edge, and its own grid uses Metal5, TopMetal1 and TopMetal2. It uses every
-layer up to TopMetal2, so no chip wire may cross it. The block's share of the
-static drop is 1.6% of 1.2 V (19.2 mV) at peak power on each rail, counted from
-the taps inward. The chip's drop up to the taps adds to it, so the chip grid
-must keep its own drop within what the chip's limit leaves. The taps carry the
-block's whole current, and *Umbrine-RDO budgets* gives the electromigration
-limits that set their width.
+south edge, and its own grid uses Metal1, Metal5, TopMetal1 and TopMetal2. It
+uses every layer up to TopMetal2, so no chip wire may cross it. The block's
+share of the static drop is 1.6% of 1.2 V (19.2 mV) at peak power on each rail,
+counted from the taps inward. The chip's drop up to the taps adds to it, so the
+chip grid must keep its own drop within what the chip's limit leaves. The taps
+carry the block's whole current, and *Umbrine-RDO budgets* gives the
+electromigration limits that set their width. Each tap is fed from the south
+by a chip TopMetal2 wire that meets it at the die edge. ``make pin-orders``
+gives their positions from the routed DEF.
+
+.. include:: pins/supply.rst
+
+Peak power is that of the sustained workload on the final netlist. It sets the
+static drop on both rails and the current that each tap carries.
+
+.. admonition:: To be filled from the sign-off run
+
+   Peak power, the static drop on VDD and VSS, and the DC current of each of
+   the ten taps above, as ``make power-report`` writes them from the IR
+   analysis of the whole sign-off run. No figure for them is given here until
+   then.
+
+Abstract view
+-------------
+
+The chip places the block from its abstract, a LEF macro that ``make views``
+builds from the routed block. It holds the outline, every signal pin on its
+layer as the tables below give it (Metal2 on the north and south edges, Metal3
+on the west edge, shapes of 0.20 by 0.72 um at the die edge), the ten supply
+taps as pins of VDD and VSS on TopMetal2, and obstructions over the whole
+outline on every layer that the block uses. The chip therefore routes nothing
+over the block, reaches each signal pin from beyond the die edge on the pin's
+layer, and reaches the taps on TopMetal2 from the south.
+
+Metal fill
+----------
+
+The block carries no metal fill and no fill exclusion. The merged GDS of the
+routed block (``make final``) holds no shape on any filler layer, nor on any
+nofill layer or NoMetFiller, so the chip's fill must cover the block's area as
+well as its surroundings. The kit's density rules apply to the whole chip, and
+their 800 by 800 um windows fall across the block's edges and inside it. The
+block cannot be left out of the fill either, because a GatPoly:nofill area may
+be at most 400 by 400 um (GFil.i), while the block is 4,029 by 1,357 um.
+
+The chip's fill must bring every layer within these limits, from *SG13G2
+Layout Rules* (Rev. 0.4), sections 5.6, 5.9, 5.16, 5.17, 5.18, 5.22, 5.23, 5.25
+and 5.26:
+
+=============  ========================  =========================  ===============================
+Layer          Global density            Any 800 x 800 um window    Fill shapes
+=============  ========================  =========================  ===============================
+Activ          35% to 55%                25% to 65%                 1 to 5 um wide, 0.42 um apart,
+               (AFil.g, AFil.g1)         (AFil.g2, AFil.g3)         1.10 um from Cont and GatPoly,
+                                                                    0.42 um from Activ, 1.00 um
+                                                                    from NWell (AFil.a to AFil.d)
+GatPoly        at least 15% (GFil.g)                                0.70 to 5 um wide, 0.80 um
+                                                                    apart, 1.10 um from Activ,
+                                                                    GatPoly, Cont and the implant
+                                                                    layers (GFil.a to GFil.d)
+Metal1         35% to 60% (M1.j, M1.k)   25% to 75%                 1 to 5 um wide, 0.42 um apart
+                                         (MFil.h, MFil.k)           and from Metal1 (MFil.a1 to
+                                                                    MFil.c)
+Metal2 to      35% to 60% (Mn.j, Mn.k)   25% to 75%                 as Metal1, from the same layer
+Metal5                                   (MFil.h, MFil.k)
+TopMetal1      25% to 70% (TM1.c,                                   5 to 10 um wide, 3 um apart
+               TM1.d)                                               and from TopMetal1 (TM1Fil.a
+                                                                    to TM1Fil.c)
+TopMetal2      25% to 70% (TM2.c,                                   5 to 10 um wide, 3 um apart
+               TM2.d)                                               and from TopMetal2 (TM2Fil.a
+                                                                    to TM2Fil.c)
+=============  ========================  =========================  ===============================
+
+The block needs no keep-out of its own. The fill keeps its rule spacing from
+the block's shapes like from any other, and on TopMetal2 that includes the
+taps and the chip's wires to them. The kit's KLayout density deck checks the
+same rules under the same names, the windows of each metal as M1Fil.h to
+M5Fil.k. Note that
+the block was extracted and signed off without fill, so the chip's timing
+must be run again with the fill in. Neither the block's own coverage nor the
+effect of the fill on its timing has been checked.
 
 Pin order
 ---------
@@ -114,31 +317,71 @@ The matrix owner takes the north edge. The column groups follow the matrix's
 column order, so the wires of a bus do not cross those of another. The
 serializer owner takes the readout stream at the south centre. It is a
 valid/ready stream of 32-bit words, at most one a cycle, in which a frame
-(header, hits, trailer) never interleaves with another. The exact pin
-positions are those of the abstract LEF, which the hand-off holds.
+(header, hits, trailer) never interleaves with another.
+
+``make pin-orders`` writes the tables below from the routed DEF and names
+that DEF and its hash at the head of each table's source. The same run checks
+the DEF against the port table of *Umbrine-RDO interface* (Ports), and fails
+unless every bit is present, on its edge, and the north edge is in exactly the
+order above. Positions are the pin
+centres in die coordinates, and the pitch is the distance to the previous pin
+of the table. The abstract LEF carries the same positions.
+
+North edge, column groups
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: pins/north_groups.rst
+
+North edge, every pin
+~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: pins/north.rst
+
+South edge, readout stream and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: pins/south.rst
+
+South edge, scan ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: pins/scan.rst
+
+West edge
+~~~~~~~~~
+
+.. include:: pins/west.rst
 
 Hand-off
 --------
 
-================= =========================================================
-View              Contents
-================= =========================================================
-routed block      the final database of the layout flow
-abstract          LEF with the outline, pins and obstructions
-Liberty           one view at each corner: slow (1.08 V, 125 C), typical
-                  (1.2 V, 25 C) and fast (1.32 V)
-netlist           the final gate-level Verilog, with scan chains
-SPEF              extracted parasitics, maximum RC for the slow corner and
-                  minimum RC for the fast one
-SDC               one file for each mode: ``func``, ``shift``, ``capture``
-GDS               the layout merged with the kit's cells and macros
-IR report         static drop on VDD and VSS at peak power
-EM report         current of every strap and via against the limits of
-                  *Umbrine-RDO budgets*, at peak power
-================= =========================================================
+=================== ===================== =============================================
+View                Made by               Contents
+=================== ===================== =============================================
+routed block        ``make final``        the final database of the layout flow, and
+                                          its DEF
+abstract            ``make views``        LEF with the outline, pins and obstructions
+Liberty             ``make views``        one view at each corner: slow (1.08 V,
+                                          125 C), typical (1.2 V, 25 C) and fast
+                                          (1.32 V)
+netlist             ``make final``        the final gate-level Verilog, with scan
+                                          chains
+scan chain order    the layout flow       chain, position from ``scan_in``, flop and
+                                          clock of every scan flop
+SPEF                sign-off run          extracted parasitics, maximum RC for the
+                                          slow corner and minimum RC for the fast one
+SDC                 the project           one file for each mode: ``func``,
+                                          ``shift``, ``capture``
+GDS                 ``make final``        the layout merged with the kit's cells and
+                                          macros, without metal fill
+pin tables          ``make pin-orders``   the tables of these notes
+IR and EM report    ``make power-report`` static drop on VDD and VSS and the current of
+                                          every strap, via and tap against the limits
+                                          of *Umbrine-RDO budgets*, at peak power
+=================== ===================== =============================================
 
 The kit's fast corners differ in temperature (-40 C for the standard cells,
 -55 C for the SRAMs), so the fast view pairs the two as the kit gives them.
-Peak power is that of the sustained workload on the final netlist. The make
-targets that build each view are listed in the README. None of these views has
-been built yet.
+The layout flow has built the routed block, netlist, scan chain order and GDS, and the
+whole sign-off run the SPEF. The abstract, the Liberty views and the power
+report had not been built for these notes.

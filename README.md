@@ -30,7 +30,7 @@ Figures are from the whole sign-off run recorded in `runs/signoff_run.rst`
 |---|---|---|---|
 | Sustained ingest | 8,000 hits a kcycle or more | 8,000 | bench `test=workload`, whole run |
 | Testbench on RTL and netlists | every run passes | 12 of 12 on RTL; gate-level from three random starts and all ones on both netlists | whole run (bench, gatesim) |
-| BIST on the final netlist | passes | passes (`test=bist` and both fault runs in gatesim) | whole run |
+| BIST on the final netlist | passes | passes (`test=bist` and both fault runs in gatesim); on the simulator 3 of 3 runs in 43 s | whole run, `make bist-final` |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches, no exclusion | whole run |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | `build/signoff/mut3` on commit 108cf43 |
 | Bank protocol model check | no error, under 5 minutes | no error, 3 min 21 s | `make model` |
@@ -80,6 +80,7 @@ unless `signoff/pending` lists its key.
 | `make early` | the sign-off command's early run on the placed DEF |
 | `make signoff` | the whole sign-off run and the project's own checks (about 35 minutes) |
 | `make em`, `make scan-shift`, `make xcheck`, `make eqcheck` | the project's own checks, also run by `make signoff` |
+| `make bist-final`, `make pin-orders` | the bench's BIST runs on the routed netlist, and the pin order tables of the integration notes, checked against the interface |
 | `make bench`, `make bench8` | the testbench on the RTL, and on the 8-bank build |
 | `make model` | the bank protocol model check (needs the Debian package rumur; outside CI) |
 | `make ci` | all landing checks |
