@@ -8,7 +8,12 @@ of linked lists (one two-port 256x32 SRAM each, with four 64x64 tag stores),
 and on the second-level decision sends the event as a frame on a 32-bit
 valid/ready stream or frees it unread. Control and memory BIST are on APB.
 
-![Routed block](runs/layout_final.png)
+![Floorplan of the routed block](runs/floorplan_small.png)
+
+The control column lies at the west end, and each of the four quads carries
+its SRAM column (four bank stores and a tag store) at its east side, the bank
+logic in the channels between facing stores and its south band along the
+south edge. `make floorplan-image` draws the picture from the routed DEF.
 
 The sign-off command passes on the routed block (SIGNOFF PASS). One of the
 project's own targets is still open and stands in `signoff/pending`: the clock
@@ -25,7 +30,7 @@ Figures are from the whole sign-off run recorded in `runs/signoff_run.rst`
 |---|---|---|---|
 | Sustained ingest | 8,000 hits a kcycle or more | 8,000 | bench `test=workload`, whole run |
 | Testbench on RTL and netlists | every run passes | 12 of 12 on RTL; gate-level from three random starts and all ones on both netlists | whole run (bench, gatesim) |
-| BIST on the final netlist | passes | passes (`test=bist` and both fault runs in gatesim) | whole run |
+| BIST on the final netlist | passes | passes (`test=bist` and both fault runs in gatesim); on the simulator 3 of 3 runs in 43 s | whole run, `make bist-final` |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches, no exclusion | whole run |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | `build/signoff/mut3` on commit 108cf43 |
 | Bank protocol model check | no error, under 5 minutes | no error, 3 min 21 s | `make model` |
@@ -70,10 +75,12 @@ unless `signoff/pending` lists its key.
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, each redone only when its inputs' content changes |
 | `make timing`, `make check`, `make image` | placed timing by unit, floorplan and scan targets, layout picture |
+| `make floorplan-image` | the floorplan picture above, from the routed DEF |
 | `make clock`, `make clock-final` | skew and insertion delay after the tree, and on the routed block |
 | `make early` | the sign-off command's early run on the placed DEF |
 | `make signoff` | the whole sign-off run and the project's own checks (about 35 minutes) |
 | `make em`, `make scan-shift`, `make xcheck`, `make equivalence` | the project's own checks, also run by `make signoff` |
+| `make bist-final`, `make pin-orders` | the bench's BIST runs on the routed netlist, and the pin order tables of the integration notes, checked against the interface |
 | `make bench`, `make bench8` | the testbench on the RTL, and on the 8-bank build |
 | `make model` | the bank protocol model check (needs the Debian package rumur; outside CI) |
 | `make ci` | all landing checks |
