@@ -12,12 +12,14 @@ export FLOW_HOME
 
 include tools/tools.mk
 include tools/scan.mk
+include tools/views.mk
 include flow/kit.mk
 
 FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks.tcl fastroute.tcl pins.tcl \
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
 
-.PHONY: all synth floorplan place cts clock clock-final em signoff grt route final timing check image early bench bench8 model ci clean
+.PHONY: all synth floorplan place cts clock clock-final em signoff grt route final timing check image early bench bench8 model ci clean \
+    views views-check views-check-bad
 
 all: check timing
 
@@ -93,6 +95,76 @@ route: grt
 final: route
 	$(call staged,final,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk,\
 	    $(FLOW_CMD) do-finish do-gds,,$(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v)
+
+# Views of the routed block for the chip: GDS, abstract, netlists, and parasitics, timing models and constraints
+VIEWS := $(BUILD)/views
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+SC_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+export TYP_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(KIT)/sg13g2_sram/lib/$(SRAM_2P)_typ_1p20V_25C.lib \
+                       $(KIT)/sg13g2_sram/lib/$(SRAM_1P)_typ_1p20V_25C.lib
+# Corner, its libraries, and its capacitance against the platform's nominal extraction rules, as sign-off extracts
+VIEWS_CORNERS = slow_1p08V_125C:SLOW_LIB_FILES:1.12 typ_1p20V_25C:TYP_LIB_FILES:1.00 fast_1p32V_m40C:FAST_LIB_FILES:0.88
+VIEWS_MODES = func:constraints/rdo_func.sdc shift:constraints/rdo_shift.sdc capture:constraints/rdo_capture.sdc
+VIEWS_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+VIEWS_SCRIPTS = scripts/views.sh flow/views_layout.tcl flow/views_corner.tcl flow/views_sdc.tcl tools/views.mk \
+    constraints/rdo_func.sdc constraints/rdo_shift.sdc constraints/rdo_capture.sdc
+
+views:
+	$(call staged,views,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(VIEWS_SCRIPTS),\
+	    env VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_GDS=$(RESULTS)/6_final.gds VIEWS_DIR=$(VIEWS) \
+	    VIEWS_CMD="$(VIEWS_CMD)" VIEWS_RULES=$(VIEWS_RULES) VIEWS_FUNC_SDC=constraints/rdo_func.sdc \
+	    VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_MODES="$(VIEWS_MODES)" bash scripts/views.sh,\
+	    $(VIEWS_CORNERS) $(VIEWS_MODES) $(TYP_LIB_FILES) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(VIEWS)/files.txt)
+
+# Readback: the abstract and each model as a macro in OpenROAD against the netlists, the slow model's port figures
+# beside the routed block's, and each mode's constraints read on the netlist
+VIEWS_CHECK := $(VIEWS)/check
+VIEWS_READBACK = TECH_LEF=$(TECH_LEF) VIEWS_SDC=scripts/views_readback.sdc \
+    VIEWS_OBS_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2" VIEWS_SUPPLY_LAYER=TopMetal2 \
+    VIEWS_SUPPLY_TAPS=5 openroad -no_init -exit -threads $(VIEWS_THREADS) scripts/views_readback.tcl
+VIEWS_SDC_CHECK = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
+    openroad -no_init -exit -threads $(VIEWS_THREADS) scripts/views_sdc_check.tcl
+
+views-check: views
+	rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    env VIEWS_LEF=$(VIEWS)/rdo_top.lef VIEWS_LIB=$(VIEWS)/lib/rdo_top_$$corner.lib VIEWS_NETLIST=$(VIEWS)/rdo_top.v \
+	        VIEWS_PG_NETLIST=$(VIEWS)/rdo_top_pg.v VIEWS_OUT=$(VIEWS_CHECK)/$$corner $(VIEWS_READBACK) \
+	        > $(VIEWS_CHECK)/$$corner.log 2>&1; status=$$?; grep -E '^readback|^READBACK' $(VIEWS_CHECK)/$$corner.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+	env VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_LIBS="$(SLOW_LIB_FILES)" VIEWS_SPEF=$(VIEWS)/spef/slow_1p08V_125C.spef \
+	    VIEWS_SDC=scripts/views_readback.sdc VIEWS_OUT=$(VIEWS_CHECK)/block $(VIEWS_CMD) scripts/views_block.tcl \
+	    > $(VIEWS_CHECK)/block.log 2>&1 || { tail -n 20 $(VIEWS_CHECK)/block.log; exit 1; }
+	python3 scripts/views_compare.py --block $(VIEWS_CHECK)/block.figures --block-pins $(VIEWS_CHECK)/block.pins \
+	    --abstract-pins $(VIEWS_CHECK)/slow_1p08V_125C.pins --slow $(VIEWS_CHECK)/slow_1p08V_125C.figures \
+	    --typ $(VIEWS_CHECK)/typ_1p20V_25C.figures --fast $(VIEWS_CHECK)/fast_1p32V_m40C.figures \
+	    > $(VIEWS_CHECK)/compare.txt; status=$$?; cat $(VIEWS_CHECK)/compare.txt; exit $$status
+	for mode in func shift capture; do \
+	    env VIEWS_NETLIST=$(VIEWS)/rdo_top.v VIEWS_SDC=$(VIEWS)/sdc/rdo_top_$$mode.sdc $(VIEWS_SDC_CHECK) \
+	        > $(VIEWS_CHECK)/sdc_$$mode.log 2>&1; status=$$?; grep -E '^SDC READ|^clocks' $(VIEWS_CHECK)/sdc_$$mode.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Each readback check must fail on its bad case: a broken abstract and model, figures that disagree, and
+# constraints that name a missing port
+VIEWS_BAD := tests/cases/views_bad
+views-check-bad:
+	@mkdir -p $(VIEWS_CHECK)_bad
+	@env VIEWS_LEF=$(VIEWS_BAD)/rdo_top.lef VIEWS_LIB=$(VIEWS_BAD)/rdo_top.lib VIEWS_NETLIST=$(VIEWS_BAD)/rdo_top.v \
+	    VIEWS_PG_NETLIST=$(VIEWS_BAD)/rdo_top_pg.v VIEWS_OUT=$(VIEWS_CHECK)_bad/abstract $(VIEWS_READBACK) \
+	    > $(VIEWS_CHECK)_bad/abstract.log 2>&1 && { echo 'views-check-bad: the readback passed a broken abstract'; exit 1; } || true
+	@grep '^READBACK FAIL' $(VIEWS_CHECK)_bad/abstract.log
+	@python3 scripts/views_compare.py --block $(VIEWS_BAD)/block.figures --block-pins $(VIEWS_BAD)/block.pins \
+	    --abstract-pins $(VIEWS_BAD)/abstract.pins --slow $(VIEWS_BAD)/slow.figures --typ $(VIEWS_BAD)/typ.figures \
+	    --fast $(VIEWS_BAD)/fast.figures > $(VIEWS_CHECK)_bad/compare.txt && \
+	    { echo 'views-check-bad: the comparison passed figures that disagree'; exit 1; } || true
+	@grep 'VIEWS COMPARE FAIL' $(VIEWS_CHECK)_bad/compare.txt
+	@env VIEWS_NETLIST=$(VIEWS_BAD)/rdo_top.v VIEWS_SDC=$(VIEWS_BAD)/rdo_top_func.sdc $(VIEWS_SDC_CHECK) \
+	    > $(VIEWS_CHECK)_bad/sdc.log 2>&1 && { echo 'views-check-bad: constraints with a missing port read cleanly'; exit 1; } || true
+	@grep '^SDC READ FAIL' $(VIEWS_CHECK)_bad/sdc.log
+	@echo 'views-check-bad: every bad case failed'
 
 # Placed timing at the slow corner, worst paths by unit
 timing: place

@@ -50,9 +50,9 @@ and the project's scan shift, X check, electromigration and equivalence
 scripts. The whole sign-off run ends SIGNOFF PASS (29 checks passed; record, frozen, rebuilt, levels and faults not applicable), and CI passed on clean clones of commits 5d231ae and 1a54923 in 21 and 20 minutes.
 
 Open: the clock skew over all sinks, SRAM pins included (0.744 ns against 0.6 at the slow corner, in `signoff/pending` as `clock_tree`). The 8-bank build is tested by `make bench8` but not laid out
-(its quads are narrower than the tag store). Hand-off views other than the
-GDS, DEF, netlist, SPEF and SDC of the flow (the block's LEF and Liberty) are
-not built yet.
+(its quads are narrower than the tag store). The views for the chip (`make
+views`) are read back by `make views-check` (`runs/views_readback.rst`) but
+are not part of CI.
 
 ## Use
 
@@ -76,6 +76,8 @@ unless `signoff/pending` lists its key.
 | `make em`, `make scan-shift`, `make xcheck`, `make eqcheck` | the project's own checks, also run by `make signoff` |
 | `make bench`, `make bench8` | the testbench on the RTL, and on the 8-bank build |
 | `make model` | the bank protocol model check (needs the Debian package rumur; outside CI) |
+| `make views` | the block's views for the chip from `6_final.odb` into `build/rdo/views/`: GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty at the slow, typical and fast corners, and each mode's SDC |
+| `make views-check`, `make views-check-bad` | the readback of the views in OpenROAD against the netlists and the routed block's timing, and its bad cases |
 | `make ci` | all landing checks |
 
 The project needs the installed `signoff` command (only its SIGNOFF PASS
