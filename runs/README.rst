@@ -33,6 +33,7 @@ signoff_run.rst (whole run 4)      GDS         0.135      0.000      0.081      
 ``first_route.rst`` records the first routed block and the fixes from its
 whole sign-off run, failed runs included. ``signoff_run.rst`` records the
 whole sign-off runs of ``make signoff`` and the runs between them, with the
-failing items and the report's lines. ``layout_final.png`` shows the routed
+failing items and the report's lines. ``views_readback.rst`` records the views for the chip and
+their readback. ``layout_final.png`` shows the routed
 block, ``layout_place.png`` an earlier placement, and ``signoff.csv`` holds
 the main figures that sign-off's record check compares against.
