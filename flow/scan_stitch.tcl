@@ -49,6 +49,49 @@ proc is_tie {master} {
     return [expr {[$master findMTerm L_HI] ne "NULL" || [$master findMTerm L_LO] ne "NULL"}]
 }
 
+# A net that is low while the reset ports are low: through buffers, inverters, the bypass muxes
+# and flops that those ports clear. A tie or any other driver means no reset.
+proc reset_low {net low} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set key "$net $low"
+    if {[dict exists $::reset_seen $key]} {
+        return [dict get $::reset_seen $key]
+    }
+    dict set ::reset_seen $key 0
+    set result 0
+    set port ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set port [$bterm getName]
+        }
+    }
+    set driver [output_iterm $net]
+    if {$port ne ""} {
+        set result [expr {$low && $port in $::reset_ports}]
+    } elseif {$driver ne ""} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$driver getMTerm] getName]
+        if {[string match sg13g2_mux2_* $master]} {
+            set result [expr {[reset_low [[$inst findITerm A0] getNet] $low]
+                              && [reset_low [[$inst findITerm A1] getNet] $low]}]
+        } elseif {[$inst findITerm RESET_B] ne "NULL" && $pin in {Q Q_N}} {
+            set result [expr {($pin eq "Q") == $low && [reset_low [[$inst findITerm RESET_B] getNet] 1]}]
+        } elseif {[regexp {^sg13g2_(buf|dlygate\w*|inv)_\d+$} $master -> kind]} {
+            set result [reset_low [[$inst findITerm A] getNet] [expr {$kind eq "inv" ? !$low : $low}]]
+        }
+    }
+    dict set ::reset_seen $key $result
+    return $result
+}
+
+proc cleared_by_reset {inst} {
+    set iterm [$inst findITerm RESET_B]
+    return [expr {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [reset_low [$iterm getNet] 1]}]
+}
+
 # Clock port behind a clock pin, through buffers, inverters and clock gates; an odd
 # count of inversions is returned as an error, since chains assume rising edges.
 proc clock_root {net} {
@@ -265,8 +308,11 @@ foreach domain $domains {
 }
 
 # Chain order: pool share, then the stripe, north to south towards scan_out
+set ::reset_ports [env_or SCAN_RESET_PORTS {rst_n presetn}]
+set ::reset_seen [dict create]
 set chains {}
 set taken 0
+set moved_ends 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set stripe [lindex $stripes $chain]
     set share [expr {[lindex $length $chain] - [llength $stripe]}]
@@ -279,6 +325,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [lmap item [lsort -integer -index 0 [lmap inst $order {
         list [dict get $rank [dict get $clock_of $inst]] $inst
     }]] { lindex $item 1 }]
+
+    # scan_out must be known from reset on, so a chain whose walk ends on a flop without reset ends instead
+    # on the nearest flop of the same clock that reset clears
+    set last [lindex $order end]
+    if {![cleared_by_reset $last]} {
+        lassign [dict get $::scan_location $last] last_x last_y
+        set end -1
+        set best 0
+        for {set index 0} {$index < [llength $order] - 1} {incr index} {
+            set inst [lindex $order $index]
+            if {[dict get $clock_of $inst] ne [dict get $clock_of $last] || [dict exists $first_stages $inst]
+                || ![cleared_by_reset $inst]} {
+                continue
+            }
+            lassign [dict get $::scan_location $inst] x y
+            set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+            if {$end < 0 || $distance < $best} {
+                set end $index
+                set best $distance
+            }
+        }
+        if {$end < 0} {
+            error "chain $chain has no flop on [dict get $clock_of $last] that reset clears"
+        }
+        set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+        incr moved_ends
+    }
     if {[dict exists $first_stages [lindex $order end]]} {
         error "chain $chain would end on the synchronizer stage [plain_name [lindex $order end]]"
     }
@@ -415,4 +488,4 @@ foreach net [lsort -unique $::scan_released] {
 set lengths [lmap order $chains { llength $order }]
 puts "scan: $flop_count flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths],\
  [llength $control] in the control column, $latch_count lockup latches, $gate_count clock gates on scan_en,\
- $removed tie cells removed; order in $chain_file"
+ $removed tie cells removed, $moved_ends chain ends moved onto flops that reset clears; order in $chain_file"
