@@ -29,7 +29,7 @@ SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --chain-count
     $(addprefix --liberty ,$(SCAN_LIBERTY)) \
     --simulator 'poppy sim -f {files} --top {top} --threads $(DFT_THREADS) --build-threads $(DFT_THREADS)'
 
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad xcheck-final xcheck-final-bad
 
 scan-shift: $(SCAN_NETLIST)
 	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(SCAN_WORK)
@@ -74,5 +74,25 @@ xcheck-bad:
 	    { echo 'xcheck-bad: the X check passed without reset'; exit 1; } || true
 	@grep -m 4 'ERROR' $(XCHECK_WORK)_bad/xcheck.log
 	@grep -q 'ERROR.* is x* in reset' $(XCHECK_WORK)_bad/xcheck.log && echo 'xcheck-bad: unknown outputs found without reset'
+
+# X check on the routed netlist, run from x with the kit's cell models
+XCHECK_NETLIST ?= $(RESULTS)/6_final.v
+XCHECK_FINAL_WORK ?= $(DFT_BUILD)/xcheck_final
+
+xcheck-final: $(XCHECK_NETLIST)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xcheck XCHECK_RTL=$(XCHECK_NETLIST) \
+	    XCHECK_WORK=$(XCHECK_FINAL_WORK)
+
+# With scan_out[0] read from a flop that reset leaves alone, the check must report that bit unknown in reset
+xcheck-final-bad: $(XCHECK_NETLIST)
+	mkdir -p $(XCHECK_FINAL_WORK)_bad
+	python3 tests/dft/end_without_reset.py --netlist $(XCHECK_NETLIST) --chains $(SCAN_CHAINS) --chain 0 \
+	    -o $(XCHECK_FINAL_WORK)_bad/netlist.v
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xcheck XCHECK_RTL=$(XCHECK_FINAL_WORK)_bad/netlist.v \
+	    XCHECK_WORK=$(XCHECK_FINAL_WORK)_bad > /dev/null 2>&1 && \
+	    { echo 'xcheck-final-bad: the X check passed with scan_out[0] on a flop without reset'; exit 1; } || true
+	@grep -m 2 'ERROR' $(XCHECK_FINAL_WORK)_bad/xcheck.log
+	@grep -Eq 'ERROR.* scan_out is [01]{15}x in reset' $(XCHECK_FINAL_WORK)_bad/xcheck.log && \
+	    echo 'xcheck-final-bad: scan_out[0] unknown in reset'
 
 include tools/eqcheck.mk
