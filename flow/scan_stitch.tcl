@@ -327,23 +327,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }]] { lindex $item 1 }]
 
     # scan_out must be known from reset on, so a chain whose walk ends on a flop without reset ends instead
-    # on the nearest flop of the same clock that reset clears
+    # on the last flop of the walk on the same clock that reset clears
     set last [lindex $order end]
     if {![cleared_by_reset $last]} {
-        lassign [dict get $::scan_location $last] last_x last_y
         set end -1
-        set best 0
-        for {set index 0} {$index < [llength $order] - 1} {incr index} {
+        for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
             set inst [lindex $order $index]
-            if {[dict get $clock_of $inst] ne [dict get $clock_of $last] || [dict exists $first_stages $inst]
-                || ![cleared_by_reset $inst]} {
-                continue
+            if {[dict get $clock_of $inst] ne [dict get $clock_of $last]} {
+                break
             }
-            lassign [dict get $::scan_location $inst] x y
-            set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
-            if {$end < 0 || $distance < $best} {
+            if {![dict exists $first_stages $inst] && [cleared_by_reset $inst]} {
                 set end $index
-                set best $distance
+                break
             }
         }
         if {$end < 0} {
