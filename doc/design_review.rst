@@ -7,13 +7,15 @@ timing budgets across the block's edges and corners, the clock and power plans,
 and the design's own hazards. Only faults that could be shown with a failing
 case were kept. The plan was then fixed, and *Umbrine-RDO specification* and
 *Umbrine-RDO interface* describe the fixed design. Rows R1 to R13 come from that
-review, and rows R14 to R17 from a second review of the fixed plan.
+review, rows R14 to R17 from a second review of the fixed plan, and row R18
+from the four-state check of the routed netlist.
 
 A high fault gives wrong events or stops the block in ordinary operation, a
 medium one does so after an error, in a corner case or in the 8-bank build, and
-a low one is a layout margin that the plan had wrong. A bench run is named by
-its ``+test=`` argument, a layout finding is covered by the record of a run in
-``runs/``, and ``make model`` runs the model check of the bank's list protocol.
+a low one is a layout margin that the plan had wrong or a layout fault that
+leaves the events right. A bench run is named by its ``+test=`` argument, a
+layout finding is covered by the record of a run in ``runs/``, and
+``make model`` runs the model check of the bank's list protocol.
 
 A row is marked "passes" when its bench run or model check passes on the
 RTL as committed (all twelve bench runs, the 8-bank bench and ``make model``
@@ -189,6 +191,16 @@ pass). A layout row is marked "passes" with the run that showed it.
        builds.
      - bench at ``NUM_BANKS`` = 8
      - passes
+   * - R18
+     - In the routed netlist scan chain 15 ended on an output-buffer entry
+       whose reset pin is tied high, so ``scan_out[15]`` stayed unknown from
+       reset through the whole four-state run.
+     - low
+     - The scan stitch ends every chain on a flop of the chain's last clock
+       that ``rst_n`` or ``presetn`` clears, traced through the netlist, and
+       never on a synchronizer's first stage.
+     - ``make xcheck-final``, ``make xcheck-final-bad``
+     - passes (``runs/scan_chain_end.rst``)
 
 Cases that were worked and found sound include the four-cycle broadcast
 pipeline, the north-edge pin count (512 inputs and 23 outputs), 8 credits for

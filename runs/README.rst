@@ -28,6 +28,8 @@ signoff_run.rst (ECO, 5% margins)  GDS         0.068      0.000      0.060      
 signoff_run.rst (whole run 2)      GDS         0.008      0.000      0.093      0         0 / 0     2,323,105 um2, 75.5%
 signoff_run.rst (trunk balance)    GDS         0.135      0.000      0.081      0         0 / 0     2,309,285 um2, 75.2%
 signoff_run.rst (whole run 4)      GDS         0.135      0.000      0.081      0         0 / 0     2,309,824 um2, 75.2%
+scan_chain_end.rst (old stitch)    routed      0.135      0.000      0.081      not read  0         not read
+scan_chain_end.rst (chain ends)    routed      -0.066     -0.096     0.097      not read  0         not read
 =================================  ==========  =========  =========  =========  ========  ========  ===========================
 
 ``first_route.rst`` records the first routed block and the fixes from its
@@ -36,3 +38,6 @@ whole sign-off runs of ``make signoff`` and the runs between them, with the
 failing items and the report's lines. ``layout_final.png`` shows the routed
 block, ``layout_place.png`` an earlier placement, and ``signoff.csv`` holds
 the main figures that sign-off's record check compares against.
+``scan_chain_end.rst`` records the X check on the routed netlist and the scan
+chains that now end on flops that reset clears, with sign-off's slack check
+alone before and after.

@@ -36,7 +36,7 @@ Figures are from the whole sign-off run recorded in `runs/signoff_run.rst`
 | Router, DRC, LVS, antennas | clean | router 0 markers, DRC and LVS pass (extra rules not run), antennas pass | whole run |
 | Equivalence of the final netlist | proved | sign-off's equiv and rtl pass; eqcheck proves it against the RTL | whole run, `make eqcheck` |
 | Scan | 16 chains within one flop, shift through every chain | 16 chains of 1,454 to 1,455, one lockup latch; shift passes on the routed netlist | `make scan-shift` |
-| Four-state check after reset | no unknown control output | passes on the RTL | `make xcheck` |
+| Four-state check after reset | no unknown control output | passes on the RTL and on the routed netlist, every chain ending on a flop that reset clears | `make xcheck`, `make xcheck-final` (`runs/scan_chain_end.rst`) |
 | Size | about 95,000 placed cells (locked bound 190,000) | 100,801 placed (70,054 synthesized); 2.310 mm2 of cells, 75.2% of the core with the SRAMs | whole run |
 | Power at the workload | no limit; gives the IR and EM load | 162.6 mW, of which 46.2 in the SRAMs and 40.3 in the clock network | whole run |
 
@@ -49,7 +49,7 @@ clock tree, routing with an ECO on extracted wires, fill and GDS at full size,
 and the project's scan shift, X check, electromigration and equivalence
 scripts. The whole sign-off run ends SIGNOFF PASS (29 checks passed; record, frozen, rebuilt, levels and faults not applicable), and CI passed on clean clones of commits 5d231ae and 1a54923 in 21 and 20 minutes.
 
-Open: the clock skew over all sinks, SRAM pins included (0.744 ns against 0.6 at the slow corner, in `signoff/pending` as `clock_tree`). The 8-bank build is tested by `make bench8` but not laid out
+Open: the clock skew over all sinks, SRAM pins included (0.744 ns against 0.6 at the slow corner, in `signoff/pending` as `clock_tree`). The layout with every scan chain ending on a flop that reset clears misses setup by 0.066 ns in sign-off's slack check alone (mode func, slow corner, `runs/scan_chain_end.rst`), on a port path that the stitch does not touch, and has had no whole sign-off run. The 8-bank build is tested by `make bench8` but not laid out
 (its quads are narrower than the tag store). Hand-off views other than the
 GDS, DEF, netlist, SPEF and SDC of the flow (the block's LEF and Liberty) are
 not built yet.
@@ -63,8 +63,8 @@ check, the early run on the placed DEF, the clock report, sign-off's layout,
 netlist and timing checks on the routed block (`--only structure,equiv,
 crossings,placement,macros,grid,routing,antenna,parasitics,corners,slack,
 clocks,electrical,sdc,constrained,exceptions`), the equivalence check of the
-routed netlist, the scan shift on it and the X check. A project check fails CI
-unless `signoff/pending` lists its key.
+routed netlist, the scan shift and the X check on it, and the X check on the
+RTL. A project check fails CI unless `signoff/pending` lists its key.
 
 | Target | Does |
 |---|---|
@@ -73,7 +73,7 @@ unless `signoff/pending` lists its key.
 | `make clock`, `make clock-final` | skew and insertion delay after the tree, and on the routed block |
 | `make early` | the sign-off command's early run on the placed DEF |
 | `make signoff` | the whole sign-off run and the project's own checks (about 35 minutes) |
-| `make em`, `make scan-shift`, `make xcheck`, `make eqcheck` | the project's own checks, also run by `make signoff` |
+| `make em`, `make scan-shift`, `make xcheck`, `make xcheck-final`, `make eqcheck` | the project's own checks, also run by `make signoff` |
 | `make bench`, `make bench8` | the testbench on the RTL, and on the 8-bank build |
 | `make model` | the bank protocol model check (needs the Debian package rumur; outside CI) |
 | `make ci` | all landing checks |
