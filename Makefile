@@ -106,14 +106,16 @@ export TYP_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.li
 # Corner, its libraries, and its capacitance against the platform's nominal extraction rules, as sign-off extracts
 VIEWS_CORNERS = slow_1p08V_125C:SLOW_LIB_FILES:1.12 typ_1p20V_25C:TYP_LIB_FILES:1.00 fast_1p32V_m40C:FAST_LIB_FILES:0.88
 VIEWS_MODES = func:constraints/rdo_func.sdc shift:constraints/rdo_shift.sdc capture:constraints/rdo_capture.sdc
-VIEWS_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-VIEWS_SCRIPTS = scripts/views.sh flow/views_layout.tcl flow/views_corner.tcl flow/views_sdc.tcl tools/views.mk \
+VIEWS_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Extraction in OpenROAD from the DEF, as sign-off extracts
+VIEWS_EXTRACT_CMD = openroad -no_init -exit -threads $(VIEWS_THREADS)
+VIEWS_SCRIPTS = scripts/views.sh flow/views_extract.tcl flow/views_layout.tcl flow/views_corner.tcl flow/views_sdc.tcl tools/views.mk \
     constraints/rdo_func.sdc constraints/rdo_shift.sdc constraints/rdo_capture.sdc
 
 views:
-	$(call staged,views,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(VIEWS_SCRIPTS),\
-	    env VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_GDS=$(RESULTS)/6_final.gds VIEWS_DIR=$(VIEWS) \
-	    VIEWS_CMD="$(VIEWS_CMD)" VIEWS_RULES=$(VIEWS_RULES) VIEWS_FUNC_SDC=constraints/rdo_func.sdc \
+	$(call staged,views,$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(VIEWS_SCRIPTS),\
+	    env VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DEF=$(RESULTS)/6_final.def VIEWS_GDS=$(RESULTS)/6_final.gds VIEWS_DIR=$(VIEWS) \
+	    TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) VIEWS_CMD="$(VIEWS_CMD)" VIEWS_EXTRACT_CMD="$(VIEWS_EXTRACT_CMD)" VIEWS_RULES=$(VIEWS_RULES) VIEWS_FUNC_SDC=constraints/rdo_func.sdc \
 	    VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_MODES="$(VIEWS_MODES)" bash scripts/views.sh,\
 	    $(VIEWS_CORNERS) $(VIEWS_MODES) $(TYP_LIB_FILES) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(VIEWS)/files.txt)
 
@@ -140,7 +142,7 @@ views-check: views
 	python3 scripts/views_compare.py --block $(VIEWS_CHECK)/block.figures --block-pins $(VIEWS_CHECK)/block.pins \
 	    --abstract-pins $(VIEWS_CHECK)/slow_1p08V_125C.pins --slow $(VIEWS_CHECK)/slow_1p08V_125C.figures \
 	    --typ $(VIEWS_CHECK)/typ_1p20V_25C.figures --fast $(VIEWS_CHECK)/fast_1p32V_m40C.figures \
-	    > $(VIEWS_CHECK)/compare.txt; status=$$?; cat $(VIEWS_CHECK)/compare.txt; exit $$status
+	    > $(VIEWS_CHECK)/compare.txt; status=$$?; cat $(VIEWS_CHECK)/compare.txt; [ $$status -eq 0 ] || exit 1
 	for mode in func shift capture; do \
 	    env VIEWS_NETLIST=$(VIEWS)/rdo_top.v VIEWS_SDC=$(VIEWS)/sdc/rdo_top_$$mode.sdc $(VIEWS_SDC_CHECK) \
 	        > $(VIEWS_CHECK)/sdc_$$mode.log 2>&1; status=$$?; grep -E '^SDC READ|^clocks' $(VIEWS_CHECK)/sdc_$$mode.log; \

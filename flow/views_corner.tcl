@@ -1,4 +1,4 @@
-# Parasitics and timing model of the routed block at one corner
+# Timing model of the routed block at one corner, on the parasitics that flow/views_extract.tcl wrote
 # One corner a session: with several loaded, the fast model took the slow corner's clock-to-output.
 set corner $::env(VIEWS_CORNER)
 set out $::env(VIEWS_DIR)
@@ -22,34 +22,8 @@ set sdc [open $model_sdc w]
 puts $sdc [join $lines \n]
 close $sdc
 
-# Extraction
-# The platform has one set of rules, at nominal RC. The corner's capacitance is set by the SPEF's unit, scaled
-# as in sign-off's extraction (VIEWS_CAP_SCALE), and resistance stays nominal.
-extract_parasitics -ext_model_file $::env(VIEWS_RULES)
-set spef $out/spef/$corner.spef
-write_spef $spef.nominal
-set nominal [open $spef.nominal]
-set scaled [open $spef w]
-fconfigure $nominal -translation binary
-fconfigure $scaled -translation binary
-set found 0
-while {[gets $nominal line] >= 0} {
-    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-        puts $scaled "*C_UNIT [format %g [expr {$value * $::env(VIEWS_CAP_SCALE)}]] $unit"
-        set found 1
-        break
-    }
-    puts $scaled $line
-}
-fcopy $nominal $scaled
-close $nominal
-close $scaled
-file delete $spef.nominal
-if {!$found} {
-    error "no *C_UNIT line in the SPEF header"
-}
-
 # Model
+set spef $out/spef/$corner.spef
 set ::clock_tree_built 1
 read_spef $spef
 read_sdc $model_sdc

@@ -2,7 +2,7 @@
 # Views of the routed block for the chip, all written from the final database
 set -euo pipefail
 
-for name in VIEWS_ODB VIEWS_GDS VIEWS_DIR VIEWS_CMD VIEWS_RULES VIEWS_FUNC_SDC VIEWS_CORNERS VIEWS_MODES; do
+for name in VIEWS_ODB VIEWS_DEF VIEWS_GDS VIEWS_DIR VIEWS_CMD VIEWS_EXTRACT_CMD VIEWS_RULES VIEWS_FUNC_SDC VIEWS_CORNERS VIEWS_MODES; do
     if [ -z "${!name:-}" ]; then
         echo "VIEWS FAIL: $name is not set"
         exit 1
@@ -29,11 +29,13 @@ session() {
 cp "$VIEWS_GDS" "$out/rdo_top.gds"
 session layout VIEWS_ODB="$VIEWS_ODB" VIEWS_DIR="$out" $VIEWS_CMD flow/views_layout.tcl
 
-# Parasitics and timing model, one session a corner
+# Parasitics and timing model, in sessions of their own for each corner
 for entry in $VIEWS_CORNERS; do
     IFS=: read -r corner libraries scale <<< "$entry"
+    session "extract_$corner" VIEWS_DEF="$VIEWS_DEF" VIEWS_DIR="$out" VIEWS_CORNER="$corner" \
+        VIEWS_CAP_SCALE="$scale" VIEWS_RULES="$VIEWS_RULES" $VIEWS_EXTRACT_CMD flow/views_extract.tcl
     session "$corner" VIEWS_ODB="$VIEWS_ODB" VIEWS_DIR="$out" VIEWS_CORNER="$corner" VIEWS_LIBS="${!libraries}" \
-        VIEWS_CAP_SCALE="$scale" VIEWS_SDC="$VIEWS_FUNC_SDC" VIEWS_RULES="$VIEWS_RULES" $VIEWS_CMD flow/views_corner.tcl
+        VIEWS_SDC="$VIEWS_FUNC_SDC" $VIEWS_CMD flow/views_corner.tcl
 done
 
 # Constraints of each mode
