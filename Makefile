@@ -17,7 +17,7 @@ include flow/kit.mk
 FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks.tcl fastroute.tcl pins.tcl \
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
 
-.PHONY: all synth floorplan place cts clock clock-final em signoff grt route final timing check image early bench bench8 model ci clean
+.PHONY: all synth floorplan place cts clock clock-final em em-cases signoff grt route final timing check image early bench bench8 model ci clean
 
 all: check timing
 
@@ -75,9 +75,23 @@ clock-final:
 # Supply electromigration from sign-off's static analysis
 EM_IR ?= build/signoff/rdo/ir
 EM_DEF ?= build/signoff/rdo/layout/final.def
+EM_LEFS = --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(addprefix --lef ,$(ADDITIONAL_LEFS))
 em:
-	python3 scripts/em_check.py --ir $(EM_IR) --def $(EM_DEF) \
-	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(addprefix --lef ,$(ADDITIONAL_LEFS))
+	python3 scripts/em_check.py --ir $(EM_IR) --def $(EM_DEF) $(EM_LEFS)
+
+# The EM check on its bad cases: each must fail, on the line that the case's expected.txt gives
+em-cases:
+	@mkdir -p build/em-cases
+	@for case in tests/cases/em_*/; do \
+	    name=$$(basename $$case); \
+	    python3 scripts/em_check.py --ir $$case --def $$case/grid.def $(EM_LEFS) > build/em-cases/$$name.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 1 ] && grep -qF "$$(cat $$case/expected.txt)" build/em-cases/$$name.log; then \
+	        echo "$$name: failed as expected"; \
+	    else \
+	        echo "$$name: exit $$status, expected a failure on: $$(cat $$case/expected.txt)"; cat build/em-cases/$$name.log; exit 1; \
+	    fi; \
+	done
 
 # Global routing with SRAM-edge diodes, repair and antenna repair
 grt: cts

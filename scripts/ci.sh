@@ -64,6 +64,7 @@ step layout signoff_step layout signoff/rdo.toml -j 8 --out build/signoff/rdo.la
     structure,equiv,crossings,placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
 own_step equivalence make eqcheck EQ_NETLIST=$final
 own_step scan_shift make scan-shift SCAN_NETLIST=$final
+step em_cases make em-cases
 own_step xcheck make xcheck
 
 wait "$function_job"

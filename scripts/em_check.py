@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Supply electromigration: every strap and via current from sign-off's ir/ files against the LEF's DC limit."""
+"""Supply electromigration: every strap, rail and via current from sign-off's ir/ files against the LEF's DC limit."""
 
 import argparse
 import csv
+import heapq
 import math
 import re
 import sys
@@ -11,6 +12,7 @@ from pathlib import Path
 COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
            "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 BUCKET = 50.0
+STRAP_LAYERS = ["Metal5", "TopMetal1", "TopMetal2"]
 
 
 class CheckError(Exception):
@@ -18,7 +20,7 @@ class CheckError(Exception):
 
 
 def read_lefs(paths):
-    """Layer order, DC limits (mA/um or mA a cut), fixed vias' cut counts and macro sizes."""
+    """Layer order, DC limits (mA/um, or mA a cut), fixed vias' cuts and pads, and macro sizes."""
     order, limits, vias, sizes = [], {}, {}, {}
     for path in paths:
         text = Path(path).read_text()
@@ -33,17 +35,13 @@ def read_lefs(paths):
         # The kit's technology LEF writes some fixed vias as "Via"
         for match in re.finditer(r"^\s*VIA\s+(\S+).*?$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S | re.I):
             name, body = match.groups()
-            cuts, boxes, layer = {}, {}, None
+            boxes, layer = {}, None
             for line in body.splitlines():
                 if found := re.match(r"\s*LAYER\s+(\S+)\s*;", line):
                     layer = found.group(1)
                 elif (found := re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)) and layer:
-                    cuts[layer] = cuts.get(layer, 0) + 1
-                    box = [float(value) for value in found.groups()]
-                    boxes.setdefault(layer, []).append(box)
-            vias[name] = {layer: (count, max(max(abs(box[0]), abs(box[2])) for box in boxes[layer]),
-                                  max(max(abs(box[1]), abs(box[3])) for box in boxes[layer]))
-                          for layer, count in cuts.items()}
+                    boxes.setdefault(layer, []).append([float(value) for value in found.groups()])
+            vias[name] = shapes_of_via(boxes)
         for match in re.finditer(r"^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
             size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2), re.M)
             if size:
@@ -51,8 +49,19 @@ def read_lefs(paths):
     return order, limits, vias, sizes
 
 
-def read_def(path, nets, lef_vias, sizes):
-    """Supply wires as rectangles and vias as points with their cut layer and count, and macro boxes."""
+def shapes_of_via(boxes):
+    """Each layer of a via as (cut count, half width, half height, area): the count is of rectangles, the box spans
+    them all. On a cut layer the area is the cuts' own."""
+    shapes = {}
+    for layer, rects in boxes.items():
+        area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in rects)
+        shapes[layer] = (len(rects), max(max(abs(box[0]), abs(box[2])) for box in rects),
+                         max(max(abs(box[1]), abs(box[3])) for box in rects), area)
+    return shapes
+
+
+def read_def(path, nets, lef_vias, sizes, cut_layers):
+    """Supply wires as rectangles with their widths, vias as cut arrays and metal pads, and macro boxes."""
     text = Path(path).read_text()
     units = float(re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M).group(1))
     generated = {}
@@ -65,21 +74,27 @@ def read_def(path, nets, lef_vias, sizes):
             rows, columns = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
             size = re.search(r"\+\s*CUTSIZE\s+(\d+)\s+(\d+)", entry)
             spacing = re.search(r"\+\s*CUTSPACING\s+(\d+)\s+(\d+)", entry)
+            enclosure = re.search(r"\+\s*ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", entry)
             if not size:
                 raise CheckError(f"{path}: via {name.group(1)} has no CUTSIZE")
             cut_x, cut_y = float(size.group(1)) / units, float(size.group(2)) / units
             gap_x, gap_y = (float(spacing.group(1)) / units, float(spacing.group(2)) / units) if spacing else (0.0, 0.0)
-            generated[name.group(1)] = {layers.group(2): (rows * columns, (columns * cut_x + (columns - 1) * gap_x) / 2,
-                                                          (rows * cut_y + (rows - 1) * gap_y) / 2)}
+            half_x = (columns * cut_x + (columns - 1) * gap_x) / 2
+            half_y = (rows * cut_y + (rows - 1) * gap_y) / 2
+            bottom, cut, top = layers.groups()
+            shapes = {cut: (rows * columns, half_x, half_y, rows * columns * cut_x * cut_y)}
+            if enclosure:
+                extra = [float(value) / units for value in enclosure.groups()]
+                shapes[bottom] = (1, half_x + extra[0], half_y + extra[1], 0.0)
+                shapes[top] = (1, half_x + extra[2], half_y + extra[3], 0.0)
+            generated[name.group(1)] = shapes
         elif name:
-            cuts = {}
+            boxes = {}
             for layer, *box in re.findall(r"\bRECT\s+(\S+)\s+\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", entry):
-                count, half_x, half_y = cuts.get(layer, (0, 0.0, 0.0))
-                box = [float(value) / units for value in box]
-                cuts[layer] = (count + 1, max(half_x, abs(box[0]), abs(box[2])), max(half_y, abs(box[1]), abs(box[3])))
-            generated[name.group(1)] = cuts
+                boxes.setdefault(layer, []).append([float(value) / units for value in box])
+            generated[name.group(1)] = shapes_of_via(boxes)
 
-    wires, points = {}, {}
+    wires, pads, points = {}, {}, {}
     section = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.M | re.S)
     if not section:
         raise CheckError(f"{path}: no SPECIALNETS")
@@ -108,12 +123,16 @@ def read_def(path, nets, lef_vias, sizes):
                 wires.setdefault(layer, []).append((box, width))
             if via and track:
                 name_of_via = via.group(1)
-                cuts = generated.get(name_of_via) or lef_vias.get(name_of_via)
-                if not cuts:
+                shapes = generated.get(name_of_via) or lef_vias.get(name_of_via)
+                if not shapes:
                     raise CheckError(f"{path}: via {name_of_via} is defined nowhere")
-                for cut, (count, half_x, half_y) in cuts.items():
-                    x, y = track[-1]
-                    points.setdefault(cut, []).append(((x - half_x, y - half_y, x + half_x, y + half_y), count))
+                x, y = track[-1]
+                for layer_of_via, (count, half_x, half_y, area) in shapes.items():
+                    box = (x - half_x, y - half_y, x + half_x, y + half_y)
+                    if layer_of_via in cut_layers:
+                        points.setdefault(layer_of_via, []).append((box, count, area))
+                    else:
+                        pads.setdefault(layer_of_via, []).append(box)
     macros = []
     section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
     for entry in (section.group(1).split(";") if section else []):
@@ -124,7 +143,7 @@ def read_def(path, nets, lef_vias, sizes):
                 width, height = height, width
             x, y = float(found.group(2)) / units, float(found.group(3)) / units
             macros.append((x, y, x + width, y + height))
-    return wires, points, macros
+    return wires, pads, points, macros
 
 
 def index(items, key):
@@ -154,17 +173,18 @@ def join_arrays(vias, gap=1.5):
         return item
 
     table = index(range(len(vias)), lambda item: vias[item][0])
-    for item, (box, _) in enumerate(vias):
+    for item, (box, _, _) in enumerate(vias):
         for other in nearby(table, ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)):
             if other > item and box_gap(box, vias[other][0]) <= gap:
                 parent[root(other)] = root(item)
     arrays = {}
-    for item, (box, count) in enumerate(vias):
+    for item, (box, count, area) in enumerate(vias):
         joined = arrays.get(root(item))
         if joined:
             box = (min(box[0], joined[0][0]), min(box[1], joined[0][1]), max(box[2], joined[0][2]), max(box[3], joined[0][3]))
             count += joined[1]
-        arrays[root(item)] = (box, count)
+            area += joined[2]
+        arrays[root(item)] = (box, count, area)
     return list(arrays.values())
 
 
@@ -180,121 +200,179 @@ def inside(point, box, slack=0.005):
     return box[0] - slack <= point[0] <= box[2] + slack and box[1] - slack <= point[1] <= box[3] + slack
 
 
+class Tally:
+    """Judged items of one net: counts by kind, the worst few of each layer and every item over the share."""
+
+    def __init__(self, share, keep):
+        self.share, self.keep = share, keep
+        self.counts = {"strap": 0, "rail": 0, "landing": 0, "via": 0}
+        self.left_out = {"macro": 0, "pin": 0}
+        self.by_layer = {}
+        self.over = []
+        self.per_area = None
+
+    def add(self, kind, layer, share, amperes, where, place):
+        self.counts[kind] += 1
+        item = (share, amperes, kind, layer, where, place)
+        heap = self.by_layer.setdefault(layer, [])
+        if len(heap) < self.keep:
+            heapq.heappush(heap, item)
+        elif share > heap[0][0]:
+            heapq.heapreplace(heap, item)
+        if share > self.share:
+            self.over.append(item)
+
+    def worst(self, count=None, kinds=None):
+        items = [item for heap in self.by_layer.values() for item in heap if kinds is None or item[2] in kinds]
+        return sorted(items, reverse=True)[:count]
+
+    def judged(self):
+        return sum(self.counts.values())
+
+
+def judge(ir, layout, lefs, nets, strap_layers=STRAP_LAYERS, share=0.7 * 0.6, keep=5):
+    """Reads the LEFs, the layout and each net's current file and judges every supply segment and via."""
+    order, limits, lef_vias, sizes = read_lefs(lefs)
+    cut_layers = {name for name, kind in order if kind == "CUT"}
+    routing_layers = {name for name, kind in order if kind == "ROUTING"}
+    cut_between = {}
+    for position in range(1, len(order) - 1):
+        if order[position][1] == "CUT" and order[position - 1][1] == order[position + 1][1] == "ROUTING":
+            cut_between[(order[position - 1][0], order[position + 1][0])] = order[position][0]
+    wires, pads, points, macros = read_def(layout, set(nets), lef_vias, sizes, cut_layers)
+    wire_index = {layer: index(items, lambda item: item[0]) for layer, items in wires.items()}
+    pad_index = {layer: index(items, lambda item: item) for layer, items in pads.items()}
+    points = {layer: join_arrays(items) for layer, items in points.items()}
+    via_index = {layer: index(items, lambda item: item[0]) for layer, items in points.items()}
+    macro_index = index(macros, lambda box: box)
+
+    tallies = {}
+    for net in nets:
+        tally = tallies[net] = Tally(share, keep)
+        path = Path(ir) / f"{net}.current.csv"
+        if not path.exists():
+            raise CheckError(f"no file {path}")
+        via_current = {}
+        with open(path, newline="") as stream:
+            reader = csv.reader(stream)
+            header = [column.strip() for column in next(reader, [])]
+            if header != COLUMNS:
+                raise CheckError(f"{path}: columns {header}, expected {COLUMNS}")
+            for number, row in enumerate(reader, 2):
+                if len(row) != 7:
+                    raise CheckError(f"{path}:{number}: cannot read {row}")
+                try:
+                    first = (float(row[1]), float(row[2]))
+                    second = (float(row[4]), float(row[5]))
+                    amperes = abs(float(row[6]))
+                except ValueError:
+                    raise CheckError(f"{path}:{number}: cannot read {row}") from None
+                if not all(math.isfinite(value) for value in (*first, *second, amperes)):
+                    raise CheckError(f"{path}:{number}: value out of range in {row}")
+                bottom, top = row[0].strip(), row[3].strip()
+                bucket = (int(first[0] // BUCKET), int(first[1] // BUCKET))
+                if bottom == top:
+                    if bottom not in routing_layers:
+                        raise CheckError(f"{path}:{number}: {bottom} is no routing layer of the LEF")
+                    if bottom not in limits:
+                        raise CheckError(f"{path}:{number}: layer {bottom} has no DCCURRENTDENSITY")
+                    kind = "strap" if bottom in strap_layers else "rail"
+                    widths = [width for box, width in wire_index.get(bottom, {}).get(bucket, [])
+                              if inside(first, box) and inside(second, box)]
+                    if not widths and kind == "rail":
+                        # Within a via stack the segment runs in the via's own metal, as wide as the pad across it
+                        across = 1 if abs(second[0] - first[0]) >= abs(second[1] - first[1]) else 0
+                        widths = [box[2 + across] - box[across] for box in pad_index.get(bottom, {}).get(bucket, [])
+                                  if inside(first, box) and inside(second, box)]
+                        kind = "landing"
+                    if not widths:
+                        if any(inside(first, box) for box in macro_index.get(bucket, [])):
+                            tally.left_out["macro"] += 1
+                            continue
+                        # Steps from a rail to a cell's supply pin, and within the pin, carry the cell's own current
+                        ends = [any(inside(point, box, 1.5) for box, _ in nearby(wire_index.get(bottom, {}), point))
+                                for point in (first, second)]
+                        if any(ends):
+                            tally.left_out["pin"] += 1
+                            continue
+                        raise CheckError(f"{path}:{number}: no {bottom} wire of {net} in the DEF under {row[:6]}")
+                    width = min(widths)
+                    where = f"{bottom} {width:g} um at ({first[0]:g}, {first[1]:g})-({second[0]:g}, {second[1]:g})"
+                    tally.add(kind, bottom, amperes * 1e3 / (width * limits[bottom]), amperes, where, first)
+                    continue
+                cut = cut_between.get((bottom, top)) or cut_between.get((top, bottom))
+                if cut is None or cut not in limits:
+                    raise CheckError(f"{path}:{number}: no cut layer with a DCCURRENTDENSITY between {bottom} and {top}")
+                # A via array is one box; every step of the grid through it adds to its current
+                near = []
+                for point in (second, first):
+                    near += [(box_distance(point, box), box, count, area)
+                             for box, count, area in nearby(via_index.get(cut, {}), point)]
+                # The analysis can put an array's node up to the width of its metal away from the cuts
+                near = [item for item in near if item[0] <= 3.0]
+                if not near:
+                    if any(inside(first, box) for box in macro_index.get(bucket, [])):
+                        tally.left_out["macro"] += 1
+                        continue
+                    raise CheckError(f"{path}:{number}: no {cut} via of {net} in the DEF near {row[:6]}")
+                _, box, cuts, area = min(near)
+                key = (cut, box)
+                via_current[key] = (cuts, area, via_current.get(key, (0, 0.0, 0.0))[2] + amperes)
+        for (cut, box), (cuts, area, amperes) in via_current.items():
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            where = f"{cut} {cuts} cuts at ({centre[0]:g}, {centre[1]:g})"
+            tally.add("via", cut, amperes * 1e3 / (cuts * limits[cut]), amperes, where, centre)
+            # The LEF standard's reading of a cut layer's density, per square micron of cut; reported, not judged
+            per_area = (amperes * 1e3 / (area * limits[cut]), amperes, "via", cut,
+                        f"{where}, {area:.4g} um2 of cut", centre)
+            if tally.per_area is None or per_area > tally.per_area:
+                tally.per_area = per_area
+        if not tally.judged():
+            raise CheckError(f"{path}: no segment or via judged")
+    return tallies
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--ir", default="build/signoff/rdo/ir", help="sign-off's ir folder")
     parser.add_argument("--def", dest="layout", required=True, help="the layout DEF that sign-off read")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then macro LEFs")
     parser.add_argument("--net", action="append", default=None, help="supply nets; default VDD and VSS")
-    parser.add_argument("--strap-layers", nargs="+", default=["Metal5", "TopMetal1", "TopMetal2"],
+    parser.add_argument("--strap-layers", nargs="+", default=STRAP_LAYERS,
                         help="routing layers of the straps; segments on other layers are rails or via landings")
     parser.add_argument("--share", type=float, default=0.7 * 0.6, help="allowed share of the LEF limit")
     parser.add_argument("--worst", type=int, default=5, help="worst items printed for each net")
     options = parser.parse_args()
     nets = options.net or ["VDD", "VSS"]
-    failed = 0
     try:
-        order, limits, lef_vias, sizes = read_lefs(options.lef)
-        cut_between = {}
-        for position in range(1, len(order) - 1):
-            if order[position][1] == "CUT" and order[position - 1][1] == order[position + 1][1] == "ROUTING":
-                cut_between[(order[position - 1][0], order[position + 1][0])] = order[position][0]
-        wires, points, macros = read_def(options.layout, set(nets), lef_vias, sizes)
-        wire_index = {layer: index(items, lambda item: item[0]) for layer, items in wires.items()}
-        points = {layer: join_arrays(items) for layer, items in points.items()}
-        via_index = {layer: index(items, lambda item: item[0]) for layer, items in points.items()}
-        macro_index = index(macros, lambda box: box)
-
-        for net in nets:
-            path = Path(options.ir) / f"{net}.current.csv"
-            if not path.exists():
-                raise CheckError(f"no file {path}")
-            worst, judged, skipped, pins, rails = [], 0, 0, 0, 0
-            via_current = {}
-            with open(path, newline="") as stream:
-                reader = csv.reader(stream)
-                header = [column.strip() for column in next(reader, [])]
-                if header != COLUMNS:
-                    raise CheckError(f"{path}: columns {header}, expected {COLUMNS}")
-                for number, row in enumerate(reader, 2):
-                    if len(row) != 7:
-                        raise CheckError(f"{path}:{number}: cannot read {row}")
-                    try:
-                        first = (float(row[1]), float(row[2]))
-                        second = (float(row[4]), float(row[5]))
-                        amperes = abs(float(row[6]))
-                    except ValueError:
-                        raise CheckError(f"{path}:{number}: cannot read {row}") from None
-                    if not all(math.isfinite(value) for value in (*first, *second, amperes)):
-                        raise CheckError(f"{path}:{number}: value out of range in {row}")
-                    bottom, top = row[0].strip(), row[3].strip()
-                    bucket = (int(first[0] // BUCKET), int(first[1] // BUCKET))
-                    if bottom == top and bottom not in options.strap_layers:
-                        rails += 1
-                        continue
-                    if bottom == top:
-                        if bottom not in limits:
-                            raise CheckError(f"{path}:{number}: layer {bottom} has no DCCURRENTDENSITY")
-                        shapes = [width for box, width in wire_index.get(bottom, {}).get(bucket, [])
-                                  if inside(first, box) and inside(second, box)]
-                        if not shapes:
-                            if any(inside(first, box) for box in macro_index.get(bucket, [])):
-                                skipped += 1
-                                continue
-                            # Steps from a rail to a cell's supply pin, and within the pin, carry the cell's own current
-                            ends = [any(inside(point, box, 1.5) for box, _ in nearby(wire_index.get(bottom, {}), point))
-                                    for point in (first, second)]
-                            if any(ends):
-                                pins += 1
-                                continue
-                            raise CheckError(f"{path}:{number}: no {bottom} wire of {net} in the DEF under {row[:6]}")
-                        capacity = min(shapes) * limits[bottom]
-                        where = f"{bottom} {min(shapes):g} um at ({first[0]:g}, {first[1]:g})-({second[0]:g}, {second[1]:g})"
-                    else:
-                        cut = cut_between.get((bottom, top)) or cut_between.get((top, bottom))
-                        if cut is None or cut not in limits:
-                            raise CheckError(f"{path}:{number}: no cut layer with a DCCURRENTDENSITY between {bottom} and {top}")
-                        # A via array is one box; every step of the grid through it adds to its current
-                        near = []
-                        for point in (second, first):
-                            near += [(box_distance(point, box), box, count) for box, count in nearby(via_index.get(cut, {}), point)]
-                        # The analysis can put an array's node up to the width of its metal away from the cuts
-                        near = [item for item in near if item[0] <= 3.0]
-                        if not near:
-                            if any(inside(first, box) for box in macro_index.get(bucket, [])):
-                                skipped += 1
-                                continue
-                            raise CheckError(f"{path}:{number}: no {cut} via of {net} in the DEF near {row[:6]}")
-                        _, box, cuts = min(near)
-                        via_current[(cut, box)] = via_current.get((cut, box), (cuts, 0.0))[0], \
-                            via_current.get((cut, box), (cuts, 0.0))[1] + amperes
-                        continue
-                    judged += 1
-                    share = amperes * 1e3 / capacity
-                    worst.append((share, where, amperes))
-                    if share > options.share:
-                        failed += 1
-                        if failed <= 20:
-                            print(f"EM FAIL: {net} {where}: {amperes * 1e3:.4g} mA is {share:.3f} of the limit, over {options.share:.2f}")
-            for (cut, box), (cuts, amperes) in via_current.items():
-                judged += 1
-                share = amperes * 1e3 / (cuts * limits[cut])
-                where = f"{cut} {cuts} cuts at ({(box[0] + box[2]) / 2:g}, {(box[1] + box[3]) / 2:g})"
-                worst.append((share, where, amperes))
-                if share > options.share:
-                    failed += 1
-                    if failed <= 20:
-                        print(f"EM FAIL: {net} {where}: {amperes * 1e3:.4g} mA is {share:.3f} of the limit, over {options.share:.2f}")
-            if not judged:
-                raise CheckError(f"{path}: no segment or via judged")
-            worst.sort(reverse=True)
-            print(f"{net}: {judged} strap segments and vias judged; left out {skipped} on macro pins, {pins} steps at cell pins"
-                  f" and {rails} segments of rails and via landings; worst:")
-            for share, where, amperes in worst[:options.worst]:
-                print(f"  {share:.3f} of the limit, {amperes * 1e3:.4g} mA, {where}")
+        tallies = judge(options.ir, options.layout, options.lef, nets, options.strap_layers, options.share,
+                        max(options.worst, 1))
     except (CheckError, OSError, StopIteration, AttributeError) as error:
         print(f"EM CHECK FAIL: {error}")
         return 1
+
+    failed = 0
+    for net in nets:
+        tally = tallies[net]
+        for share, amperes, _, _, where, _ in sorted(tally.over, reverse=True):
+            failed += 1
+            if failed <= 20:
+                print(f"EM FAIL: {net} {where}: {amperes * 1e3:.4g} mA is {share:.3f} of the limit, over {options.share:.2f}")
+    for net in nets:
+        tally = tallies[net]
+        counts = tally.counts
+        print(f"{net}: {tally.judged()} judged ({counts['strap']} strap segments, {counts['rail']} rail segments, "
+              f"{counts['landing']} segments in via metal, {counts['via']} via arrays); left out "
+              f"{tally.left_out['macro']} on macro pins and {tally.left_out['pin']} steps at cell pins; worst:")
+        for share, amperes, _, _, where, _ in tally.worst(options.worst):
+            print(f"  {share:.3f} of the limit, {amperes * 1e3:.4g} mA, {where}")
+        print(f"  worst of each layer:")
+        for share, amperes, kind, layer, where, _ in sorted((max(heap) for heap in tally.by_layer.values()), reverse=True):
+            print(f"    {layer:<10} {kind:<8} {share:.3f} of the limit, {amperes * 1e3:.4g} mA, {where}")
+        if tally.per_area:
+            share, amperes, _, _, where, _ = tally.per_area
+            print(f"  worst via with the limit per um2 of cut (not judged): {share:.3f} of the limit, "
+                  f"{amperes * 1e3:.4g} mA, {where}")
     if failed:
         print(f"EM CHECK FAIL: {failed} segments or vias over {options.share:.2f} of the LEF limit")
         return 1
