@@ -17,7 +17,7 @@ include flow/kit.mk
 FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks.tcl fastroute.tcl pins.tcl \
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
 
-.PHONY: all synth floorplan place cts clock clock-final em em-cases signoff grt route final timing check image early bench bench8 model ci clean
+.PHONY: all synth floorplan place cts clock clock-final em em-cases power-report power-report-cases signoff grt route final timing check image early bench bench8 model ci clean
 
 all: check timing
 
@@ -90,6 +90,28 @@ em-cases:
 	        echo "$$name: failed as expected"; \
 	    else \
 	        echo "$$name: exit $$status, expected a failure on: $$(cat $$case/expected.txt)"; cat build/em-cases/$$name.log; exit 1; \
+	    fi; \
+	done
+
+# IR drop and electromigration report from a sign-off run's ir/ and power/ folders
+REPORT_OUT ?= build/signoff/rdo
+REPORT_DIR ?= $(REPORT_OUT)/report
+power-report:
+	python3 scripts/power_report.py --out $(REPORT_OUT) --report $(REPORT_DIR) $(EM_LEFS)
+
+# The report on its bad cases, each a small out folder: each must fail, on the line of its expected.txt
+power-report-cases:
+	@mkdir -p build/power-report-cases
+	@for case in tests/cases/power_report_*/; do \
+	    name=$$(basename $$case); \
+	    python3 scripts/power_report.py --out $$case --report build/power-report-cases/$$name $(EM_LEFS) \
+	        > build/power-report-cases/$$name.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 1 ] && grep -qF "$$(cat $$case/expected.txt)" build/power-report-cases/$$name.log; then \
+	        echo "$$name: failed as expected"; \
+	    else \
+	        echo "$$name: exit $$status, expected a failure on: $$(cat $$case/expected.txt)"; \
+	        cat build/power-report-cases/$$name.log; exit 1; \
 	    fi; \
 	done
 
