@@ -60,6 +60,10 @@ export RDO_PIN_HORIZONTAL = Metal3
 export RDO_STRAP_WIDTH = 10.0
 export RDO_STRAP_PITCH = 100.0
 export RDO_STRAP_OFFSET = 25.0
+# TopMetal2 straps, above a south bus of each net that takes the taps' current along the south edge
+export RDO_TOP_OFFSET = 75.0
+export RDO_BUS_WIDTH = 24.0
+export RDO_BUS_OFFSET = 18.44
 
 # Placement
 export PLACE_DENSITY = 0.68

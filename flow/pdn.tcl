@@ -18,7 +18,9 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(RDO_STRAP_WIDTH) -pitch $::env(RDO_STRAP_PITCH) \
     -offset $::env(RDO_STRAP_OFFSET)
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.0 -offset 25.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.0 -offset $::env(RDO_TOP_OFFSET)
+add_pdn_stripe -grid core -layer TopMetal2 -width $::env(RDO_BUS_WIDTH) -spacing 5.0 -pitch 100.0 \
+    -offset $::env(RDO_BUS_OFFSET) -number_of_straps 1 -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
