@@ -147,12 +147,13 @@ typical corner as a share of its supply, so we count it from the nominal
 1.2 V: 19.2 mV on each of VDD and VSS (17.3 mV if counted from 1.08 V).
 
 The electromigration limit is 0.7 x 0.6 = 0.42 of the technology LEF's
-``DCCURRENTDENSITY AVERAGE``, at peak power. The LEF gives no cut-area table for
-the via layers, and we read their values as a current per cut.
+``DCCURRENTDENSITY AVERAGE``, at peak power. The cut layers' values are read as
+a current per cut, for the reason that the floorplan's power grid section gives.
 
 ============ ============== ================ ====================
 Layer        LEF limit      0.42 of it       at minimum width
 ============ ============== ================ ====================
+Metal1       1 mA/um        0.42 mA/um       0.185 mA (0.44 um)
 Metal5       2 mA/um        0.84 mA/um       0.17 mA (0.20 um)
 TopMetal1    15 mA/um       6.3 mA/um        10.3 mA (1.64 um)
 TopMetal2    16 mA/um       6.72 mA/um       13.4 mA (2.0 um)
@@ -162,10 +163,10 @@ TopVia2      10 mA a cut    4.2 mA a cut
 ============ ============== ================ ====================
 
 Sign-off reports the current of every grid segment but does not judge it, so
-these limits are held by a check of the project's own, which has not been run
-yet. As an example, each 100 mW of peak power is 83 mA at 1.2 V, or 16.7 mA at
-each of the five VDD taps if they share it evenly, which takes 2.5 um of
-TopMetal2 and 4 TopVia2 cuts at each tap.
+these limits are held by a check of the project's own (``make em``). As an
+example, each 100 mW of peak power is 83 mA at 1.2 V, or 16.7 mA at each of the
+five VDD taps if they share it evenly, which takes 2.5 um of TopMetal2 and 4
+TopVia2 cuts at each tap.
 
 The macros' part of the peak power is an estimate from the typical Liberty. A
 bank store spends 26.0 pJ on a read and 33.4 pJ on a write, so one hit per two

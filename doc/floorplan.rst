@@ -157,37 +157,64 @@ registers that take them.
 Power grid
 ----------
 
-==============  ==========  ========  ========================================
-Layer           Width (um)  Pitch     Use
-==============  ==========  ========  ========================================
-Metal1          0.44        row       rails on every row
-Metal5          3.0         16 um     horizontal, over each SRAM only
-TopMetal1       10.0        100 um    vertical straps, VDD and VSS 50 um apart
-TopMetal2       10.0        100 um    horizontal straps
-TopMetal2 taps  12 x 12     --        five VDD and five VSS at the south edge
-==============  ==========  ========  ========================================
+================  ==========  ========  ========================================
+Layer             Width (um)  Pitch     Use
+================  ==========  ========  ========================================
+Metal1            0.44        row       rails on every row
+Metal5            3.0         16 um     horizontal, over each SRAM only
+TopMetal1         10.0        100 um    vertical straps, VDD and VSS 50 um apart
+TopMetal2         10.0        100 um    horizontal straps, VDD and VSS 50 um
+                                        apart, the first 75 um above the core
+TopMetal2 buses   24.0        --        one of each net along the south edge
+TopMetal2 taps    12 x 12     --        five VDD and five VSS at the south edge
+================  ==========  ========  ========================================
 
 Over each SRAM the Metal5 straps cross its vertical Metal4 supply pins (VDD!
 and VDDARRAY! on VDD, VSS! on VSS) and reach the TopMetal1 straps above. At a
 16 um pitch a VDD strap crosses both the periphery supply and the array supply
 of each macro, which part at 47 um on the bank store and at 39 um on the tag
-store. Metal5 carries no supply anywhere else. The taps are the block's only
-supply pins. Each sits at a tenth of the die width, alternating VDD and VSS,
-over the TopMetal1 strap of its net, which is carried on to the die edge under
-the tap and joined to it by 30 TopVia2 cuts.
+store. Metal5 carries no supply anywhere else.
 
-With the derated limits (0.42 of the LEF's), a 10 um TopMetal1 strap carries
-63 mA, a 10 um TopMetal2 strap 67 mA, a 12 um tap 80 mA, a tap's cut array
-126 mA and a 3 um Metal5 strap 2.5 mA. At the workload's 162.8 mW the
-static drop was 1.13% and the most loaded strap, a TopMetal1 strap beside a
-VSS tap, carried 29.8 mA, 0.199 of the LEF's limit (first whole sign-off run,
-``runs/first_route.rst``). ``scripts/em_check.py`` reads each segment's
-current from sign-off's ``ir/`` folder and judges the straps (Metal5,
-TopMetal1, TopMetal2) and every via. The analysis sends an array's current
-through a few of its cuts, so neighbouring vias of one cut layer are judged as
-one array. The Metal1 rails are not straps and are left out of the limit; the
-most loaded rail segment, at the south edge, carried 0.37 mA, 0.84 of the
-LEF's limit for a 0.44 um rail.
+The taps are the block's only supply pins. Each sits at a tenth of the die
+width, alternating VDD and VSS, over the TopMetal1 strap of its net, which is
+carried on to the die edge under the tap and joined to it by 30 TopVia2 cuts.
+Along the south edge each net has a TopMetal2 bus, VDD at y = 26 um and VSS
+at y = 55 um, joined to every TopMetal1 strap of its net by 60 TopVia2 cuts.
+A VDD tap reaches up into the VDD bus on TopMetal2, and a VSS tap rises on
+TopMetal2 to the VSS bus through a gap in the VDD bus, 5 um clear on each
+side.
+
+The buses spread each tap's current along the edge before it turns north.
+Without them a tap fed the grid through its own TopMetal1 strap, which carried
+27 mA past the lowest rows while the straps beside it carried under 3.5 mA. The
+via stacks on that strap put up to 0.9 mA into each rail, and the rails
+carried it across to the neighbouring straps, up to 1.17 of the LEF's limit
+for a 0.44 um rail. With the buses the worst rail is at 0.36 and the static
+drop fell from 1.13% to 0.61% (run record *Rail current at the taps*).
+
+With the derated limits (0.42 of the LEF's), a 0.44 um rail carries 0.185 mA,
+a 10 um TopMetal1 strap 63 mA, a 10 um TopMetal2 strap 67 mA, a bus 161 mA, a
+12 um tap 80 mA, a tap's cut array 126 mA and a 3 um Metal5 strap 2.5 mA.
+``make em`` reads each segment's current from sign-off's ``ir/`` folder and
+judges every supply segment against these limits: the straps, the rail
+segments and the metal inside the via stacks, each at its width across the
+current, and every via array by its cuts. The analysis sends an array's
+current through a few of its cuts, so neighbouring vias of one cut layer are
+judged as one array. A step from a rail into a cell's own pin carries only that
+cell's current and is left out, as are the segments on the SRAMs' pins.
+``make power-report`` adds the drop at 1.25 times the power, the current of
+each tap and a map of the drop over the die.
+
+The technology LEF gives each cut layer a ``DCCURRENTDENSITY`` of 0.4 (Via1 to
+Via4), 1.4 (TopVia1) and 10 (TopVia2). The LEF standard reads a cut layer's
+value in mA per square micron of cut, but the kit's process specification
+(SG13G2 Process Specification, section 2.15 Maximum Current Densities) gives
+the same figures in mA per via, so we read them as a current per cut. Read per
+square micron they would be 28 times stricter for the 0.19 um cuts of Via1 to
+Via4, 5.7 times for TopVia1 and 1.2 times for TopVia2. The EM check judges the
+per-cut reading and prints the worst via under both. In the run with the buses
+the worst via was at 0.028 of the limit per cut (a tap's TopVia2 array), and a
+rail's via stack beside a tap would be at 0.72 per square micron.
 
 Clocking
 --------
