@@ -28,6 +28,7 @@ signoff_run.rst (ECO, 5% margins)  GDS         0.068      0.000      0.060      
 signoff_run.rst (whole run 2)      GDS         0.008      0.000      0.093      0         0 / 0     2,323,105 um2, 75.5%
 signoff_run.rst (trunk balance)    GDS         0.135      0.000      0.081      0         0 / 0     2,309,285 um2, 75.2%
 signoff_run.rst (whole run 4)      GDS         0.135      0.000      0.081      0         0 / 0     2,309,824 um2, 75.2%
+rail_em.rst (south buses, pw2)     GDS         0.085      0.000      0.100      142       0         not read
 =================================  ==========  =========  =========  =========  ========  ========  ===========================
 
 ``first_route.rst`` records the first routed block and the fixes from its
@@ -36,3 +37,6 @@ whole sign-off runs of ``make signoff`` and the runs between them, with the
 failing items and the report's lines. ``layout_final.png`` shows the routed
 block, ``layout_place.png`` an earlier placement, and ``signoff.csv`` holds
 the main figures that sign-off's record check compares against.
+``rail_em.rst`` records the rail current at the supply taps and the south
+buses that fixed it, and ``ir_em_report.rst`` the IR drop and
+electromigration report of that layout, with its drop map ``ir_drop.png``.
