@@ -38,6 +38,7 @@ fi
 own_check clock_tree_placed make --no-print-directory clock
 own_check clock_tree make --no-print-directory clock-final CLOCK_SPEF_DIR="$out/parasitics"
 own_check electromigration make --no-print-directory em EM_IR="$out/ir" EM_DEF="$out/layout/final.def"
+own_check power_report make --no-print-directory power-report REPORT_OUT="$out"
 own_check scan_shift make --no-print-directory scan-shift SCAN_NETLIST=build/rdo/orfs/results/ihp-sg13g2/rdo/base/6_final.v
 own_check xcheck make --no-print-directory xcheck
 own_check equivalence make --no-print-directory eqcheck EQ_NETLIST=build/rdo/orfs/results/ihp-sg13g2/rdo/base/6_final.v

@@ -31,8 +31,8 @@ Figures are from the whole sign-off run recorded in `runs/signoff_run.rst`
 | Bank protocol model check | no error, under 5 minutes | no error, 3 min 21 s | `make model` |
 | Core clock 6.25 ns, every mode, slow and fast corners, 5% OCV | no negative slack | setup +0.135 ns (func, slow), hold +0.081 ns (fast), every mode and corner met | whole run |
 | Clock skew and insertion delay | 0.6 ns and 3.0 ns over all sinks | over all sinks 0.744 ns slow (open: registers alone 0.370 ns, the rest is the SRAM clocks' lead), 0.396 ns fast; insertion 2.79 ns; sign-off's register skew 0.350 ns | `make clock-final` with sign-off's SPEF |
-| Static IR drop at peak power | 1.6% | 1.12% (13.5 mV) at 162.6 mW, fed at the ten TopMetal2 taps alone | whole run |
-| Supply electromigration | 0.42 of the LEF's DC limit | 0.200 (TopMetal1 beside a VSS tap, 30.0 mA) | `make em` on the whole run's `ir/` |
+| Static IR drop at peak power | 1.6% | 0.64% (7.7 mV, VSS; VDD 0.61%) at 162.5 mW, fed at the ten TopMetal2 taps alone | run pw2 of `runs/rail_em.rst` (power and ir only, with the south buses) |
+| Supply electromigration | 0.42 of the LEF's DC limit | 0.355 (a Metal1 rail; straps 0.130, vias 0.028 a cut) | `make em` on run pw2's `ir/` |
 | Router, DRC, LVS, antennas | clean | router 0 markers, DRC and LVS pass (extra rules not run), antennas pass | whole run |
 | Equivalence of the final netlist | proved | sign-off's equiv and rtl pass; eqcheck proves it against the RTL | whole run, `make eqcheck` |
 | Scan | 16 chains within one flop, shift through every chain | 16 chains of 1,454 to 1,455, one lockup latch; shift passes on the routed netlist | `make scan-shift` |
@@ -74,6 +74,8 @@ unless `signoff/pending` lists its key.
 | `make early` | the sign-off command's early run on the placed DEF |
 | `make signoff` | the whole sign-off run and the project's own checks (about 35 minutes) |
 | `make em`, `make scan-shift`, `make xcheck`, `make eqcheck` | the project's own checks, also run by `make signoff` |
+| `make power-report REPORT_OUT=FOLDER` | IR drop, tap currents, EM by layer and a drop map from a sign-off run's folder |
+| `make em-cases`, `make power-report-cases` | the EM check and the power report on their bad cases, each expected to fail |
 | `make bench`, `make bench8` | the testbench on the RTL, and on the 8-bank build |
 | `make model` | the bank protocol model check (needs the Debian package rumur; outside CI) |
 | `make ci` | all landing checks |
