@@ -222,9 +222,8 @@ class Tally:
         if share > self.share:
             self.over.append(item)
 
-    def worst(self, count=None, kinds=None):
-        items = [item for heap in self.by_layer.values() for item in heap if kinds is None or item[2] in kinds]
-        return sorted(items, reverse=True)[:count]
+    def worst(self, count=None):
+        return sorted((item for heap in self.by_layer.values() for item in heap), reverse=True)[:count]
 
     def judged(self):
         return sum(self.counts.values())
@@ -366,7 +365,7 @@ def main():
               f"{tally.left_out['macro']} on macro pins and {tally.left_out['pin']} steps at cell pins; worst:")
         for share, amperes, _, _, where, _ in tally.worst(options.worst):
             print(f"  {share:.3f} of the limit, {amperes * 1e3:.4g} mA, {where}")
-        print(f"  worst of each layer:")
+        print("  worst of each layer:")
         for share, amperes, kind, layer, where, _ in sorted((max(heap) for heap in tally.by_layer.values()), reverse=True):
             print(f"    {layer:<10} {kind:<8} {share:.3f} of the limit, {amperes * 1e3:.4g} mA, {where}")
         if tally.per_area:
