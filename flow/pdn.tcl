@@ -1,7 +1,8 @@
 # Power grid
 # Metal1 rails on the rows, vertical TopMetal1 and horizontal TopMetal2 straps over the whole core, and over each
 # SRAM horizontal Metal5 straps that cross its vertical Metal4 supply pins and reach TopMetal1. Metal5 carries no
-# supply elsewhere, so it stays free for signals. The supply taps at the south edge join the TopMetal1 straps
+# supply elsewhere, so it stays free for signals. Along the south edge a wide TopMetal2 bus of each net lies below
+# the regular TopMetal2 straps, and the supply taps there join the buses and the TopMetal1 straps
 # (flow/supply_pins.tcl).
 
 # Supply nets
@@ -18,7 +19,9 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(RDO_STRAP_WIDTH) -pitch $::env(RDO_STRAP_PITCH) \
     -offset $::env(RDO_STRAP_OFFSET)
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.0 -offset 25.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.0 -offset $::env(RDO_TOP_OFFSET)
+add_pdn_stripe -grid core -layer TopMetal2 -width $::env(RDO_BUS_WIDTH) -spacing 5.0 -pitch 100.0 \
+    -offset $::env(RDO_BUS_OFFSET) -number_of_straps 1 -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

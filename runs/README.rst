@@ -30,6 +30,7 @@ signoff_run.rst (trunk balance)    GDS         0.135      0.000      0.081      
 signoff_run.rst (whole run 4)      GDS         0.135      0.000      0.081      0         0 / 0     2,309,824 um2, 75.2%
 scan_chain_end.rst (old stitch)    routed      0.135      0.000      0.081      not read  0         not read
 scan_chain_end.rst (chain ends)    routed      -0.066     -0.096     0.097      not read  0         not read
+rail_em.rst (south buses, pw2)     GDS         0.085      0.000      0.100      142       0         not read
 =================================  ==========  =========  =========  =========  ========  ========  ===========================
 
 ``first_route.rst`` records the first routed block and the fixes from its
@@ -43,3 +44,6 @@ the main figures that sign-off's record check compares against.
 ``scan_chain_end.rst`` records the X check on the routed netlist and the scan
 chains that now end on flops that reset clears, with sign-off's slack check
 alone before and after.
+``rail_em.rst`` records the rail current at the supply taps and the south
+buses that fixed it, and ``ir_em_report.rst`` the IR drop and
+electromigration report of that layout, with its drop map ``ir_drop.png``.
