@@ -65,6 +65,7 @@ step layout signoff_step layout signoff/rdo.toml -j 8 --out build/signoff/rdo.la
 own_step equivalence make equivalence EQ_NETLIST=$final
 own_step scan_shift make scan-shift SCAN_NETLIST=$final
 own_step xcheck_final make xcheck-final XCHECK_NETLIST=$final
+own_step bist_final make bist-final
 step em_cases make em-cases
 step power_report_cases make power-report-cases
 own_step xcheck make xcheck
