@@ -107,6 +107,8 @@ export POST_DETAIL_ROUTE_TCL = $(RDO_FLOW)/eco.tcl
 export ECO_CAP_MARGIN = 15
 export ECO_SLEW_MARGIN = 15
 export ECO_HOLD_MARGIN = 0.05
+# Setup read 0.05 ns better on the flow's extraction than at sign-off's slow corner (an input path at +0.01 and -0.045)
+export ECO_SETUP_MARGIN = 0.08
 export ECO_ROUNDS = 3
 # The flow extracts at nominal RC: its clock skew read 0.642 ns where sign-off's slow corner read 0.744 ns on
 # the same layout, so SRAM clocks are held within 0.47 ns of the latest register here to stay within 0.55 there.

@@ -191,6 +191,7 @@ if {![info exists ::cts_taps]} {
         set trunk [get_nets clock_trunk_$region]
         unset_dont_touch [get_cells clock_tap_buffer_$region]
         unset_dont_touch $trunk
+        set before $mean
         while {$mean < $latest_mean - $tolerance && $count < 40} {
             set upstream [$input getNet]
             set buffer [cts_buffer $block $balance_master clock_balance_buffer_${region}_$count {*}$location]
@@ -201,8 +202,23 @@ if {![info exists ::cts_taps]} {
             [$buffer findITerm X] connect $net
             $input connect $net
             estimate_parasitics -placement
+            set before $mean
             set mean [cts_register_mean $tap]
             incr count
+        }
+
+        # The last buffer stays only if it lands nearer the latest tap than the tap was without it
+        if {$count && $mean - $latest_mean > $latest_mean - $before} {
+            incr count -1
+            set buffer [$block findInst clock_balance_buffer_${region}_$count]
+            set upstream [[$buffer findITerm A] getNet]
+            set net [$block findNet clock_balance_${region}_$count]
+            $input disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            $input connect $upstream
+            estimate_parasitics -placement
+            set mean [cts_register_mean $tap]
         }
         set_dont_touch [get_cells clock_tap_buffer_$region]
         set_dont_touch $trunk
