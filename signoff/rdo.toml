@@ -30,6 +30,13 @@ sdc = ["constraints/rdo_shift.sdc"]
 name = "capture"
 sdc = ["constraints/rdo_capture.sdc"]
 
+# Peak power is the sustained workload: every bus at its rate and one trigger in ten accepted. The
+# workload run prints the edges of that window, so bring-up, initialization and the drain are left out.
+[power]
+workload = "test=workload,seed=1"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+
 # Scan ports have no budget in the specification's limits. They meet the
 # tester, which the constraints give the trigger edge's budget in functional
 # mode and a fifth of the 25 ns test period in shift and capture.
