@@ -12,12 +12,14 @@ export FLOW_HOME
 
 include tools/tools.mk
 include tools/scan.mk
+include tools/mutant_proof.mk
 include flow/kit.mk
 
 FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks.tcl fastroute.tcl pins.tcl \
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
 
-.PHONY: all synth floorplan place cts clock clock-final em signoff grt route final timing check image early bench bench8 model ci clean
+.PHONY: all synth floorplan place cts clock clock-final em signoff grt route final timing check image early bench bench8 model ci clean \
+    mutant-proofs mutant-proof-bad mutant-pdrs mutant-pdr-bad
 
 all: check timing
 
@@ -121,6 +123,44 @@ bench:
 
 bench8:
 	bash tests/bench8/run.sh
+
+# Equivalence proofs of the mutants that survive every bench run: the patch that makes each mutant, and
+# the units of the cut that the proof runs on (none for the whole block)
+PROOF_13 = tests/cases/mutant13_bist_active.patch
+PROOF_16 = tests/cases/mutant16_cmd_free_clock.patch u_drain:rdo_drain u_bank:rdo_bank:FIRST_BUS=5
+PROOF_21 = tests/cases/mutant21_release_same.patch u_trigger:rdo_trigger u_drain:rdo_drain
+PROOF_BAD = tests/cases/mutant_proof_bad.patch u_trigger:rdo_trigger u_drain:rdo_drain
+
+PROOF_CUT_13 = rdo_bank_lane rdo_col_port rdo_obuf rdo_tag_store rdo_merge rdo_framer rdo_drain rdo_apb
+
+mutant-proofs: mutant-proof-13 mutant-proof-16 mutant-proof-21
+
+# A change that the outputs show must fail the proof with a difference
+mutant-proof-bad:
+	@mkdir -p $(PROOF_BUILD)
+	@$(MAKE) --no-print-directory mutant-proof-BAD PROOF_BUDGET=900 > $(PROOF_BUILD)/bad.log 2>&1 \
+	    && { cat $(PROOF_BUILD)/bad.log; echo 'mutant-proof-bad: the proof passed a change that the outputs show'; exit 1; } || true
+	@cat $(PROOF_BUILD)/bad.log
+	@grep -q 'NOT-EQUIVALENT (exit 1)' $(PROOF_BUILD)/BAD/run/eqcheck.out && echo 'mutant-proof-bad: difference found'
+
+# Where the equivalence checker gives no answer, the open tools stand in: a miter of both designs goes to
+# ABC's sequential proof, with the core clock toggling at every step
+PDR_SECONDS ?= 3600
+
+mutant-pdr-%:
+	@mkdir -p $(PROOF_BUILD)
+	python3 scripts/mutant_miter.py --name $* --work $(PROOF_BUILD)/pdr-$* --patch $(firstword $(PROOF_$*)) \
+	    $(addprefix --unit ,$(wordlist 2,99,$(PROOF_$*))) $(addprefix --cut ,$(PROOF_CUT_$*)) --seconds $(PDR_SECONDS)
+
+mutant-pdrs: mutant-pdr-13 mutant-pdr-16 mutant-pdr-21
+
+# The change that the outputs show must not be proved
+mutant-pdr-bad:
+	@mkdir -p $(PROOF_BUILD)
+	@$(MAKE) --no-print-directory mutant-pdr-BAD PDR_SECONDS=600 > $(PROOF_BUILD)/pdr-bad.log 2>&1 \
+	    && { cat $(PROOF_BUILD)/pdr-bad.log; echo 'mutant-pdr-bad: the proof passed a change that the outputs show'; exit 1; } || true
+	@cat $(PROOF_BUILD)/pdr-bad.log
+	@grep -q '^Networks are NOT EQUIVALENT' $(PROOF_BUILD)/pdr-BAD/dprove.log && echo 'mutant-pdr-bad: difference found'
 
 # Model check of the bank's list protocol, outside CI
 model:
