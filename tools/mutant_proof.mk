@@ -1,5 +1,6 @@
 # Equivalence of a mutant with the RTL, for survivors of the mutant draw that no bench run can catch
-# (included from the Makefile, which names each proof as PROOF_<number> = patch [units of a cut])
+# (included from the Makefile, which names each proof as PROOF_<number> = patch [units of a cut], and the
+# modules that it cuts out as PROOF_CUT_<number>)
 
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PROOF_BUILD ?= build/proofs
@@ -13,10 +14,12 @@ proof_comma := ,
 PROOF_LIBERTY_LIST = $(subst ' ','$(proof_comma) ',$(patsubst %,'%',$(strip $(PROOF_LIBERTY))))
 
 # Both sides are read by the same script into Yosys's gate cells, so their registers keep one set of
-# names. Undriven bits and x (out-of-range reads) become 0 on both sides alike.
+# names. Undriven bits and x (out-of-range reads) become 0 on both sides alike. Modules in $(4) are cut
+# out: their outputs become inputs and their inputs outputs of the design.
 PROOF_NETLIST = yosys -q -l $(2).log -p "read_verilog -sv $(1); \
     $(foreach lib,$(PROOF_LIBERTY),read_liberty -lib $(lib);) \
-    hierarchy -check -top $(3); proc; flatten; memory -nomap; memory_map; opt_clean; techmap; \
+    hierarchy -check -top $(3); proc; $(if $(4),blackbox $(patsubst %,*%*,$(4));) flatten; \
+    memory -nomap; memory_map; opt_clean; $(if $(4),expose -evert $(patsubst %,t:*%*,$(4));) techmap; \
     setundef -undriven -zero; setundef -zero; opt_clean; write_verilog -noattr -noexpr $(2)" > /dev/null 2>&1
 
 # A proof runs on the whole block, or on a cut of a few units that holds the reason why the mutant
@@ -39,7 +42,7 @@ mutant-proof-%:
 	            $$(for unit in $$units; do echo --unit $$unit; done) -o $$work/$$side/proof_top.v > /dev/null || exit 1; \
 	        files="$$files $$work/$$side/proof_top.v"; \
 	    fi; \
-	    $(call PROOF_NETLIST,$$files,$$work/run/in/$$side.v,$$top) || { echo "mutant-proof-$*: $$side netlist failed, see $$work/run/in/$$side.v.log"; exit 1; }; \
+	    $(call PROOF_NETLIST,$$files,$$work/run/in/$$side.v,$$top,$(PROOF_CUT_$*)) || { echo "mutant-proof-$*: $$side netlist failed, see $$work/run/in/$$side.v.log"; exit 1; }; \
 	done; \
 	sed -e "s|@TOP@|$$top|" -e "s|@LIBERTY@|$(PROOF_LIBERTY_LIST)|" -e "s|@RESET@|$$reset|" \
 	    -e "s|@CLOCKS@|$$clocks|" -e 's|@THREADS@|$(PROOF_THREADS)|' -e 's|@BUDGET@|$(PROOF_BUDGET)|' \
