@@ -107,3 +107,64 @@ is now bank 9's read (0.058 ns), since one buffer (about 0.10 ns) was more
 than its 0.05 ns of need, and its SRAM and read registers still share no
 clock path below the port. The registers' own spread (0.363 ns) is left as
 it is; the SRAM clocks now sit inside the window that it leaves.
+
+Insertion delay after the supply buses and the new chain ends
+-------------------------------------------------------------
+
+Once the south supply buses (``runs/rail_em.rst``) and the chain ends on
+reset flops (``runs/scan_chain_end.rst``) were in, placement moved and the
+tree builder gave quad0, the tap that every other tap is balanced to, a tree
+0.15 ns slower (2.534 ns on the estimates against 2.380). Sign-off's slow
+corner then read (``signoff run --only parasitics,slack,clocks``, out folder
+b4)::
+
+    clock slow clk: 23281 sinks (72 macro pins), 4988 tree cells
+      latest arrival 3.006 ns at g_bank[14].u_bank.a_q[0]$_DFF_P_/CLK
+      mean 2.752 ns, skew 0.570 ns (limit 0.60), insertion delay 3.006 ns (limit 3.00)
+    CLOCK REPORT FAIL: slow: clock clk insertion delay 3.006 ns over 3.00
+
+Per tap on sign-off's parasitics, the registers of quad3 were latest (2.711
+to 3.006 ns) and those of the control column earliest on the mean (2.676 ns),
+and the flow's own extraction ordered the taps the same way, 0.22 to 0.36 ns
+lower.
+
+A repeater halfway along each trunk over 1.5 mm was tried first (no sign-off
+run on it): on the estimates it made quad0 slower still (2.617 ns), and the
+ECO read the latest register at 2.810 ns on the flow's extraction with setup
+at -0.14 ns. It was taken back.
+
+The ECO stage now balances the taps on its extracted wires before it sets
+the SRAM clocks. While the tap that holds the latest register has balance
+buffers in front of it, the last one comes out, as long as the latest arrival
+falls and the registers' spread stays 0.05 ns inside ``ECO_CLOCK_WINDOW``::
+
+    eco clocks: quad3 held the latest register at 2.644 ns, clock_balance_buffer_quad3_2 taken out (0.149 ns)
+    eco clocks: quad1 held the latest register at 2.613 ns, clock_balance_buffer_quad1_2 taken out (0.149 ns)
+    eco clocks: quad2 held the latest register at 2.575 ns, clock_balance_buffer_quad2_1 taken out (0.150 ns)
+    eco clocks: quad0 holds the latest register at 2.555 ns and has no balance buffer
+
+Registers of column port 15 then clocked 0.149 ns earlier, and its input
+path from ``col_tag[95]`` missed setup by 0.045 ns at sign-off (out folder
+b7) where the flow's ECO read +0.01 ns. The ECO's setup repair got a 0.08 ns
+margin for that difference (out folder b8, commit ``97eaf84``)::
+
+    clock slow clk: 23281 sinks (72 macro pins), 4986 tree cells
+      mean 2.663 ns, skew 0.555 ns (limit 0.60), insertion delay 2.916 ns (limit 3.00)
+      macro clock pins 2.361 to 2.563 ns
+      registers alone 2.445 to 2.916 ns, skew 0.471 ns
+    clock fast clk: mean 1.232 ns, skew 0.390 ns (limit 0.60), insertion delay 1.458 ns (limit 3.00)
+    CLOCK REPORT PASS: skew within 0.6 ns and insertion delay within 3.0 ns at both corners
+
+=========================  ============  ============  ============
+figure (slow)              b4            b7            b8
+=========================  ============  ============  ============
+skew (ns)                  0.570         0.555         0.555
+insertion (ns)             3.006         2.916         2.916
+worst setup (ns)           +0.041        -0.045        +0.031
+worst hold (ns)            +0.075        +0.053        +0.052
+=========================  ============  ============  ============
+
+The insertion delay keeps 0.084 ns to its limit and the skew 0.045 ns. The
+column ports' input paths are the block's worst setup. Each drives a long
+wire from its north-edge pin through a delay cell that hold repair chose,
+which this record leaves as it is.
