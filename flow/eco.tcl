@@ -114,6 +114,42 @@ proc eco_tap_balance {} {
     }
 }
 
+# Scan input buffers
+#
+# Timing repair once took out the buffer that the scan stitch puts behind a scan input, which left scan_in[0]
+# on a flip-flop's scan input with no port buffer. Such a port gets its buffer back beside its load; the
+# antenna diodes on the port's net stay where they are.
+proc eco_scan_input_buffers {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    foreach port [$block getBTerms] {
+        if {![string match {scan_in\[*\]} [$port getName]] || [$port getNet] eq "NULL"} {
+            continue
+        }
+        set net [$port getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[cts_output [$iterm getInst]] ne ""} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 1 && [cts_is_repeater [[[lindex $loads 0] getInst] getMaster]]} {
+            continue
+        }
+        set name eco_[string map {[ _ ] {}} [$port getName]]_buffer
+        set buffer [cts_buffer $block $master $name {*}[[[lindex $loads 0] getInst] getLocation]]
+        set buffered [odb::dbNet_create $block ${name}_net]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $buffered
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        $buffer setDoNotTouch 1
+        puts "eco: [$port getName] drove [llength $loads] cell inputs without a buffer, $name put back"
+    }
+}
+
 proc eco_macro_clocks {} {
     set block [ord::get_db_block]
     set pad_master [[ord::get_db] findMaster sg13g2_buf_1]
@@ -189,6 +225,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
     global_route -start_incremental
     if {$round == 1} {
+        eco_scan_input_buffers
         eco_tap_balance
         eco_macro_clocks
     }

@@ -34,6 +34,10 @@ def bench_runs(design, select, count):
 def macro_models(config_path):
     config = tomllib.loads(Path(config_path).read_text())
     models = {}
+    # The configuration's included files add their macros
+    included = config.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        models.update(macro_models(path))
     for macro in config.get("macro", []):
         files = macro.get("model", [])
         if not files:
