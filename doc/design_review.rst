@@ -7,8 +7,9 @@ timing budgets across the block's edges and corners, the clock and power plans,
 and the design's own hazards. Only faults that could be shown with a failing
 case were kept. The plan was then fixed, and *Umbrine-RDO specification* and
 *Umbrine-RDO interface* describe the fixed design. Rows R1 to R13 come from that
-review, rows R14 to R17 from a second review of the fixed plan, and row R18
-from the four-state check of the routed netlist.
+review, rows R14 to R17 from a second review of the fixed plan, row R18
+from the four-state check of the routed netlist, and rows R19 to R22 from a
+reading of the routed block's power, grid and clock figures.
 
 A high fault gives wrong events or stops the block in ordinary operation, a
 medium one does so after an error, in a corner case or in the 8-bank build, and
@@ -201,6 +202,49 @@ pass). A layout row is marked "passes" with the run that showed it.
        never on a synchronizer's first stage.
      - ``make xcheck-final``, ``make xcheck-final-bad``
      - passes (``runs/scan_chain_end.rst``)
+   * - R19
+     - Sign-off's power averaged the whole workload run, with its bring-up,
+       initialization and the drain after the last trigger, so the IR drop
+       and electromigration figures that rested on it were below peak power
+       by an amount that was not measured.
+     - low
+     - The workload run prints the edges of its sustained part (every bus at
+       one hit per two cycles, one trigger in ten accepted) as FIGURE lines,
+       and the configuration's power window takes them.
+     - test=workload, whole run 5 (power, ir), ``make em``
+     - passes (whole run 5)
+   * - R20
+     - The Metal1 rails within about 100 um of the supply taps carried current
+       between the taps' TopMetal1 straps and the straps beside them, up to
+       1.174 of the LEF limit for their width against the 0.42 that the
+       specification allows for the supply.
+     - low
+     - A 24 um TopMetal2 bus for each net along the south edge takes each
+       tap's current sideways before it turns north, and the EM check judges
+       every rail segment.
+     - ``runs/rail_em.rst``, ``make em``, ``make em-cases``
+     - passes (whole run 5)
+   * - R21
+     - The LEF standard gives a cut layer's DC current density per square
+       micron of cut, and read that way the Via4 array under the westernmost
+       VSS tap carries 1.06 of the limit at peak power, where the per-cut
+       reading gives 0.04.
+     - low
+     - None. The kit's process specification gives the same figures in mA per
+       via, so the EM check judges per cut and prints the worst via under the
+       other reading beside it.
+     - ``make em``, *Umbrine-RDO floorplan*, power grid
+     - as stated
+   * - R22
+     - Routing slowed the registers' clock up to 0.28 ns more than the SRAMs',
+       so the SRAM lead chosen on placement estimates put the skew over all
+       sinks at 0.744 ns against 0.6.
+     - low
+     - The ECO stage delays each early SRAM clock on the extracted wires to
+       within 0.47 ns of the latest register, which the read paths had slack
+       for.
+     - ``runs/clock_skew.rst``, ``make clock-final``
+     - passes (whole run 5)
 
 Cases that were worked and found sound include the four-cycle broadcast
 pipeline, the north-edge pin count (512 inputs and 23 outputs), 8 credits for

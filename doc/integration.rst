@@ -67,13 +67,20 @@ source, in phase, and the block is timed with both clocks at 25 ns in those
 modes.
 
 Inside the block the insertion delay of ``clk`` is limited to 3.0 ns and its
-skew to 0.6 ns over all sinks, macros included. On the routed block with the
-parasitics of whole sign-off run 4 (``make clock-final``) the insertion delay
-is 2.79 ns and the skew 0.744 ns at the slow corner. The skew is an open item,
-since the SRAM clocks lead the registers on purpose and routing moved the
-registers 0.18 ns later. The registers alone spread 0.370 ns. The chip
-balances the insertion delay against the matrix, and the Liberty view of each
-corner gives it.
+skew to 0.6 ns over all sinks, macros included. On the routed block of
+commit ``8cdb1ea`` with sign-off's parasitics (``make clock-final``):
+
+======  ==============  ===================  ===============  ===============
+Corner  Insertion (ns)  Skew, all sinks (ns)  Registers (ns)   SRAM pins (ns)
+======  ==============  ===================  ===============  ===============
+slow    2.916           0.555                2.445 to 2.916   2.361 to 2.561
+fast    1.458           0.390                1.123 to 1.458   1.068 to 1.216
+======  ==============  ===================  ===============  ===============
+
+The mean arrival over all sinks is 2.663 ns at the slow corner and 1.232 ns at
+the fast one, and ``pclk`` arrives at 0.80 ns and 0.35 ns with under 0.02 ns of
+skew. The chip balances the insertion delay against the matrix, and the
+Liberty view of each corner gives it.
 
 Every I/O budget counts from the clock at the block's own registers (the mean
 arrival at its port registers), not from the clock pin, so the neighbours'
@@ -219,12 +226,24 @@ gives their positions from the routed DEF.
 Peak power is that of the sustained workload on the final netlist. It sets the
 static drop on both rails and the current that each tap carries.
 
-.. admonition:: To be filled from the sign-off run
+Whole sign-off run 5 (commit ``8cdb1ea``, ``make power-report``) gives, over
+the sustained window of the workload run:
 
-   Peak power, the static drop on VDD and VSS, and the DC current of each of
-   the ten taps above, as ``make power-report`` writes them from the IR
-   analysis of the whole sign-off run. No figure for them is given here until
-   then.
+======================  ==========================================================
+Figure                  Value
+======================  ==========================================================
+Peak power              216.1 mW (180.1 mA at 1.2 V), 81.5 mW of it in the SRAMs
+                        and 45.0 mW in the clock network
+Static drop at peak     VDD 9.71 mV (0.81%), VSS 10.10 mV (0.84%)
+At 1.25 times peak      VDD 12.14 mV (1.01%), VSS 12.62 mV (1.05%)
+VDD tap currents        27.8, 35.9, 36.9, 38.1 and 41.5 mA, west to east
+VSS tap currents        41.6, 37.7, 36.5, 35.4 and 29.0 mA, west to east
+Worst supply segment    0.410 of the LEF's DC limit (a VSS Metal1 rail by the
+                        westernmost VSS tap), against 0.42
+======================  ==========================================================
+
+The chip's wire into each tap must carry that tap's current with its own
+electromigration margin.
 
 Abstract view
 -------------

@@ -31,6 +31,11 @@ signoff_run.rst (whole run 4)      GDS         0.135      0.000      0.081      
 scan_chain_end.rst (old stitch)    routed      0.135      0.000      0.081      not read  0         not read
 scan_chain_end.rst (chain ends)    routed      -0.066     -0.096     0.097      not read  0         not read
 rail_em.rst (south buses, pw2)     GDS         0.085      0.000      0.100      142       0         not read
+clock_skew.rst (ECO SRAM clocks)   routed      0.058      0.000      0.080      not read  0         not read
+clock_skew.rst (b4, insertion)     routed      0.041      0.000      0.075      not read  0         not read
+clock_skew.rst (b7, tap balance)   routed      -0.045     -0.045     0.053      not read  0         not read
+clock_skew.rst (b8, setup margin)  routed      0.031      0.000      0.052      not read  0         not read
+signoff_run.rst (whole run 5)      GDS         0.031      0.000      0.052      94        0 / 0     2,346,580 um2, 75.9%
 =================================  ==========  =========  =========  =========  ========  ========  ===========================
 
 ``first_route.rst`` records the first routed block and the fixes from its
@@ -44,6 +49,7 @@ the main figures that sign-off's record check compares against.
 ``scan_chain_end.rst`` records the X check on the routed netlist and the scan
 chains that now end on flops that reset clears, with sign-off's slack check
 alone before and after.
-``rail_em.rst`` records the rail current at the supply taps and the south
+``clock_skew.rst`` records the attempts on the clock skew over all sinks and
+the insertion delay, and ``rail_em.rst`` records the rail current at the supply taps and the south
 buses that fixed it, and ``ir_em_report.rst`` the IR drop and
 electromigration report of that layout, with its drop map ``ir_drop.png``.

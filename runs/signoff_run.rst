@@ -118,3 +118,59 @@ Not checked in these runs: the kit's extra DRC rules (``decks.extra_rules``
 is false, as at a release of over 10,000 cells), metal density (no metal
 fill is drawn), and the hand-off views that the flow does not write (the
 block's LEF and Liberty).
+
+Whole run 5
+-----------
+
+``make signoff`` with ``SIGNOFF_ARGS=--record`` on a clean checkout of commit
+``8cdb1ea``, after the south supply buses, the chain ends on reset flops, the
+SRAM clock and tap balance steps in the ECO, the peak power window and the
+scan input buffer in the ECO. It took 40 minutes with the flow and ended::
+
+    SIGNOFF PASS rdo: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    figures: synth_cells=70054 die_area_um2=5.4669e+06 core_area_um2=5.388e+06 cell_area_um2=2.3466e+06
+      power_mw=216.13 setup_slack_ns=0.030942 hold_slack_ns=0.052403 die_aspect=2.9687
+    PASS  clock_tree_placed
+    PASS  clock_tree
+    PASS  electromigration
+    PASS  power_report
+    PASS  scan_shift
+    PASS  xcheck
+    PASS  xcheck_final
+    PASS  equivalence
+    PASS  bist_final
+    sign-off and own checks: nothing failed that signoff/pending doesn't list
+
+The lock check has nothing to compare on a checkout outside the project's
+own folder; on the working copy ``--only lock`` passes. Goals: die area
+5,466,945 um2 (at most 5,470,000) and aspect 2.969 (2.9 to 3.1). Placement:
+104,894 placed cells, 2,346,580 um2 of cells and 1,742,223 um2 of SRAMs,
+75.9% of the core. Coverage 99.8% of lines and 99.1% of branches; mutants
+26 of 30 (survivors 13, 16, 21 and 30) and 20 of 20. The router, DRC (main
+rules) and LVS are clean. Power over the sustained window (4,722 to 20,721
+ns) is 216.1 mW, and the IR drop 0.84% (10.1 mV); the drop and EM figures
+are in ``ir_em_report.rst``. The clock report on this run's parasitics reads
+0.555 ns of skew and 2.916 ns of insertion at the slow corner
+(``clock_skew.rst``).
+
+An earlier whole run on commit ``6ec3e10`` did not finish: the machine ran
+out of memory while the kit's extra DRC rules ran beside it, and the
+sign-off process was stopped after its slack check. That run had already
+failed one item, ``electrical``::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
+
+Timing repair had taken out the buffer that the scan stitch puts behind
+``scan_in[0]``. Marking the buffer fixed at the stitch changed placement and
+the tree, and that layout missed setup by 0.095 ns and hold by 0.084 ns with
+0.788 ns of skew (out folder b9), so it was taken back, and the ECO now puts
+such a buffer back on the routed block instead (commit ``8cdb1ea``).
+
+The kit's extra DRC rules ran once with ``signoff/rdo_extra.toml`` on the
+layout of commit ``2c319e5`` (before the south buses). Five of the six
+extra-rule decks finished with no marker (extra1 to extra5, up to 2 hours
+5 minutes each on one core); extra0, the front-end rules (wells, Activ,
+pSD and the like), had not finished after 3 hours 35 minutes and was
+stopped. The run on the release layout was started and stopped for memory
+after a few minutes, so the extra rules have not run on the signed-off
+layout, and metal density was not checked (the block carries no fill).

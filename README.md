@@ -15,46 +15,65 @@ its SRAM column (four bank stores and a tag store) at its east side, the bank
 logic in the channels between facing stores and its south band along the
 south edge. `make floorplan-image` draws the picture from the routed DEF.
 
-The sign-off command passes on the routed block (SIGNOFF PASS). One of the
-project's own targets is still open and stands in `signoff/pending`: the clock
-skew over all sinks with the SRAM pins included. The RTL is
-frozen at commit `d93c921`; a later RTL change needs a reason from a report, a
-review or a failing test, written in its commit message.
+The routed block is signed off: whole sign-off run 5 (`make signoff` on a
+clean checkout of commit `8cdb1ea`) ends SIGNOFF PASS, every project check
+passes, and `signoff/pending` is empty. The RTL is frozen at commit
+`d93c921`; a later RTL change needs a reason from a report, a review or a
+failing test, written in its commit message.
 
 ## Targets and results
 
-Figures are from the whole sign-off run recorded in `runs/signoff_run.rst`
-(`make signoff` at commit 29194df) unless the row names another run.
+Figures are from whole run 5 (`runs/signoff_run.rst`, commit `8cdb1ea`)
+unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained ingest | 8,000 hits a kcycle or more | 8,000 | bench `test=workload`, whole run |
-| Testbench on RTL and netlists | every run passes | 12 of 12 on RTL; gate-level from three random starts and all ones on both netlists | whole run (bench, gatesim) |
-| BIST on the final netlist | passes | passes (`test=bist` and both fault runs in gatesim); on the simulator 3 of 3 runs in 43 s | whole run, `make bist-final` |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches, no exclusion | whole run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | `build/signoff/mut3` on commit 108cf43 |
+| Sustained ingest | 8,000 hits a kcycle or more | 8,000 | bench `test=workload`, whole run 5 |
+| Testbench on RTL and netlists | every run passes | 16 of 16 on RTL; gate-level from three random starts and all ones on both netlists (24 of 24) | whole run 5 (bench, gatesim) |
+| BIST on the final netlist | passes | passes: `test=bist` and both fault runs on the routed netlist | whole run 5 (gatesim, `make bist-final`) |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches, no exclusion | whole run 5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (survivors 13, 16, 21, 30), 20 of 20 | whole run 5 |
 | Bank protocol model check | no error, under 5 minutes | no error, 3 min 21 s | `make model` |
-| Core clock 6.25 ns, every mode, slow and fast corners, 5% OCV | no negative slack | setup +0.135 ns (func, slow), hold +0.081 ns (fast), every mode and corner met | whole run |
-| Clock skew and insertion delay | 0.6 ns and 3.0 ns over all sinks | over all sinks 0.744 ns slow (open: registers alone 0.370 ns, the rest is the SRAM clocks' lead), 0.396 ns fast; insertion 2.79 ns; sign-off's register skew 0.350 ns | `make clock-final` with sign-off's SPEF |
-| Static IR drop at peak power | 1.6% | 0.64% (7.7 mV, VSS; VDD 0.61%) at 162.5 mW, fed at the ten TopMetal2 taps alone | run pw2 of `runs/rail_em.rst` (power and ir only, with the south buses) |
-| Supply electromigration | 0.42 of the LEF's DC limit | 0.355 (a Metal1 rail; straps 0.130, vias 0.028 a cut) | `make em` on run pw2's `ir/` |
-| Router, DRC, LVS, antennas | clean | router 0 markers, DRC and LVS pass (extra rules not run), antennas pass | whole run |
-| Equivalence of the final netlist | proved | sign-off's equiv and rtl pass; the equivalence checker proves it against the RTL | whole run, `make equivalence` |
-| Scan | 16 chains within one flop, shift through every chain | 16 chains of 1,454 to 1,455, one lockup latch; shift passes on the routed netlist | `make scan-shift` |
-| Four-state check after reset | no unknown control output | passes on the RTL and on the routed netlist, every chain ending on a flop that reset clears | `make xcheck`, `make xcheck-final` (`runs/scan_chain_end.rst`) |
-| Size | about 95,000 placed cells (locked bound 190,000) | 100,801 placed (70,054 synthesized); 2.310 mm2 of cells, 75.2% of the core with the SRAMs | whole run |
-| Power at the workload | no limit; gives the IR and EM load | 162.6 mW, of which 46.2 in the SRAMs and 40.3 in the clock network | whole run |
+| Core clock 6.25 ns, every mode, slow and fast corners, 5% OCV | no negative slack | setup +0.031 ns (func, slow), hold +0.052 ns (fast), all 57 items met | whole run 5 |
+| Clock skew and insertion delay | 0.6 ns and 3.0 ns over all sinks | skew 0.555 ns slow, 0.390 ns fast; insertion 2.916 ns slow (`runs/clock_skew.rst`) | `make clock-final` on whole run 5's SPEF |
+| Outline | die at most 5,470,000 um2, aspect 2.9 to 3.1 | die 4028.64 x 1357.02 um (5,466,945 um2), aspect 2.969; core 4015.20 x 1341.90 um | whole run 5 (goals) |
+| Utilization | 62% at the start | 61.9% of the synthesized netlist, 70.1% placed with scan flip-flops, 75.9% routed (cells and SRAMs over the core) | `make check` on the placed design of commit `8cdb1ea`; whole run 5 (placement) |
+| Static IR drop at peak power | 1.6% at peak, 2% at 1.25 times peak | 0.84% (10.1 mV, VSS; VDD 0.81%) at 216.1 mW; 1.05% at 1.25 times | whole run 5, `make power-report` (`runs/ir_em_report.rst`) |
+| Supply electromigration | 0.42 of the LEF's DC limit, rails included | 0.410 (a VSS Metal1 rail by a tap); straps 0.177; vias 0.038 a cut (1.061 read per um2 of cut, not judged) | `make em` on whole run 5 |
+| Router, DRC, LVS, antennas | clean | router 0 markers, DRC (main rules) and LVS pass, antennas pass; extra rules: see below | whole run 5 |
+| Equivalence of the final netlist | proved | sign-off's equiv and rtl pass; the equivalence checker proves it against the RTL | whole run 5, `make equivalence` |
+| Scan | 16 chains within one flop, shift through every chain | 16 chains of 1,454 to 1,455, one lockup latch; shift passes on the routed netlist | `make scan-shift` in whole run 5 |
+| Four-state check after reset | no unknown control output | passes on the RTL and on the routed netlist | `make xcheck`, `make xcheck-final` in whole run 5 |
+| Size | about 95,000 placed cells (locked bound 190,000) | 104,894 placed (70,054 synthesized); 2.347 mm2 of cells | whole run 5 |
+| Power at peak | no limit; gives the IR and EM load | 216.1 mW over the sustained window, of which 81.5 in the SRAMs and 45.0 in the clock network | whole run 5 |
+| Views for the chip | built from the routed database, read back | GDS, abstract LEF, netlists, SPEF and Liberty at three corners, SDC of three modes; readback within 4 ps | `make views`, `make views-check` on the layout of commit `8cdb1ea` (`runs/views_readback.rst`) |
 
 ## What is closed and what is open
 
 Closed: the specification and review table, the bank protocol model check,
 the RTL at 16 banks (frozen), the testbench with its reference model, coverage
 and mutants, constraints for the three modes, synthesis, floorplan, scan,
-clock tree, routing with an ECO on extracted wires, fill and GDS at full size,
-and the project's scan shift, X check, electromigration and equivalence
-scripts. The whole sign-off run ends SIGNOFF PASS (29 checks passed; record, frozen, rebuilt, levels and faults not applicable), and CI passed on clean clones of commits 5d231ae and 1a54923 in 21 and 20 minutes.
+clock tree, routing with an ECO on extracted wires, fill cells and GDS at full
+size, the clock skew over all sinks with the SRAM pins, the peak power window,
+the supply rails' electromigration, the four-state check on the routed
+netlist, the views for the chip with their readback, the pin order tables and
+the integration notes.
 
-Open: the points below are being closed, and the README is brought to the next whole sign-off run.
+Open, and listed here rather than in `signoff/pending` because no limit
+names them:
+- The kit's extra DRC rules have not run on the signed-off layout. On the
+  layout before the south supply buses five of the six extra-rule decks found
+  nothing, and the front-end deck had not finished after 3 h 35 min
+  (`runs/signoff_run.rst`). Metal density is not checked, as the block carries
+  no fill (`doc/integration.rst`).
+- Mutant survivors 13, 16, 21 and 30 have no killing test yet. Patches and an
+  equivalence proof set-up for them are in the repository (`make
+  mutant-proofs`), but no proof result is recorded.
+- The supply via stacks under the taps would be over the limit if the LEF's cut density
+  were read per square micron (1.061); the project reads it per cut, as the
+  kit's process specification does (`doc/floorplan.rst`).
+- The 8-bank build is tested by `make bench8` but not laid out (its quads are
+  narrower than the tag store).
 
 ## Use
 
