@@ -227,3 +227,108 @@ BIST (``rdo_bist``)
     macros run the March on port A, and the last element, up(r0), also on
     port B. No access is made in the cycle before or after a change of
     ``bist_en``. ``done`` pulses at the end, and the banks then initialize.
+
+Verification
+------------
+
+The testbench drives the block at its ports and checks every output against
+the reference model: each broadcast and refusal, every credit pulse, every
+word of every frame, the counters and STATUS. A run is named by its ``+test=``
+argument, and every run must pass on the RTL and on both netlists.
+
+============ =================================================================
+Run          Checks
+============ =================================================================
+workload     every bus at one hit per two cycles in bursts of 8 and one
+             trigger in ten accepted: at least 8,000 hits stored per 1,000
+             cycles, no refusal and no dropped hit. It prints the first and
+             last edge of this sustained window (``sustained_start_ns``,
+             ``sustained_end_ns``), over which power is taken
+roi          region-of-interest requests with masks and row windows, in any
+             tag order, with ``ro_ready`` low at random
+credits      bursts at one word a cycle against the credits, and words that
+             come without a credit while the stores initialize
+full         a full bank, the 255-hit limit, the truncation mark, a reject
+             during a burst and long events on one bus
+protocol     lost end-of-event words, skipped, closed and unknown tags, and a
+             truncation mark from every bus for every tag
+backpressure ``ro_ready`` held low through requests of every type, with the
+             pool full
+refuse       refusals while disabled, with all 64 tags in use, during BIST,
+             and requests in the cycle of their trigger
+apb          every register, error responses and counter clearing
+bist         BIST passing and refused while busy, and a trigger in every
+             cycle across its end. Two more runs make macros fail
+             (``+bist_fault_mask`` 0xAAAAA and 0x55555)
+reset        both resets from a random state, each alone in mid-traffic, at
+             minimum length in every cycle of an APB transfer, and the
+             bypass in ``test_mode``
+============ =================================================================
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+in control logic, and the runs must catch 26 and 14 of them. The runs catch 26
+of 30 and 20 of 20, with 99.8% of lines and 99.1% of branches covered
+(``signoff run --only bench,coverage,mutants`` on commit 8e86fe4). The four
+survivors of the draw are answered below. Each has a patch in ``tests/cases``
+that makes it, and ``make mutant-proof-N`` runs the equivalence checker on the
+patched RTL against the RTL. Where the checker gives no answer,
+``make mutant-pdr-N`` tries the same pair with the open tools (a miter of both
+designs, proved by ABC's ``dprove``). A proof on a cut keeps only the units
+that hold the reason, and every other port of those units is free, so it holds
+whatever the rest of the block does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 30 44
+
+   * - Mutant
+     - Place
+     - Change
+     - Verdict
+   * - 13
+     - BIST engine, ``active`` in the last idle state (``rdo_bist``, line 101)
+     - ``active`` takes its complement while the engine waits to finish, so
+       it falls one cycle before ``done``
+     - No effect at the outputs, because the trigger unit keeps refusing
+       until the stores have initialized and BIST_BUSY keeps STATUS.IDLE low.
+       Not proved. ``make mutant-proof-13`` runs on the block with every unit
+       but the BIST engine, the register file, the trigger unit and the
+       banks' own logic cut out, and the equivalence checker gave no answer
+       (exit 2 after 8 minutes). The open tools' proof on the same cut gave no
+       answer within 3,600 s either.
+   * - 16
+     - Bank 5, clock pin of the free command's clock gate
+       (``rdo_clock_gate``, line 10)
+     - inverted, so the bank loads the tag of a free command on the falling
+       edge, half a cycle early
+     - No effect, because the drain dispatches a free at most every other
+       cycle and the lane takes the tag a cycle after either edge. The
+       equivalence checker gave no answer on the cut of the drain and bank 5
+       (``make mutant-proof-16``, exit 2 after 25 minutes).
+       ``make mutant-pdr-16`` proved the pair equal on the same cut
+       (networks equivalent after 671 s, with an invariant of 2,270 clauses).
+   * - 21
+     - Trigger unit, ``~release_same`` in ``release_free_hit``
+       (``rdo_trigger``, line 141)
+     - stuck at 1, so a free release counts even when a readout release of
+       the same tag comes in the same cycle
+     - No effect, because a tag is read out or freed, never both in one use,
+       so the two releases never name one tag at once. Not proved. The
+       equivalence checker gave no answer on the cut of the trigger unit and
+       the drain (``make mutant-proof-21``, exit 2 after 18 minutes). The open
+       tools gave no answer on that cut within 3,600 s, nor on the property
+       that the RTL never meets the case (7,200 s).
+   * - 30
+     - Bank 12, ``!field_req_valid`` in ``field_load``
+       (``rdo_bank_lane``, line 386)
+     - stuck at 0, so the lane loads a field request only while the tag
+       store is ready
+     - Survives. The lane's field reads come a cycle later when a second
+       walk asks while the first waits for the tag store. At the ports this
+       moves the cycle in which hit words leave and their order between
+       buses, which *Umbrine-RDO interface*, section Readout stream, leaves
+       free, so no test of the specified behaviour can fail on it, and no
+       proof applies because the outputs do differ. In a cycle-by-cycle
+       comparison of the outputs the twelve runs showed no difference, and
+       run ``refuse`` with seed 22 sent the hit words of bus 12 in another
+       order.

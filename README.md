@@ -27,7 +27,7 @@ Figures are from the whole sign-off run recorded in `runs/signoff_run.rst`
 | Testbench on RTL and netlists | every run passes | 12 of 12 on RTL; gate-level from three random starts and all ones on both netlists | whole run (bench, gatesim) |
 | BIST on the final netlist | passes | passes (`test=bist` and both fault runs in gatesim) | whole run |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches, no exclusion | whole run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | `build/signoff/mut3` on commit 108cf43 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20; of the four survivors one is proved equal to the RTL, and the others are answered in the specification's Verification section | `signoff run --only bench,coverage,mutants` on commit 8e86fe4; `make mutant-pdr-16` |
 | Bank protocol model check | no error, under 5 minutes | no error, 3 min 21 s | `make model` |
 | Core clock 6.25 ns, every mode, slow and fast corners, 5% OCV | no negative slack | setup +0.135 ns (func, slow), hold +0.081 ns (fast), every mode and corner met | whole run |
 | Clock skew and insertion delay | 0.6 ns and 3.0 ns over all sinks | over all sinks 0.744 ns slow (open: registers alone 0.370 ns, the rest is the SRAM clocks' lead), 0.396 ns fast; insertion 2.79 ns; sign-off's register skew 0.350 ns | `make clock-final` with sign-off's SPEF |
@@ -38,7 +38,7 @@ Figures are from the whole sign-off run recorded in `runs/signoff_run.rst`
 | Scan | 16 chains within one flop, shift through every chain | 16 chains of 1,454 to 1,455, one lockup latch; shift passes on the routed netlist | `make scan-shift` |
 | Four-state check after reset | no unknown control output | passes on the RTL | `make xcheck` |
 | Size | about 95,000 placed cells (locked bound 190,000) | 100,801 placed (70,054 synthesized); 2.310 mm2 of cells, 75.2% of the core with the SRAMs | whole run |
-| Power at the workload | no limit; gives the IR and EM load | 162.6 mW, of which 46.2 in the SRAMs and 40.3 in the clock network | whole run |
+| Power at the workload | no limit; gives the IR and EM load | 162.6 mW, of which 46.2 in the SRAMs and 40.3 in the clock network (whole workload run; sign-off now takes the sustained window from 4,722 to 20,721 ns alone) | whole run |
 
 ## What is closed and what is open
 
@@ -75,6 +75,7 @@ unless `signoff/pending` lists its key.
 | `make signoff` | the whole sign-off run and the project's own checks (about 35 minutes) |
 | `make em`, `make scan-shift`, `make xcheck`, `make eqcheck` | the project's own checks, also run by `make signoff` |
 | `make bench`, `make bench8` | the testbench on the RTL, and on the 8-bank build |
+| `make mutant-proofs`, `make mutant-pdrs` | equivalence of the surviving mutants with the RTL, on the equivalence checker and, where it gives no answer, on the open tools (`-bad` twins must fail) |
 | `make model` | the bank protocol model check (needs the Debian package rumur; outside CI) |
 | `make ci` | all landing checks |
 
