@@ -32,7 +32,7 @@ unless the row names another run.
 | Testbench on RTL and netlists | every run passes | 16 of 16 on RTL; gate-level from three random starts and all ones on both netlists (24 of 24) | whole run 5 (bench, gatesim) |
 | BIST on the final netlist | passes | passes: `test=bist` and both fault runs on the routed netlist | whole run 5 (gatesim, `make bist-final`) |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches, no exclusion | whole run 5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (survivors 13, 16, 21, 30), 20 of 20 | whole run 5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20; survivor 16 proved equal to the RTL on a cut, 13 and 21 unproved, 30 a change of order that the interface leaves free (specification, Verification) | whole run 5; `make mutant-pdr-16` |
 | Bank protocol model check | no error, under 5 minutes | no error, 3 min 21 s | `make model` |
 | Core clock 6.25 ns, every mode, slow and fast corners, 5% OCV | no negative slack | setup +0.031 ns (func, slow), hold +0.052 ns (fast), all 57 items met | whole run 5 |
 | Clock skew and insertion delay | 0.6 ns and 3.0 ns over all sinks | skew 0.555 ns slow, 0.390 ns fast; insertion 2.916 ns slow (`runs/clock_skew.rst`) | `make clock-final` on whole run 5's SPEF |
@@ -66,9 +66,12 @@ names them:
   nothing, and the front-end deck had not finished after 3 h 35 min
   (`runs/signoff_run.rst`). Metal density is not checked, as the block carries
   no fill (`doc/integration.rst`).
-- Mutant survivors 13, 16, 21 and 30 have no killing test yet. Patches and an
-  equivalence proof set-up for them are in the repository (`make
-  mutant-proofs`), but no proof result is recorded.
+- Mutant survivors 13 and 21 are argued unobservable in the specification's
+  Verification section, but neither the equivalence checker (no answer after
+  8 and 18 minutes) nor the open tools (no answer within an hour) proved
+  them, and no test kills them. Survivor 30 changes only the order of hit
+  words between buses, which the interface leaves free; survivor 16 is proved
+  equal on a cut of the design.
 - The supply via stacks under the taps would be over the limit if the LEF's cut density
   were read per square micron (1.061); the project reads it per cut, as the
   kit's process specification does (`doc/floorplan.rst`).
@@ -99,6 +102,7 @@ RTL. A project check fails CI unless `signoff/pending` lists its key.
 | `make bist-final`, `make pin-orders` | the bench's BIST runs on the routed netlist, and the pin order tables of the integration notes, checked against the interface |
 | `make power-report REPORT_OUT=FOLDER` | IR drop, tap currents, EM by layer and a drop map from a sign-off run's folder |
 | `make em-cases`, `make power-report-cases` | the EM check and the power report on their bad cases, each expected to fail |
+| `make mutant-proofs`, `make mutant-pdrs` | equivalence of the surviving mutants with the RTL, on the equivalence checker and, where it gives no answer, on the open tools (`-bad` twins must fail) |
 | `make bench`, `make bench8` | the testbench on the RTL, and on the 8-bank build |
 | `make model` | the bank protocol model check (needs the Debian package rumur; outside CI) |
 | `make views` | the block's views for the chip from `6_final.odb` into `build/rdo/views/`: GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty at the slow, typical and fast corners, and each mode's SDC |
