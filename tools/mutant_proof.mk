@@ -51,3 +51,11 @@ mutant-proof-%:
 	status=$$?; grep -h 'Verdict' eqcheck.out | sed 's/.*\] //'; \
 	if [ $$status -eq 0 ]; then echo "MUTANT PROOF $* PASS"; \
 	else echo "MUTANT PROOF $* FAIL (exit $$status): see $$work/run/eqcheck.out"; exit 1; fi
+
+# A change that the outputs show must fail the proof with a difference
+mutant-proof-bad:
+	@mkdir -p $(PROOF_BUILD)
+	@$(MAKE) --no-print-directory mutant-proof-BAD PROOF_BUDGET=900 > $(PROOF_BUILD)/bad.log 2>&1 \
+	    && { cat $(PROOF_BUILD)/bad.log; echo 'mutant-proof-bad: the proof passed a change that the outputs show'; exit 1; } || true
+	@cat $(PROOF_BUILD)/bad.log
+	@grep -q 'NOT-EQUIVALENT (exit 1)' $(PROOF_BUILD)/BAD/run/eqcheck.out && echo 'mutant-proof-bad: difference found'
