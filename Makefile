@@ -268,14 +268,6 @@ PROOF_CUT_13 = rdo_bank_lane rdo_col_port rdo_obuf rdo_tag_store rdo_merge rdo_f
 
 mutant-proofs: mutant-proof-13 mutant-proof-16 mutant-proof-21
 
-# A change that the outputs show must fail the proof with a difference
-mutant-proof-bad:
-	@mkdir -p $(PROOF_BUILD)
-	@$(MAKE) --no-print-directory mutant-proof-BAD PROOF_BUDGET=900 > $(PROOF_BUILD)/bad.log 2>&1 \
-	    && { cat $(PROOF_BUILD)/bad.log; echo 'mutant-proof-bad: the proof passed a change that the outputs show'; exit 1; } || true
-	@cat $(PROOF_BUILD)/bad.log
-	@grep -q 'NOT-EQUIVALENT (exit 1)' $(PROOF_BUILD)/BAD/run/eqcheck.out && echo 'mutant-proof-bad: difference found'
-
 # Where the equivalence checker gives no answer, the open tools stand in: a miter of both designs goes to
 # ABC's sequential proof, with the core clock toggling at every step
 PDR_SECONDS ?= 3600

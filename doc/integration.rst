@@ -70,12 +70,12 @@ Inside the block the insertion delay of ``clk`` is limited to 3.0 ns and its
 skew to 0.6 ns over all sinks, macros included. On the routed block of
 commit ``8cdb1ea`` with sign-off's parasitics (``make clock-final``):
 
-======  ==============  ===================  ===============  ===============
-Corner  Insertion (ns)  Skew, all sinks (ns)  Registers (ns)   SRAM pins (ns)
-======  ==============  ===================  ===============  ===============
-slow    2.916           0.555                2.445 to 2.916   2.361 to 2.561
-fast    1.458           0.390                1.123 to 1.458   1.068 to 1.216
-======  ==============  ===================  ===============  ===============
+======  ==============  ====================  ==============  ==============
+Corner  Insertion (ns)  Skew, all sinks (ns)  Registers (ns)  SRAM pins (ns)
+======  ==============  ====================  ==============  ==============
+slow    2.916           0.555                 2.445 to 2.916  2.361 to 2.561
+fast    1.458           0.390                 1.123 to 1.458  1.068 to 1.216
+======  ==============  ====================  ==============  ==============
 
 The mean arrival over all sinks is 2.663 ns at the slow corner and 1.232 ns at
 the fast one, and ``pclk`` arrives at 0.80 ns and 0.35 ns with under 0.02 ns of

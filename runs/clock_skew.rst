@@ -13,15 +13,15 @@ The same layout, rebuilt at commit ``01abc20``, gives the same figures. We
 dumped the arrival at every sink after the tree (placement estimates) and on
 the routed block (sign-off's slow SPEF) and grouped them by trunk tap:
 
-==============  ================  ================  ===========
-tap             registers, tree   registers, routed  SRAMs, routed
-==============  ================  ================  ===========
-control         2.352 to 2.442    2.417 to 2.563     none
-quad0           2.281 to 2.438    2.557 to 2.743     2.227 to 2.334
-quad1           2.362 to 2.530    2.536 to 2.787     2.202 to 2.236
-quad2           2.325 to 2.496    2.435 to 2.705     2.043 to 2.160
-quad3           2.383 to 2.536    2.503 to 2.727     2.144 to 2.242
-==============  ================  ================  ===========
+=======  ===============  =================  ==============
+tap      registers, tree  registers, routed  SRAMs, routed
+=======  ===============  =================  ==============
+control  2.352 to 2.442   2.417 to 2.563     none
+quad0    2.281 to 2.438   2.557 to 2.743     2.227 to 2.334
+quad1    2.362 to 2.530   2.536 to 2.787     2.202 to 2.236
+quad2    2.325 to 2.496   2.435 to 2.705     2.043 to 2.160
+quad3    2.383 to 2.536   2.503 to 2.727     2.144 to 2.242
+=======  ===============  =================  ==============
 
 Routing added 0.10 to 0.28 ns by tap, and within a tap 0.05 to 0.30 ns by
 leaf, the most on the 2.3 mm trunks (routed 1,040 to 1,740 ohm) and at the

@@ -87,7 +87,7 @@ Check                               before                        fixed
 ``make scan-shift-bad``             not run                       both broken chains found
 ``make xcheck``                     not run                       passes
 ``make xcheck-bad``                 not run                       unknown outputs found
-``make eqcheck``, routed            not run                       equivalent
+``make equivalence``, routed        not run                       equivalent
 sign-off structure                  not run                       passes, 7 items
 sign-off crossings                  not run                       passes, 9 items
 sign-off equiv                      not run                       passes, 6 items

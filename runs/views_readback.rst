@@ -41,24 +41,24 @@ layout tool's own extraction with the kit's rules read internal paths up to
 OpenROAD itself were tried too: their port figures differed from the block's
 own timing by up to 0.17 ns, so the layout tool writes them.
 
-==========================  ============  ===========================================
-File                        Size (bytes)  Contents
-==========================  ============  ===========================================
-``rdo_top.gds``             159,300,284   the flow's ``6_final.gds``, copied
-``rdo_top.lef``             426,871       abstract, 731 signal pins, VDD and VSS taps
-``rdo_top.v``               20,189,589    netlist without supplies
-``rdo_top_pg.v``            41,091,902    netlist with supplies, every cell
-``lib/rdo_top_slow_...lib`` 2,514,334     model at slow_1p08V_125C
-``lib/rdo_top_typ_...lib``  2,516,023     model at typ_1p20V_25C
-``lib/rdo_top_fast_...lib`` 2,519,539     model at fast_1p32V_m40C
-``spef/slow_...spef``       131,673,354   C_UNIT 1.12 PF
-``spef/typ_...spef``        131,673,351   C_UNIT 1 PF
-``spef/fast_...spef``       131,673,354   C_UNIT 0.88 PF
-``sdc/rdo_top_func.sdc``    392,144       functional mode as applied
-``sdc/rdo_top_shift.sdc``   398,212       scan shift as applied
-``sdc/rdo_top_capture.sdc`` 398,212       scan capture as applied
-``sdc/rdo_top_model.sdc``   3,589         the functional SDC the models were written from
-==========================  ============  ===========================================
+===========================  ============  ===============================================
+File                         Size (bytes)  Contents
+===========================  ============  ===============================================
+``rdo_top.gds``              159,300,284   the flow's ``6_final.gds``, copied
+``rdo_top.lef``              426,871       abstract, 731 signal pins, VDD and VSS taps
+``rdo_top.v``                20,189,589    netlist without supplies
+``rdo_top_pg.v``             41,091,902    netlist with supplies, every cell
+``lib/rdo_top_slow_...lib``  2,514,334     model at slow_1p08V_125C
+``lib/rdo_top_typ_...lib``   2,516,023     model at typ_1p20V_25C
+``lib/rdo_top_fast_...lib``  2,519,539     model at fast_1p32V_m40C
+``spef/slow_...spef``        131,673,354   C_UNIT 1.12 PF
+``spef/typ_...spef``         131,673,351   C_UNIT 1 PF
+``spef/fast_...spef``        131,673,354   C_UNIT 0.88 PF
+``sdc/rdo_top_func.sdc``     392,144       functional mode as applied
+``sdc/rdo_top_shift.sdc``    398,212       scan shift as applied
+``sdc/rdo_top_capture.sdc``  398,212       scan capture as applied
+``sdc/rdo_top_model.sdc``    3,589         the functional SDC the models were written from
+===========================  ============  ===============================================
 
 The whole target took 5 minutes 59 s (layout 1 s, each corner's extraction 58
 to 77 s and its model 12 to 19 s, each mode 4 to 6 s). Each model session
