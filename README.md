@@ -87,8 +87,8 @@ check, the early run on the placed DEF, the clock report, sign-off's layout,
 netlist and timing checks on the routed block (`--only structure,equiv,
 crossings,placement,macros,grid,routing,antenna,parasitics,corners,slack,
 clocks,electrical,sdc,constrained,exceptions`), the equivalence check of the
-routed netlist, the scan shift and the X check on it, and the X check on the
-RTL. A project check fails CI unless `signoff/pending` lists its key.
+routed netlist, the scan shift, the X check and the BIST runs on it, the EM
+check and the power report on their bad cases, and the X check on the RTL. A project check fails CI unless `signoff/pending` lists its key.
 
 | Target | Does |
 |---|---|
