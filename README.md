@@ -48,6 +48,18 @@ unless the row names another run.
 | Power at peak | no limit; gives the IR and EM load | 216.1 mW over the sustained window, of which 81.5 in the SRAMs and 45.0 in the clock network | whole run 5 |
 | Views for the chip | built from the routed database, read back | GDS, abstract LEF, netlists, SPEF and Liberty at three corners, SDC of three modes; readback within 4 ps | `make views`, `make views-check` on the layout of commit `8cdb1ea` (`runs/views_readback.rst`) |
 
+## Release 1.0
+
+Release 1.0 is commit `8cdb1ea`. On a clean checkout of it, `make signoff`
+with `--record` gave SIGNOFF PASS (28 checks passed) and every project check
+passed (whole run 5), and `signoff run signoff/rdo.toml --release` then gave
+SIGNOFF PASS with 29 checks passed, the record check included; nothing is
+pending. The commits after it change documents, records and the place of one
+make target only. CI (`.ci/run` with an empty HOME) passed all 14 steps on a
+clean clone of commit `2a35dd1` in 25 minutes. What stays open is listed
+below: the kit's extra DRC rules on this layout, metal density, and two
+mutant survivors without a proof or a test.
+
 ## What is closed and what is open
 
 Closed: the specification and review table, the bank protocol model check,
