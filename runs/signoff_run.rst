@@ -174,3 +174,16 @@ pSD and the like), had not finished after 3 hours 35 minutes and was
 stopped. The run on the release layout was started and stopped for memory
 after a few minutes, so the extra rules have not run on the signed-off
 layout, and metal density was not checked (the block carries no fill).
+
+Release run
+-----------
+
+``signoff run signoff/rdo.toml --release -j 6`` on the same checkout of
+commit ``8cdb1ea``, after whole run 5 had recorded ``runs/signoff.csv``,
+took 36 minutes and ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rdo: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+It left out the kit's extra DRC rules, as a release of over 10,000 cells
+does, and listed the same four mutant survivors as whole run 5.
