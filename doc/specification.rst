@@ -294,8 +294,8 @@ whatever the rest of the block does.
        Not proved. ``make mutant-proof-13`` runs on the block with every unit
        but the BIST engine, the register file, the trigger unit and the
        banks' own logic cut out, and the equivalence checker gave no answer
-       (exit 2 after 8 minutes). The open tools' proof on the same cut gave no
-       answer within 3,600 s either.
+       (exit 2 after 8 minutes). ``make mutant-pdr-13`` on the same cut gave
+       none within 10,800 s.
    * - 16
      - Bank 5, clock pin of the free command's clock gate
        (``rdo_clock_gate``, line 10)
@@ -315,9 +315,9 @@ whatever the rest of the block does.
      - No effect, because a tag is read out or freed, never both in one use,
        so the two releases never name one tag at once. Not proved. The
        equivalence checker gave no answer on the cut of the trigger unit and
-       the drain (``make mutant-proof-21``, exit 2 after 18 minutes). The open
-       tools gave no answer on that cut within 3,600 s, nor on the property
-       that the RTL never meets the case (7,200 s).
+       the drain (``make mutant-proof-21``, exit 2 after 18 minutes), and
+       ``make mutant-pdr-21`` gave none within 5,400 s. Neither did ABC on
+       the property that the RTL never meets the case (7,200 s).
    * - 30
      - Bank 12, ``!field_req_valid`` in ``field_load``
        (``rdo_bank_lane``, line 386)
