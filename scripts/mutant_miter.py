@@ -79,7 +79,7 @@ def main():
             sys.exit('mutant_miter: no %s in %s' % (lib, kit))
 
     # the RTL and its mutated copy
-    work = args.work
+    work = os.path.abspath(args.work)
     shutil.rmtree(work, ignore_errors=True)
     for side in ('golden', 'mutant'):
         shutil.copytree(os.path.join(ROOT, 'rtl'), os.path.join(work, side, 'rtl'))
@@ -124,7 +124,8 @@ def main():
     log = os.path.join(work, 'dprove.log')
     with open(log, 'w') as out:
         subprocess.call(['yosys-abc', '-c', 'read_aiger %s; strash; dprove -v -a -T %d' %
-                         (os.path.join(work, 'miter.aig'), args.seconds)], stdout=out, stderr=subprocess.STDOUT)
+                         (os.path.join(work, 'miter.aig'), args.seconds)], stdout=out, stderr=subprocess.STDOUT,
+                        cwd=work)
     verdicts = [line.strip() for line in open(log) if line.startswith('Networks are') or 'UNDECIDED' in line]
     for line in verdicts:
         print(line)
