@@ -80,7 +80,7 @@ names them:
   no fill (`doc/integration.rst`).
 - Mutant survivors 13 and 21 are argued unobservable in the specification's
   Verification section, but neither the equivalence checker (no answer after
-  8 and 18 minutes) nor the open tools (no answer within an hour) proved
+  8 and 18 minutes) nor the open tools (no answer in 3 hours and in 1.5 hours) proved
   them, and no test kills them. Survivor 30 changes only the order of hit
   words between buses, which the interface leaves free; survivor 16 is proved
   equal on a cut of the design.
