@@ -223,30 +223,57 @@ Clocking
 pins. Up to placement both clocks are ideal. Clock gates are the instantiated
 ``sg13g2_slgcp_1`` cells of ``rdo_clock_gate``, kept through synthesis, and
 their test enable is joined to ``scan_en`` together with the scan flip-flops.
-At the clock tree stage ``flow/cts.tcl`` builds a trunk of ``sg13g2_buf_16``
-from the ``clk`` port to one tap in the control column and one in each quad,
-at the centre of that region's sinks, on a double-width, double-spacing rule.
-The trees behind the 756 clock gates are built first and the taps' trees
-after them, so that the upper trees balance the gated registers against the
-free ones; every cluster has at most eight sinks, the kit's fanout limit.
-After the tree the SRAM clock pins are hung on tree nets that reach them
-0.45 ns before the registers' mean arrival (never more than the skew limit
-less 0.1 ns below the latest register), which buys the SRAM read path its
-margin. ``flow/post_cts.tcl`` then reads the constraints again with the tree
-built, so that the port budgets count from the mean arrival, and repairs setup
-and hold at both corners. The taps' trees are balanced each in itself, but the trunks differ in length
-and the trees in depth, so after the tree buffers go in front of each early
-tap until its registers' mean arrival is within 0.05 ns of the latest tap's
-(four buffers at the control column, two or three at three of the quads).
+``flow/cts.tcl`` builds the core clock in four parts.
+
+Trunk
+  A ``sg13g2_buf_16`` at the port drives one trunk to each region, the
+  control column and the four quads, on a rule of double width and double
+  spacing. Each trunk ends in a ``sg13g2_buf_16`` tap at the centre of its
+  region's clock loads.
+
+Clock gates
+  Placement leaves a clock gate by the logic of its enable, a median 124 um
+  (up to 579 um) from the centre of its registers, whose own spread has a
+  median half-perimeter of 289 um. The tree behind such a gate started far
+  off and took 0.45 to 0.57 ns. Before any tree is built, each of the 756
+  gates is moved to the centre of its registers, and the tree builder then
+  builds the tree behind it, at most eight sinks a cluster (the kit's fanout
+  limit).
+
+Tap trees
+  The tree builder then builds one tree from each tap, with the gates as
+  sinks, bounded to 0.15 ns of skew including its own reserve for routing.
+  The builder splits its loads in two at each level, so a quad's 1,700 loads
+  (1,500 registers and 190 gates) take eight levels above the leaf clusters,
+  and a gated register sits ten to twelve buffers below the tap. Splitting a
+  quad into zones with a buffer each, so that the builder gets smaller trees,
+  did not shorten the path (runs in ``runs/clock_tree.rst``): the depth
+  follows the gated branches, not the count of sinks.
+
+Balance and SRAM clocks
+  The control column holds 1,724 registers against 5,100 to 5,500 in a quad,
+  so its tree is four to six levels shallower. Buffers go in front of each
+  early tap until the mean arrival of its registers is within 0.05 ns of the
+  latest region's, and the last of them is sized from ``sg13g2_buf_2`` to
+  ``sg13g2_buf_16`` to land nearest. Each SRAM's clock pins then get a
+  ``sg13g2_buf_4`` beside them, joined to the tree net whose arrival gives the
+  SRAM a lead of 0.45 ns over the registers that capture its read data, but
+  never earlier than the latest register less the skew limit of 0.5 ns plus
+  0.1 ns. The lead buys the read path (5.6 ns from the SRAM clock at the slow
+  corner) its margin, and the limit keeps the skew over all sinks.
+
+Placement, the tree and global routing estimate wires with the resistance and
+capacitance of each layer fitted to sign-off's extraction
+(``flow/wire_rc.tcl``), so that the balance holds on the routed block.
+``flow/post_cts.tcl`` reads the constraints again with the tree built, so that
+the port budgets count from the mean arrival, and repairs setup and hold at
+both corners. After routing, ``flow/eco.tcl`` extracts the wires with
+sign-off's rules and corrects the taps and the SRAM clocks on them.
 ``scripts/clock_report.tcl`` measures the tree over all sinks, SRAM pins
 included (``make clock`` after the tree, ``make clock-final`` on the routed
-block with sign-off's SPEF). On the routed block it read, at the slow corner,
-a skew of 0.744 ns over all sinks, of which the registers alone spread
-0.370 ns, and an insertion delay of 2.79 ns; at the fast corner 0.396 and
-1.34 ns. The limits are 0.6 and 3.0 ns. The skew over all sinks is open: the
-SRAM clocks' lead, set on placement estimates, grew by 0.18 ns in routing,
-and taking it back would take the same from the SRAM read paths, which are the
-block's worst setup paths (+0.135 ns).
+block with sign-off's SPEF). The limits are 0.6 ns of skew over all sinks and
+3.0 ns of insertion delay; the layout aims at 0.50 ns, 0.25 ns for the
+registers alone, and 2.70 ns.
 
 Routing
 -------

@@ -87,7 +87,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export RDO_SDC = $(PROJECT_DIR)/constraints/rdo_flow.sdc
 export CTS_CLUSTER_SIZE = 8
 export CTS_MACRO_OFFSET = 0.45
-export CTS_SKEW_LIMIT = 0.6
+# The skew that the SRAM clocks may open below the latest register: the layout aims at 0.50 ns, inside the 0.6 ns limit
+export CTS_SKEW_LIMIT = 0.5
 
 # Routing: diodes at the SRAM edges before global routing, antenna repair after it, fill without decap
 export PRE_GLOBAL_ROUTE_TCL = $(RDO_FLOW)/macro_antennas.tcl

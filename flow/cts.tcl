@@ -116,6 +116,37 @@ if {![info exists ::cts_taps]} {
             }
         }
     }
+    # Clock gates to their registers
+    #
+    # Placement leaves a clock gate by the logic of its enable, a median 124 um from the centre of its
+    # registers, so the tree behind it starts far off and runs up to 0.57 ns. Each gate moves to the centre
+    # of its registers before its tree is built.
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![cts_is_gate [$inst getMaster]] || [$inst isFixed]} {
+            continue
+        }
+        set output [$inst findITerm GCLK]
+        if {[$output getNet] eq "NULL"} {
+            continue
+        }
+        set sinks [lindex [cts_walk [$output getNet]] 0]
+        if {![llength $sinks]} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $sinks {
+            lassign [cts_pin_centre $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        lassign [cts_clear_of_macros $block [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]] x y
+        $inst setLocation $x $y
+        incr moved
+    }
+    puts "clock gates: $moved moved to the centre of their registers"
+
     set gated_nets {}
     foreach start $roots {
         lassign [cts_walk [$block findNet $start]] sinks repeated gated
@@ -220,6 +251,47 @@ if {![info exists ::cts_taps]} {
             estimate_parasitics -placement
             set mean [cts_register_mean $tap]
         }
+        # The last buffer's size is the fine step: one more goes in while the tap is still early, and each size
+        # is tried on the last; with none nearer than the tap without it, it comes out again
+        set without $mean
+        set added 0
+        if {$mean < $latest_mean - 0.02} {
+            set upstream [$input getNet]
+            set buffer [cts_buffer $block $balance_master clock_balance_buffer_${region}_$count {*}$location]
+            set net [odb::dbNet_create $block clock_balance_${region}_$count]
+            $net setSigType CLOCK
+            $input disconnect
+            [$buffer findITerm A] connect $upstream
+            [$buffer findITerm X] connect $net
+            $input connect $net
+            incr count
+            set added 1
+        }
+        if {$count} {
+            set buffer [$block findInst clock_balance_buffer_${region}_[expr {$count - 1}]]
+            set best ""
+            foreach size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+                $buffer swapMaster [$db findMaster $size]
+                estimate_parasitics -placement
+                set trial [cts_register_mean $tap]
+                if {$best eq "" || abs($trial - $latest_mean) < [lindex $best 0]} {
+                    set best [list [expr {abs($trial - $latest_mean)}] $size $trial]
+                }
+            }
+            $buffer swapMaster [$db findMaster [lindex $best 1]]
+            set mean [lindex $best 2]
+            if {$added && abs($without - $latest_mean) <= [lindex $best 0]} {
+                incr count -1
+                set upstream [[$buffer findITerm A] getNet]
+                set net [$block findNet clock_balance_${region}_$count]
+                $input disconnect
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+                $input connect $upstream
+                set mean $without
+            }
+            estimate_parasitics -placement
+        }
         set_dont_touch [get_cells clock_tap_buffer_$region]
         set_dont_touch $trunk
         for {set number 0} {$number < $count} {incr number} {
@@ -252,8 +324,40 @@ if {![info exists ::cts_taps]} {
     }
     set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
     set latest [tcl::mathfunc::max {*}$register_arrivals]
-    set target [expr {max($mean - $offset, $latest - $skew_limit + $skew_margin)}]
-    puts "clock macros: registers mean [format %.3f $mean], latest [format %.3f $latest] ns, macro target [format %.3f $target] ns"
+    set floor [expr {$latest - $skew_limit + $skew_margin}]
+    puts "clock macros: registers mean [format %.3f $mean], latest [format %.3f $latest] ns, macro clocks from [format %.3f $floor] ns"
+
+    # Registers that take an SRAM's read data, through the logic behind its outputs
+    proc cts_capture_registers {macro} {
+        set clocks {}
+        set queue {}
+        foreach iterm [$macro getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend queue [$iterm getNet] 0
+            }
+        }
+        set seen [dict create]
+        while {[llength $queue]} {
+            set queue [lassign $queue net depth]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [dict exists $seen [cts_name $inst]]} {
+                    continue
+                }
+                dict set seen [cts_name $inst] 1
+                if {[$master findMTerm CLK] ne "NULL"} {
+                    lappend clocks [$inst findITerm CLK]
+                } elseif {$depth < 8 && [cts_output $inst] ne "" && [[cts_output $inst] getNet] ne "NULL"} {
+                    lappend queue [[cts_output $inst] getNet] [expr {$depth + 1}]
+                }
+            }
+        }
+        return $clocks
+    }
 
     # Candidate sources: nets of the ungated tree with room for one more load
     proc cts_arrival {iterm} {
@@ -262,6 +366,11 @@ if {![info exists ::cts_taps]} {
 
     set number 0
     dict for {macro pins} $macro_pins {
+
+        # The lead counts from the registers that capture the read data, within the skew window
+        set capture [lmap iterm [cts_capture_registers $macro] { cts_arrival $iterm }]
+        set reference [expr {[llength $capture] ? [tcl::mathop::+ {*}$capture] / [llength $capture] : $mean}]
+        set target [expr {max($reference - $offset, $floor)}]
         set old_nets [lsort -unique [lmap iterm $pins { $iterm getNet }]]
         lassign [cts_pin_centre [lindex $pins 0]] pin_x pin_y
         set box [$macro getBBox]
@@ -367,7 +476,8 @@ if {![info exists ::cts_taps]} {
             set arrival $later
             set input [$delay findITerm A]
         }
-        puts "clock macros: [cts_name $macro] at [format %.3f $arrival] ns from [cts_name $source]"
+        puts "clock macros: [cts_name $macro] at [format %.3f $arrival] ns for [format %.3f $target] from [cts_name $source],\
+            [llength $capture] read registers at [format %.3f $reference] ns"
         incr number
     }
     detailed_placement
