@@ -15,8 +15,8 @@ FLOW_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
     OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) NUM_BANKS=$(NUM_BANKS) PROJECT_DIR=$(CURDIR) RDO_BUILD=$(CURDIR)/$(BUILD) \
     CTS_TREE_ARGS="$(CTS_TREE_ARGS)"
 
-# The tree builder's bound on skew, with a reserve for routing, well inside the 0.6 ns over all sinks
-CTS_TREE_ARGS = -max_skew 0.25
+# The tree builder's bound on skew, its own reserve for routing included, inside the 0.25 ns that the registers may spread
+CTS_TREE_ARGS = -max_skew 0.15
 
 # A database written out as DEF for the open tools, which can't read laypnr's database
 DEF_CMD = env RDO_ODB=$(1) RDO_DEF=$(2) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/write_def.tcl
