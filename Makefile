@@ -126,7 +126,8 @@ grt: cts
 
 # Detailed routing, antenna repair, the ECO on extracted wires and fill cells
 route: grt
-	$(call staged,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/eco.tcl flow/clock_procs.tcl,\
+	$(call staged,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/eco.tcl flow/rc_extract.tcl \
+	    flow/clock_procs.tcl,\
 	    $(FLOW_CMD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(RESULTS)/5_route.odb)
 
 # Metal fill, final report, netlist, DEF and the merged GDS

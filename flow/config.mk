@@ -101,9 +101,16 @@ export SKIP_REPORT_METRICS = 1
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 
-# ECO after detailed routing, on extracted wires (flow/eco.tcl). The flow extracts at nominal RC, and sign-off's
-# slow corner has 12% more capacitance, so the margins cover that.
+# ECO after detailed routing, on extracted wires (flow/eco.tcl). OpenROAD extracts with the kit's rules and
+# cut resistances (ohm, the kit's technology LEF), once at nominal RC, and each corner reads the result with
+# its capacitance scaled as in sign-off's parasitics. The platform's config sets RCX_RULES after this file,
+# so the rules have a name of their own.
 export POST_DETAIL_ROUTE_TCL = $(RDO_FLOW)/eco.tcl
+export RDO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RDO_CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+export RDO_CAP_SCALE = slow 1.12 fast 0.88
+
+# The margins below were set when the flow extracted at nominal RC, and sign-off's slow corner has 12% more capacitance.
 export ECO_CAP_MARGIN = 15
 export ECO_SLEW_MARGIN = 15
 export ECO_HOLD_MARGIN = 0.05
