@@ -50,20 +50,20 @@ floorplan: synth
 
 # Global and detailed placement with repair
 place: floorplan
-	$(call staged,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/global_place.tcl \
+	$(call staged,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/wire_rc.tcl flow/global_place.tcl \
 	    flow/lift_regions.tcl flow/scan_stitch.tcl flow/place_repair.tcl,\
 	    $(FLOW_CMD) do-place && \
 	    $(call DEF_CMD,$(RESULTS)/3_place.odb,$(RESULTS)/3_place.def),,$(RESULTS)/3_place.odb)
 
 # Clock tree, SRAM clocks and timing repair with the tree built
 cts: place
-	$(call staged,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/cts.tcl flow/clock_procs.tcl flow/post_cts.tcl \
+	$(call staged,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/wire_rc.tcl flow/cts.tcl flow/clock_procs.tcl flow/post_cts.tcl \
 	    flow/plan.tcl constraints/rdo_flow.sdc,\
 	    $(FLOW_CMD) do-cts,$(CTS_TREE_ARGS),$(RESULTS)/4_cts.odb)
 
 # Clock skew and insertion delay over all sinks at both corners, after the tree
 clock: cts
-	$(call staged,clock,$(RESULTS)/4_cts.odb scripts/clock_report.tcl constraints/rdo_flow.sdc,\
+	$(call staged,clock,$(RESULTS)/4_cts.odb scripts/clock_report.tcl flow/wire_rc.tcl constraints/rdo_flow.sdc,\
 	    mkdir -p $(REPORTS)/cts && \
 	    { $(call CLOCK_CMD,$(RESULTS)/4_cts.odb,) > $(REPORTS)/cts/clock.log 2>&1 || \
 	      { grep 'CLOCK REPORT' $(REPORTS)/cts/clock.log; false; }; } && \
@@ -121,13 +121,13 @@ power-report-cases:
 
 # Global routing with SRAM-edge diodes, repair and antenna repair
 grt: cts
-	$(call staged,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/fastroute.tcl flow/macro_antennas.tcl,\
+	$(call staged,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/wire_rc.tcl flow/fastroute.tcl flow/macro_antennas.tcl,\
 	    $(FLOW_CMD) do-grt,,$(RESULTS)/5_1_grt.odb)
 
 # Detailed routing, antenna repair, the ECO on extracted wires and fill cells
 route: grt
-	$(call staged,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/eco.tcl flow/rc_extract.tcl \
-	    flow/clock_procs.tcl,\
+	$(call staged,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/wire_rc.tcl flow/eco.tcl \
+	    flow/rc_extract.tcl flow/clock_procs.tcl,\
 	    $(FLOW_CMD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(RESULTS)/5_route.odb)
 
 # Metal fill, final report, netlist, DEF and the merged GDS
@@ -209,7 +209,7 @@ views-check-bad:
 
 # Placed timing at the slow corner, worst paths by unit
 timing: place
-	$(call staged,timing,$(RESULTS)/3_place.odb flow/report_timing.tcl constraints/rdo_flow.sdc,\
+	$(call staged,timing,$(RESULTS)/3_place.odb flow/report_timing.tcl flow/wire_rc.tcl constraints/rdo_flow.sdc,\
 	    mkdir -p $(REPORTS)/place && \
 	    $(call TIMING_CMD,$(RESULTS)/3_place.odb,$(REPORTS)/place,constraints/rdo_flow.sdc) > $(REPORTS)/place/timing.log 2>&1,,$(REPORTS)/place/units.txt)
 

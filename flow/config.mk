@@ -65,6 +65,11 @@ export RDO_TOP_OFFSET = 75.0
 export RDO_BUS_WIDTH = 24.0
 export RDO_BUS_OFFSET = 18.44
 
+# Wire estimates from placement to global routing, fitted to sign-off's extraction of the release 1.0 layout
+# by scripts/fit_wire_rc.py (LAYER_PARASITICS_FILE is this flow version's name for SET_RC_TCL). The file
+# also gives the cuts the kit's resistances, which the database keeps for extraction after routing.
+export LAYER_PARASITICS_FILE = $(RDO_FLOW)/wire_rc.tcl
+
 # Placement
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1

@@ -4,12 +4,13 @@
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set out $::env(RDO_REPORTS)
+define_corners slow
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(RDO_ODB)
 read_sdc $::env(RDO_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/wire_rc.tcl
 estimate_parasitics -placement
 
 # Whole design

@@ -51,6 +51,7 @@ foreach path [concat $libraries [list $database $sdc $rc]] {
     }
 }
 if {[catch {
+    define_corners $corner
     foreach library $libraries {
         read_liberty $library
     }
