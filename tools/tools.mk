@@ -27,5 +27,5 @@ TIMING_CMD = env RDO_ODB=$(1) RDO_REPORTS=$(2) RDO_SDC=$(3) $(LAYOUT_EXE) -exit 
 
 # Clock skew and insertion delay of a layout database $(1), with the SPEF files of folder $(2) if given
 CLOCK_CMD = env CLOCK_DB=$(1) CLOCK_SPEF_DIR=$(2) CLOCK_SDC=constraints/rdo_flow.sdc \
-    SET_RC_TCL=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+    SET_RC_TCL=flow/wire_rc.tcl \
     $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/clock_report.tcl
