@@ -115,13 +115,12 @@ export RDO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rc
 export RDO_CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 export RDO_CAP_SCALE = slow 1.12 fast 0.88
 
-# The margins below were set when the flow extracted at nominal RC, and sign-off's slow corner has 12% more capacitance.
-export ECO_CAP_MARGIN = 15
-export ECO_SLEW_MARGIN = 15
+# The ECO aims at sign-off's own targets with no allowance for correlation, since its parasitics equal
+# sign-off's at both corners: limits as given, setup +0.10 ns and hold +0.05 ns, and SRAM clocks held within
+# the skew limit over all sinks (0.50 ns) of the latest register.
+export ECO_CAP_MARGIN = 0
+export ECO_SLEW_MARGIN = 0
+export ECO_SETUP_MARGIN = 0.10
 export ECO_HOLD_MARGIN = 0.05
-# Setup read 0.05 ns better on the flow's extraction than at sign-off's slow corner (an input path at +0.01 and -0.045)
-export ECO_SETUP_MARGIN = 0.08
 export ECO_ROUNDS = 3
-# The flow extracts at nominal RC: its clock skew read 0.642 ns where sign-off's slow corner read 0.744 ns on
-# the same layout, so SRAM clocks are held within 0.47 ns of the latest register here to stay within 0.55 there.
-export ECO_CLOCK_WINDOW = 0.47
+export ECO_CLOCK_WINDOW = 0.50
