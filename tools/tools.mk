@@ -29,3 +29,7 @@ TIMING_CMD = env RDO_ODB=$(1) RDO_REPORTS=$(2) RDO_SDC=$(3) $(LAYOUT_EXE) -exit 
 CLOCK_CMD = env CLOCK_DB=$(1) CLOCK_SPEF_DIR=$(2) CLOCK_SDC=constraints/rdo_flow.sdc \
     SET_RC_TCL=flow/wire_rc.tcl \
     $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/clock_report.tcl
+
+# The flow's timing of a routed database against sign-off's parasitics (scripts/flow_correlation.tcl); the
+# variables come from the Makefile's correlation target
+CORRELATION_CMD = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/flow_correlation.tcl
