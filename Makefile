@@ -19,7 +19,7 @@ include flow/kit.mk
 FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks.tcl fastroute.tcl pins.tcl \
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
 
-.PHONY: all synth floorplan place cts clock clock-final em em-cases power-report power-report-cases signoff grt route final \
+.PHONY: all synth floorplan place cts clock clock-final correlation correlation-bad em em-cases power-report power-report-cases signoff grt route final \
     timing check image early bench bench8 model ci clean pin-orders pin-orders-bad floorplan-image views views-check views-check-bad \
     mutant-proofs mutant-proof-bad mutant-pdrs mutant-pdr-bad
 
@@ -75,6 +75,26 @@ clock-final:
 	mkdir -p $(REPORTS)/final
 	$(call CLOCK_CMD,$(RESULTS)/6_final.odb,$(CLOCK_SPEF_DIR)) > $(REPORTS)/final/clock.log 2>&1; status=$$?; \
 	    grep -E '^clock |^  |CLOCK REPORT' $(REPORTS)/final/clock.log; exit $$status
+
+# The flow's timing of a routed block against sign-off's parasitics of it: the flow's extraction and the placement
+# estimate, before (the platform's rules and wire values) and now, at both corners
+CORR_DB ?= $(RESULTS)/6_final.odb
+CORR_SPEF_DIR ?= build/signoff/rdo/parasitics
+CORR_OUT ?= $(REPORTS)/correlation
+CORR_ENV = PROJECT_DIR=$(CURDIR) CORR_SDC=constraints/rdo_flow.sdc CORR_SOURCES="signoff flow_before flow estimate_before estimate" \
+    CORR_NEW_RC=flow/wire_rc.tcl CORR_OLD_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+    CORR_OLD_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
+    RDO_RCX_RULES=$(RDO_RCX_RULES) RDO_CUT_RESISTANCE="$(RDO_CUT_RESISTANCE)" RDO_CAP_SCALE="$(RDO_CAP_SCALE)"
+correlation:
+	env $(CORR_ENV) CORR_DB=$(CORR_DB) CORR_SIGNOFF_SPEF_DIR=$(CORR_SPEF_DIR) CORR_OUT=$(CORR_OUT) $(CORRELATION_CMD)
+
+# The same on a folder without sign-off's SPEF files, which must fail
+correlation-bad:
+	@mkdir -p build/correlation-bad/spef
+	@env $(CORR_ENV) CORR_DB=$(CORR_DB) CORR_SIGNOFF_SPEF_DIR=build/correlation-bad/spef CORR_OUT=build/correlation-bad \
+	    $(CORRELATION_CMD) > build/correlation-bad/run.log 2>&1 && \
+	    { echo 'correlation-bad: a folder without SPEF files passed'; exit 1; } || \
+	    { grep 'CORRELATION FAIL' build/correlation-bad/run.log; echo 'correlation-bad: failed as expected'; }
 
 # Supply electromigration from sign-off's static analysis
 EM_IR ?= build/signoff/rdo/ir

@@ -106,14 +106,9 @@ export SKIP_REPORT_METRICS = 1
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 
-# ECO after detailed routing, on extracted wires (flow/eco.tcl). OpenROAD extracts with the kit's rules and
-# cut resistances (ohm, the kit's technology LEF), once at nominal RC, and each corner reads the result with
-# its capacitance scaled as in sign-off's parasitics. The platform's config sets RCX_RULES after this file,
-# so the rules have a name of their own.
+# ECO after detailed routing, on extracted wires (flow/eco.tcl). OpenROAD extracts as sign-off does, with the
+# kit's rules and cut resistances and each corner's capacitance (flow/kit.mk).
 export POST_DETAIL_ROUTE_TCL = $(RDO_FLOW)/eco.tcl
-export RDO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-export RDO_CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
-export RDO_CAP_SCALE = slow 1.12 fast 0.88
 
 # The ECO aims at sign-off's own targets with no allowance for correlation, since its parasitics equal
 # sign-off's at both corners: limits as given, setup +0.10 ns and hold +0.05 ns, and SRAM clocks held within

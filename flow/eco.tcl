@@ -11,8 +11,8 @@ write_db $results/5_2_route_pre_eco.odb
 # Extraction
 #
 # OpenROAD extracts the routed DEF as sign-off does, and each corner reads its own file. The layout tool's
-# own extraction, with the same rules and cut resistances, read the clock trunks' wide wires 17% high in
-# capacitance and 35% low in resistance, and short nets 7% high in capacitance.
+# own extraction, with the same rules and cut resistances, read the clock trunks' wide wires 12 to 19% high
+# in capacitance and 24 to 38% low in resistance, and the shortest nets 0.15 fF high.
 proc eco_extract {name} {
     set spef $::env(RESULTS_DIR)/$name
     write_def $spef.def
