@@ -19,7 +19,7 @@ include flow/kit.mk
 FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks.tcl fastroute.tcl pins.tcl \
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
 
-.PHONY: all synth floorplan place cts clock clock-final em em-cases power-report power-report-cases signoff grt route final \
+.PHONY: all synth floorplan place cts clock clock-final correlation correlation-bad em em-cases power-report power-report-cases signoff grt route final \
     timing check image early bench bench8 model ci clean pin-orders pin-orders-bad floorplan-image views views-check views-check-bad \
     mutant-proofs mutant-proof-bad mutant-pdrs mutant-pdr-bad
 
@@ -50,20 +50,20 @@ floorplan: synth
 
 # Global and detailed placement with repair
 place: floorplan
-	$(call staged,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/global_place.tcl \
+	$(call staged,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/wire_rc.tcl flow/global_place.tcl \
 	    flow/lift_regions.tcl flow/scan_stitch.tcl flow/place_repair.tcl,\
 	    $(FLOW_CMD) do-place && \
 	    $(call DEF_CMD,$(RESULTS)/3_place.odb,$(RESULTS)/3_place.def),,$(RESULTS)/3_place.odb)
 
 # Clock tree, SRAM clocks and timing repair with the tree built
 cts: place
-	$(call staged,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/cts.tcl flow/clock_procs.tcl flow/post_cts.tcl \
+	$(call staged,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/wire_rc.tcl flow/cts.tcl flow/clock_procs.tcl flow/post_cts.tcl \
 	    flow/plan.tcl constraints/rdo_flow.sdc,\
 	    $(FLOW_CMD) do-cts,$(CTS_TREE_ARGS),$(RESULTS)/4_cts.odb)
 
 # Clock skew and insertion delay over all sinks at both corners, after the tree
 clock: cts
-	$(call staged,clock,$(RESULTS)/4_cts.odb scripts/clock_report.tcl constraints/rdo_flow.sdc,\
+	$(call staged,clock,$(RESULTS)/4_cts.odb scripts/clock_report.tcl flow/wire_rc.tcl constraints/rdo_flow.sdc,\
 	    mkdir -p $(REPORTS)/cts && \
 	    { $(call CLOCK_CMD,$(RESULTS)/4_cts.odb,) > $(REPORTS)/cts/clock.log 2>&1 || \
 	      { grep 'CLOCK REPORT' $(REPORTS)/cts/clock.log; false; }; } && \
@@ -75,6 +75,26 @@ clock-final:
 	mkdir -p $(REPORTS)/final
 	$(call CLOCK_CMD,$(RESULTS)/6_final.odb,$(CLOCK_SPEF_DIR)) > $(REPORTS)/final/clock.log 2>&1; status=$$?; \
 	    grep -E '^clock |^  |CLOCK REPORT' $(REPORTS)/final/clock.log; exit $$status
+
+# The flow's timing of a routed block against sign-off's parasitics of it: the flow's extraction and the placement
+# estimate, before (the platform's rules and wire values) and now, at both corners
+CORR_DB ?= $(RESULTS)/6_final.odb
+CORR_SPEF_DIR ?= build/signoff/rdo/parasitics
+CORR_OUT ?= $(REPORTS)/correlation
+CORR_ENV = PROJECT_DIR=$(CURDIR) CORR_SDC=constraints/rdo_flow.sdc CORR_SOURCES="signoff flow_before flow estimate_before estimate" \
+    CORR_NEW_RC=flow/wire_rc.tcl CORR_OLD_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+    CORR_OLD_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
+    RDO_RCX_RULES=$(RDO_RCX_RULES) RDO_CUT_RESISTANCE="$(RDO_CUT_RESISTANCE)" RDO_CAP_SCALE="$(RDO_CAP_SCALE)"
+correlation:
+	env $(CORR_ENV) CORR_DB=$(CORR_DB) CORR_SIGNOFF_SPEF_DIR=$(CORR_SPEF_DIR) CORR_OUT=$(CORR_OUT) $(CORRELATION_CMD)
+
+# The same on a folder without sign-off's SPEF files, which must fail
+correlation-bad:
+	@mkdir -p build/correlation-bad/spef
+	@env $(CORR_ENV) CORR_DB=$(CORR_DB) CORR_SIGNOFF_SPEF_DIR=build/correlation-bad/spef CORR_OUT=build/correlation-bad \
+	    $(CORRELATION_CMD) > build/correlation-bad/run.log 2>&1 && \
+	    { echo 'correlation-bad: a folder without SPEF files passed'; exit 1; } || \
+	    { grep 'CORRELATION FAIL' build/correlation-bad/run.log; echo 'correlation-bad: failed as expected'; }
 
 # Supply electromigration from sign-off's static analysis
 EM_IR ?= build/signoff/rdo/ir
@@ -121,12 +141,13 @@ power-report-cases:
 
 # Global routing with SRAM-edge diodes, repair and antenna repair
 grt: cts
-	$(call staged,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/fastroute.tcl flow/macro_antennas.tcl,\
+	$(call staged,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/wire_rc.tcl flow/fastroute.tcl flow/macro_antennas.tcl,\
 	    $(FLOW_CMD) do-grt,,$(RESULTS)/5_1_grt.odb)
 
 # Detailed routing, antenna repair, the ECO on extracted wires and fill cells
 route: grt
-	$(call staged,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/eco.tcl flow/clock_procs.tcl,\
+	$(call staged,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/wire_rc.tcl flow/eco.tcl \
+	    flow/rc_extract.tcl flow/clock_procs.tcl,\
 	    $(FLOW_CMD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(RESULTS)/5_route.odb)
 
 # Metal fill, final report, netlist, DEF and the merged GDS
@@ -208,7 +229,7 @@ views-check-bad:
 
 # Placed timing at the slow corner, worst paths by unit
 timing: place
-	$(call staged,timing,$(RESULTS)/3_place.odb flow/report_timing.tcl constraints/rdo_flow.sdc,\
+	$(call staged,timing,$(RESULTS)/3_place.odb flow/report_timing.tcl flow/wire_rc.tcl constraints/rdo_flow.sdc,\
 	    mkdir -p $(REPORTS)/place && \
 	    $(call TIMING_CMD,$(RESULTS)/3_place.odb,$(REPORTS)/place,constraints/rdo_flow.sdc) > $(REPORTS)/place/timing.log 2>&1,,$(REPORTS)/place/units.txt)
 

@@ -65,6 +65,11 @@ export RDO_TOP_OFFSET = 75.0
 export RDO_BUS_WIDTH = 24.0
 export RDO_BUS_OFFSET = 18.44
 
+# Wire estimates from placement to global routing, fitted to sign-off's extraction of the release 1.0 layout
+# by scripts/fit_wire_rc.py (LAYER_PARASITICS_FILE is this flow version's name for SET_RC_TCL). The file
+# also gives the cuts the kit's resistances, which the database keeps for extraction after routing.
+export LAYER_PARASITICS_FILE = $(RDO_FLOW)/wire_rc.tcl
+
 # Placement
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
@@ -102,15 +107,16 @@ export SKIP_REPORT_METRICS = 1
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 
-# ECO after detailed routing, on extracted wires (flow/eco.tcl). The flow extracts at nominal RC, and sign-off's
-# slow corner has 12% more capacitance, so the margins cover that.
+# ECO after detailed routing, on extracted wires (flow/eco.tcl). OpenROAD extracts as sign-off does, with the
+# kit's rules and cut resistances and each corner's capacitance (flow/kit.mk).
 export POST_DETAIL_ROUTE_TCL = $(RDO_FLOW)/eco.tcl
-export ECO_CAP_MARGIN = 15
-export ECO_SLEW_MARGIN = 15
+
+# The ECO aims at sign-off's own targets with no allowance for correlation, since its parasitics equal
+# sign-off's at both corners: limits as given, setup +0.10 ns and hold +0.05 ns, and SRAM clocks held within
+# the skew limit over all sinks (0.50 ns) of the latest register.
+export ECO_CAP_MARGIN = 0
+export ECO_SLEW_MARGIN = 0
+export ECO_SETUP_MARGIN = 0.10
 export ECO_HOLD_MARGIN = 0.05
-# Setup read 0.05 ns better on the flow's extraction than at sign-off's slow corner (an input path at +0.01 and -0.045)
-export ECO_SETUP_MARGIN = 0.08
 export ECO_ROUNDS = 3
-# The flow extracts at nominal RC: its clock skew read 0.642 ns where sign-off's slow corner read 0.744 ns on
-# the same layout, so SRAM clocks are held within 0.47 ns of the latest register here to stay within 0.55 there.
-export ECO_CLOCK_WINDOW = 0.47
+export ECO_CLOCK_WINDOW = 0.50
