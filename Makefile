@@ -141,7 +141,8 @@ power-report-cases:
 
 # Global routing with SRAM-edge diodes, repair and antenna repair
 grt: cts
-	$(call staged,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/wire_rc.tcl flow/fastroute.tcl flow/macro_antennas.tcl,\
+	$(call staged,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/wire_rc.tcl flow/fastroute.tcl flow/macro_antennas.tcl \
+	    flow/grt_balance.tcl flow/clock_procs.tcl,\
 	    $(FLOW_CMD) do-grt,,$(RESULTS)/5_1_grt.odb)
 
 # Detailed routing, antenna repair, the ECO on extracted wires and fill cells

@@ -223,13 +223,15 @@ Clocking
 pins. Up to placement both clocks are ideal. Clock gates are the instantiated
 ``sg13g2_slgcp_1`` cells of ``rdo_clock_gate``, kept through synthesis, and
 their test enable is joined to ``scan_en`` together with the scan flip-flops.
-``flow/cts.tcl`` builds the core clock in four parts.
+``flow/cts.tcl`` builds the core clock in four parts, and the tree builder
+builds the ``pclk`` tree (57 registers) on its own.
 
 Trunk
-  A ``sg13g2_buf_16`` at the port drives one trunk to each region, the
-  control column and the four quads, on a rule of double width and double
-  spacing. Each trunk ends in a ``sg13g2_buf_16`` tap at the centre of its
-  region's clock loads.
+  Five ``sg13g2_buf_16`` at the port each drive one trunk, to the control
+  column and to each quad, on a rule of double width and double spacing that
+  the router lays on Metal2 to Metal5. Each trunk ends in a ``sg13g2_buf_16``
+  tap at the centre of its region's clock loads. The trunks are 1.4 to 2.3 mm
+  long and take 0.1 to 0.2 ns of wire.
 
 Clock gates
   Placement leaves a clock gate by the logic of its enable, a median 124 um
@@ -238,42 +240,48 @@ Clock gates
   off and took 0.45 to 0.57 ns. Before any tree is built, each of the 756
   gates is moved to the centre of its registers, and the tree builder then
   builds the tree behind it, at most eight sinks a cluster (the kit's fanout
-  limit).
+  limit). The gates are legalized with the tree, and the timing repair after
+  the tree sees their enables.
 
 Tap trees
-  The tree builder then builds one tree from each tap, with the gates as
-  sinks, bounded to 0.15 ns of skew including its own reserve for routing.
-  The builder splits its loads in two at each level, so a quad's 1,700 loads
-  (1,500 registers and 190 gates) take eight levels above the leaf clusters,
-  and a gated register sits ten to twelve buffers below the tap. Splitting a
-  quad into zones with a buffer each, so that the builder gets smaller trees,
-  did not shorten the path (runs in ``runs/clock_tree.rst``): the depth
-  follows the gated branches, not the count of sinks.
+  The tree builder then builds one tree from each tap, with the gates among
+  its loads, and balances it at the registers, counting the time behind each
+  gate. Its skew is bounded to 0.15 ns, its own reserve for routing included.
+  A quad has about 1,500 ungated registers and 180 gates, the control column
+  929 and 32. The builder splits its loads in two at each level, so a quad's
+  210 leaf clusters take eight levels, and a gated register sits eight to ten
+  buffers below its tap (six in the control column). Zones of up to eight
+  buffers above smaller trees gave no shorter path, because the trees below
+  them differed by more than a zone level saved (``runs/clock_tree.rst``).
 
 Balance and SRAM clocks
-  The control column holds 1,724 registers against 5,100 to 5,500 in a quad,
-  so its tree is four to six levels shallower. Buffers go in front of each
-  early tap until the mean arrival of its registers is within 0.05 ns of the
-  latest region's, and the last of them is sized from ``sg13g2_buf_2`` to
-  ``sg13g2_buf_16`` to land nearest. Each SRAM's clock pins then get a
-  ``sg13g2_buf_4`` beside them, joined to the tree net whose arrival gives the
-  SRAM a lead of 0.45 ns over the registers that capture its read data, but
-  never earlier than the latest register less the skew limit of 0.5 ns plus
-  0.1 ns. The lead buys the read path (5.6 ns from the SRAM clock at the slow
-  corner) its margin, and the limit keeps the skew over all sinks.
+  The control column's tree is two to four levels shallower than a quad's.
+  Buffers go in front of each early tap until the mean arrival of its
+  registers is within 0.05 ns of the latest region's, and the last of them is
+  sized from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` to land nearest. After
+  global routing, ``flow/grt_balance.tcl`` does the same again on the global
+  routes, which foretell each region within about 0.04 ns where the estimates
+  missed by up to 0.12 ns. Each SRAM's clock pins get a ``sg13g2_buf_4``
+  beside them, joined to a tree net with seven loads or fewer whose arrival
+  gives the SRAM a lead of 0.45 ns over the mean of the registers that
+  capture its read data, but never earlier than the latest register less
+  0.4 ns. The lead buys the read path (5.6 ns from the SRAM clock at the slow
+  corner) its margin, and the bound keeps the skew over all sinks within
+  0.5 ns.
 
 Placement, the tree and global routing estimate wires with the resistance and
 capacitance of each layer fitted to sign-off's extraction
-(``flow/wire_rc.tcl``), so that the balance holds on the routed block.
-``flow/post_cts.tcl`` reads the constraints again with the tree built, so that
-the port budgets count from the mean arrival, and repairs setup and hold at
-both corners. After routing, ``flow/eco.tcl`` extracts the wires with
-sign-off's rules and corrects the taps and the SRAM clocks on them.
-``scripts/clock_report.tcl`` measures the tree over all sinks, SRAM pins
-included (``make clock`` after the tree, ``make clock-final`` on the routed
-block with sign-off's SPEF). The limits are 0.6 ns of skew over all sinks and
-3.0 ns of insertion delay; the layout aims at 0.50 ns, 0.25 ns for the
-registers alone, and 2.70 ns.
+(``flow/wire_rc.tcl``). ``flow/post_cts.tcl`` reads the constraints again with
+the tree built, so that the port budgets count from the mean arrival, and
+repairs setup and hold at both corners. After routing, ``flow/eco.tcl``
+extracts the wires as sign-off does, delays any SRAM clock that has come out
+more than 0.5 ns before the latest register, and then repairs setup and hold.
+It moves no tap, since a trunk that the router has to lay again in the routed
+block comes out longer. ``scripts/clock_report.tcl`` measures the tree over
+all sinks, SRAM pins included (``make clock`` after the tree, ``make
+clock-final`` on the routed block with sign-off's SPEF). The limits are
+0.6 ns of skew over all sinks and 3.0 ns of insertion delay; the layout aims
+at 0.50 ns, 0.25 ns for the registers alone, and 2.70 ns.
 
 Routing
 -------

@@ -119,3 +119,17 @@ proc cts_buffer {block master name x y} {
     $inst setPlacementStatus PLACED
     return $inst
 }
+
+# Mean arrival of the registers below a clock net
+proc cts_register_mean {net_name} {
+    lassign [cts_walk [[ord::get_db_block] findNet $net_name]] sinks repeated gated
+    set total 0.0
+    set count 0
+    foreach iterm $sinks {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            set total [expr {$total + [get_property [get_pins [cts_name [$iterm getInst]]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
+            incr count
+        }
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}

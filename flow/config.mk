@@ -95,8 +95,10 @@ export CTS_MACRO_OFFSET = 0.45
 # The skew that the SRAM clocks may open below the latest register: the layout aims at 0.50 ns, inside the 0.6 ns limit
 export CTS_SKEW_LIMIT = 0.5
 
-# Routing: diodes at the SRAM edges before global routing, antenna repair after it, fill without decap
+# Routing: diodes at the SRAM edges before global routing, antenna repair and the taps balanced again after it,
+# fill without decap
 export PRE_GLOBAL_ROUTE_TCL = $(RDO_FLOW)/macro_antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RDO_FLOW)/grt_balance.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -192,20 +192,9 @@ if {![info exists ::cts_taps]} {
     # Trunk balance
     #
     # Each tap's tree is balanced in itself, but the taps' trunks differ in length and their trees in depth, so
-    # the regions' registers arrived up to 0.8 ns apart. Buffers in front of each early tap bring the mean
-    # arrival of its registers to that of the latest tap.
-    proc cts_register_mean {tap} {
-        lassign [cts_walk [[ord::get_db_block] findNet $tap]] sinks repeated gated
-        set total 0.0
-        set count 0
-        foreach iterm $sinks {
-            if {![[[$iterm getInst] getMaster] isBlock]} {
-                set total [expr {$total + [get_property [get_pins [cts_name [$iterm getInst]]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
-                incr count
-            }
-        }
-        return [expr {$count ? $total / $count : 0.0}]
-    }
+    # the regions' registers arrived up to 0.8 ns apart. Buffers in front of each early region's trunk driver,
+    # by the port, bring the mean arrival of its registers to that of the latest region. There they drive
+    # short wires with sharp edges, and adding one later leaves the trunk's own wire as it is.
     set balance_master [$db findMaster [cts_env CTS_BALANCE_BUFFER sg13g2_buf_4]]
     set means [dict create]
     foreach tap $::cts_taps {
@@ -214,14 +203,14 @@ if {![info exists ::cts_taps]} {
     set latest_mean [tcl::mathfunc::max {*}[dict values $means]]
     foreach tap $::cts_taps {
         set region [string range $tap [string length clock_tap_] end]
-        set tap_buffer [$block findInst clock_tap_buffer_$region]
-        set input [$tap_buffer findITerm A]
-        set location [$tap_buffer getLocation]
+        set driver [$block findInst clock_trunk_buffer_$region]
+        set input [$driver findITerm A]
+        set location [$driver getLocation]
         set mean [dict get $means $tap]
         set count 0
-        set trunk [get_nets clock_trunk_$region]
-        unset_dont_touch [get_cells clock_tap_buffer_$region]
-        unset_dont_touch $trunk
+        set root [get_nets [cts_name [$input getNet]]]
+        unset_dont_touch [get_cells clock_trunk_buffer_$region]
+        unset_dont_touch $root
         set before $mean
         while {$mean < $latest_mean - $tolerance && $count < 40} {
             set upstream [$input getNet]
@@ -292,8 +281,8 @@ if {![info exists ::cts_taps]} {
             }
             estimate_parasitics -placement
         }
-        set_dont_touch [get_cells clock_tap_buffer_$region]
-        set_dont_touch $trunk
+        set_dont_touch [get_cells clock_trunk_buffer_$region]
+        set_dont_touch $root
         for {set number 0} {$number < $count} {incr number} {
             set_dont_touch [get_cells clock_balance_buffer_${region}_$number]
             set_dont_touch [get_nets clock_balance_${region}_$number]

@@ -45,84 +45,9 @@ proc eco_violations {file} {
 # clock buffer, one at a time until it is inside. The read paths of those SRAMs had 0.23 ns or more to give.
 source $::env(RDO_FLOW)/clock_procs.tcl
 
-# Trunk balance on the routed wires
-#
-# The taps were balanced on placement estimates, and routing slowed each by 0.10 to 0.36 ns, unevenly. While
-# the tap that holds the latest register has balance buffers in front of it, the last of them comes out, as
-# long as that lowers the latest arrival and the registers' spread stays 0.05 ns inside ECO_CLOCK_WINDOW.
-proc eco_tap_balance {} {
-    set block [ord::get_db_block]
-    set spread_limit [expr {$::env(ECO_CLOCK_WINDOW) - 0.05}]
-    set_propagated_clock [all_clocks]
-    for {set step 0} {$step < 6} {incr step} {
-        set taps [dict create]
-        foreach net [$block getNets] {
-            set name [$net getName]
-            if {![string match clock_tap_* $name]} {
-                continue
-            }
-            lassign [cts_walk $net] sinks repeated gated
-            set arrivals {}
-            foreach iterm $sinks {
-                if {![[[$iterm getInst] getMaster] isBlock]} {
-                    lappend arrivals [get_property [get_pins [cts_name [$iterm getInst]]/[[$iterm getMTerm] getName]] arrival_max_rise]
-                }
-            }
-            if {[llength $arrivals]} {
-                dict set taps [string range $name [string length clock_tap_] end] \
-                    [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-            }
-        }
-        set latest ""
-        dict for {region figures} $taps {
-            if {$latest eq "" || [lindex $figures 1] > [lindex [dict get $taps $latest] 1]} {
-                set latest $region
-            }
-        }
-        lassign [dict get $taps $latest] first last
-        set others_first Inf
-        set others_last 0.0
-        dict for {region figures} $taps {
-            if {$region ne $latest} {
-                set others_first [expr {min($others_first, [lindex $figures 0])}]
-                set others_last [expr {max($others_last, [lindex $figures 1])}]
-            }
-        }
-        set count 0
-        while {[$block findInst clock_balance_buffer_${latest}_$count] ne "NULL"} {
-            incr count
-        }
-        if {!$count} {
-            puts "eco clocks: $latest holds the latest register at [format %.3f $last] ns and has no balance buffer"
-            break
-        }
-        incr count -1
-        set name clock_balance_buffer_${latest}_$count
-        set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-        set new_last [expr {max($others_last, $last - $delay)}]
-        set new_first [expr {min($others_first, $first - $delay)}]
-        if {$new_last > $last - 0.01 || $new_last - $new_first > $spread_limit} {
-            puts "eco clocks: $latest holds the latest register at [format %.3f $last] ns; without $name the\
-                registers would span [format %.3f $new_first] to [format %.3f $new_last] ns, so it stays"
-            break
-        }
-        set buffer [$block findInst $name]
-        set tap_buffer [$block findInst clock_tap_buffer_$latest]
-        set upstream [[$buffer findITerm A] getNet]
-        set input [$tap_buffer findITerm A]
-        set net [$input getNet]
-        unset_dont_touch [get_cells [list $name clock_tap_buffer_$latest]]
-        unset_dont_touch [get_nets [list [$net getName] [$upstream getName]]]
-        $input disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        $input connect $upstream
-        set_dont_touch [get_cells clock_tap_buffer_$latest]
-        set_dont_touch [get_nets [$upstream getName]]
-        puts "eco clocks: $latest held the latest register at [format %.3f $last] ns, $name taken out\
-            ([format %.3f $delay] ns)"
-    }
-}
+# The taps are balanced on the global routes (flow/grt_balance.tcl), not here: taking a balance buffer out
+# here had the router lay the trunk again around the routed block, and that trunk took 0.4 ns where the
+# first had taken 0.09.
 
 # Scan input buffers
 #
@@ -236,7 +161,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     global_route -start_incremental
     if {$round == 1} {
         eco_scan_input_buffers
-        eco_tap_balance
         eco_macro_clocks
     }
     repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
