@@ -167,6 +167,8 @@ TopMetal2         10.0        100 um    horizontal straps, VDD and VSS 50 um
                                         apart, the first 75 um above the core
 TopMetal2 buses   24.0        --        one of each net along the south edge
 TopMetal2 taps    12 x 12     --        five VDD and five VSS at the south edge
+TopMetal1         10.0, 3.9   --        bridges of the VDD bus under the five
+bridges                                 VSS taps, below the core edge
 ================  ==========  ========  ========================================
 
 Over each SRAM the Metal5 straps cross its vertical Metal4 supply pins (VDD!
@@ -176,25 +178,41 @@ of each macro, which part at 47 um on the bank store and at 39 um on the tag
 store. Metal5 carries no supply anywhere else.
 
 The taps are the block's only supply pins. Each sits at a tenth of the die
-width, alternating VDD and VSS, over the TopMetal1 strap of its net, which is
-carried on to the die edge under the tap and joined to it by 30 TopVia2 cuts.
-Along the south edge each net has a TopMetal2 bus, VDD at y = 26 um and VSS
-at y = 55 um, joined to every TopMetal1 strap of its net by 60 TopVia2 cuts.
-A VDD tap reaches up into the VDD bus on TopMetal2, and a VSS tap rises on
-TopMetal2 to the VSS bus through a gap in the VDD bus, 5 um clear on each
-side.
+width, alternating VDD and VSS, over the TopMetal1 strap of its net, and feeds
+the grid through its net's south bus alone. Along the south edge each net has
+a TopMetal2 bus, VDD at y = 26 um and VSS at y = 55 um, joined to every
+TopMetal1 strap of its net by 60 TopVia2 cuts. A VDD tap reaches up into the
+VDD bus on TopMetal2, and a VSS tap rises on TopMetal2 to the VSS bus through
+a gap in the VDD bus, 5 um clear on each side. The straps, the one under a
+tap included, end at the core edge, so every strap takes its current from the
+bus.
+
+The gaps cut the VDD bus into six pieces. Under each gap a TopMetal1 bridge
+joins the two pieces beside it: a 10 um leg under each piece, joined to it by
+60 TopVia2 cuts, drops to a bar below the core edge (y = 1.0 to 4.93 um), which
+passes under the VSS tap and stays 2 um clear of the bottom of the VSS strap
+above it. Without the bridges the piece east of the last VSS tap had no tap of
+its own.
 
 The buses spread each tap's current along the edge before it turns north.
 Without them a tap fed the grid through its own TopMetal1 strap, which carried
 27 mA past the lowest rows while the straps beside it carried under 3.5 mA. The
 via stacks on that strap put up to 0.9 mA into each rail, and the rails
 carried it across to the neighbouring straps, up to 1.17 of the LEF's limit
-for a 0.44 um rail. With the buses the worst rail is at 0.36 and the static
-drop fell from 1.13% to 0.61% (run record *Rail current at the taps*).
+for a 0.44 um rail (run record *Rail current at the taps*). In release 1.0
+each tap was also joined to its own strap at the die edge by 30 TopVia2 cuts,
+which left that strap below every other strap of its net in the rows south of
+the buses. Its via stacks then took four to ten times the current of the
+neighbouring straps' stacks, and at peak power a VSS rail beside the westernmost
+VSS tap carried 0.410 of the limit. With the taps on the buses alone and the
+bridges, the worst rail is at 0.364 (VDD) and 0.280 (VSS), and the static drop
+is 0.83% on VDD and 0.90% on VSS at 216.1 mW (run record *Rails by the supply
+taps*).
 
 With the derated limits (0.42 of the LEF's), a 0.44 um rail carries 0.185 mA,
 a 10 um TopMetal1 strap 63 mA, a 10 um TopMetal2 strap 67 mA, a bus 161 mA, a
-12 um tap 80 mA, a tap's cut array 126 mA and a 3 um Metal5 strap 2.5 mA.
+12 um tap 80 mA, a bridge's bar 24.8 mA, an array of 60 TopVia2 cuts 252 mA
+and a 3 um Metal5 strap 2.5 mA.
 ``make em`` reads each segment's current from sign-off's ``ir/`` folder and
 judges every supply segment against these limits: the straps, the rail
 segments and the metal inside the via stacks, each at its width across the
@@ -212,9 +230,9 @@ value in mA per square micron of cut, but the kit's process specification
 the same figures in mA per via, so we read them as a current per cut. Read per
 square micron they would be 28 times stricter for the 0.19 um cuts of Via1 to
 Via4, 5.7 times for TopVia1 and 1.2 times for TopVia2. The EM check judges the
-per-cut reading and prints the worst via under both. In the run with the buses
-the worst via was at 0.028 of the limit per cut (a tap's TopVia2 array), and a
-rail's via stack beside a tap would be at 0.72 per square micron.
+per-cut reading and prints the worst via under both. At peak power on this
+grid the worst via is at 0.022 of the limit per cut (a rail's via
+stack under a VDD tap's strap), and at 0.62 read per square micron.
 
 Clocking
 --------

@@ -2,8 +2,8 @@
 # Metal1 rails on the rows, vertical TopMetal1 and horizontal TopMetal2 straps over the whole core, and over each
 # SRAM horizontal Metal5 straps that cross its vertical Metal4 supply pins and reach TopMetal1. Metal5 carries no
 # supply elsewhere, so it stays free for signals. Along the south edge a wide TopMetal2 bus of each net lies below
-# the regular TopMetal2 straps, and the supply taps there join the buses and the TopMetal1 straps
-# (flow/supply_pins.tcl).
+# the regular TopMetal2 straps. The supply taps there feed only the buses, and TopMetal1 bridges below the core
+# edge join the pieces of the lower bus (flow/supply_pins.tcl).
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
