@@ -36,6 +36,7 @@ clock_skew.rst (b4, insertion)     routed      0.041      0.000      0.075      
 clock_skew.rst (b7, tap balance)   routed      -0.045     -0.045     0.053      not read  0         not read
 clock_skew.rst (b8, setup margin)  routed      0.031      0.000      0.052      not read  0         not read
 signoff_run.rst (whole run 5)      GDS         0.031      0.000      0.052      94        0 / 0     2,346,580 um2, 75.9%
+rail_taps.rst (pw)                 GDS         not run    not run    not run    not read  0         not read
 =================================  ==========  =========  =========  =========  ========  ========  ===========================
 
 ``first_route.rst`` records the first routed block and the fixes from its
@@ -53,3 +54,6 @@ alone before and after.
 the insertion delay, and ``rail_em.rst`` records the rail current at the supply taps and the south
 buses that fixed it, and ``ir_em_report.rst`` the IR drop and
 electromigration report of that layout, with its drop map ``ir_drop.png``.
+``rail_taps.rst`` records the rails by the supply taps at peak power and the
+grid that feeds every strap from the south buses, with TopMetal1 bridges
+joining the pieces of the VDD bus.
