@@ -274,12 +274,14 @@ Tap trees
 
 Balance and SRAM clocks
   The control column's tree is two to four levels shallower than a quad's.
-  Buffers go in front of each early tap until the mean arrival of its
-  registers is within 0.05 ns of the latest region's, and the last of them is
-  sized from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` to land nearest. After
-  global routing, ``flow/grt_balance.tcl`` does the same again on the global
-  routes, which foretell each region within about 0.04 ns where the estimates
-  missed by up to 0.12 ns. Each SRAM's clock pins get a ``sg13g2_buf_4``
+  Buffers go in front of each early region's trunk driver, by the port,
+  until the mean arrival of its registers is within 0.05 ns of the latest
+  region's, and the last of them is sized from ``sg13g2_buf_2`` to
+  ``sg13g2_buf_16`` to land nearest. By the port they drive short wires with
+  sharp edges, and adding one leaves the trunk's wire as it is. After global
+  routing, ``flow/grt_balance.tcl`` does the same again on the global routes,
+  which foretell each region within about 0.04 ns where the estimates missed
+  by up to 0.12 ns. Each SRAM's clock pins get a ``sg13g2_buf_4``
   beside them, joined to a tree net with seven loads or fewer whose arrival
   gives the SRAM a lead of 0.45 ns over the mean of the registers that
   capture its read data, but never earlier than the latest register less
