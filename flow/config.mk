@@ -53,6 +53,7 @@ export RDO_REGION_DENSITY = 0.65
 export RDO_OPEN_CHANNEL = 0.2
 export RDO_OPEN_SOUTH = 40
 export RDO_OPEN_CONTROL = 24
+export RDO_PORT_MARGIN = 12
 export RDO_PIN_PITCH = 2.4
 export RDO_PIN_VERTICAL = Metal2
 export RDO_PIN_HORIZONTAL = Metal3

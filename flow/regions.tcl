@@ -83,6 +83,42 @@ for {set q 0} {$q < 4} {incr q} {
     }
 }
 
+# The SRAM placer adds a soft blockage over the north band of the eastern quad, between its top store and the
+# core's corner, besides the halos. That band holds the pin registers of columns 13 to 15, so the blockage is
+# taken out and only the halos stay.
+foreach blockage [$block getBlockages] {
+    set inst [$blockage getInstance]
+    if {![$blockage isSoft] || $inst eq "NULL"} {
+        continue
+    }
+    set box [$blockage getBBox]
+    set macro [$inst getBBox]
+    if {[$box xMax] <= [$macro xMin] || [$box xMin] >= [$macro xMax] || [$box yMax] <= [$macro yMin] || \
+            [$box yMin] >= [$macro yMax]} {
+        utl::info FLW 909 [format "Soft blockage %.1f %.1f %.1f %.1f beside [$inst getName] taken out." \
+            [::plan::um [$box xMin]] [::plan::um [$box yMin]] [::plan::um [$box xMax]] [::plan::um [$box yMax]]]
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# Pin registers of each column port, in the north band under the column's pins
+# The box spans the column's pin group and RDO_PORT_MARGIN on each side, and is deep enough for the 33 pin
+# registers at the region density. Without it global placement drew the pin registers of the eastern columns
+# 300 to 700 um from their pins, towards their banks.
+set register_area [expr {33 * [::tcl::mathop::* {*}[::plan::master_size sg13g2_sdfrbpq_1]]}]
+for {set column 0} {$column < $::env(NUM_BANKS)} {incr column} {
+    set xs {}
+    foreach name [list "col_valid\[$column\]" "col_credit\[$column\]"] {
+        set box [[$block findBTerm $name] getBBox]
+        lappend xs [::plan::um [$box xMin]] [::plan::um [$box xMax]]
+    }
+    set port_lx [::plan::site_round [expr {[tcl::mathfunc::min {*}$xs] - $::env(RDO_PORT_MARGIN)}]]
+    set port_ux [::plan::site_round [expr {[tcl::mathfunc::max {*}$xs] + $::env(RDO_PORT_MARGIN)}]]
+    set depth [expr {$register_area / ($port_ux - $port_lx) / $::env(RDO_REGION_DENSITY)}]
+    set port_ly [::plan::row_floor [expr {$core_uy - $depth}]]
+    set groups(port,$column) [::plan::region port_$column [list [list $port_lx $port_ly $port_ux $core_uy]]]
+}
+
 # Cells into their groups
 set members 0
 set area [dict create]
@@ -91,6 +127,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set unit [::plan::unit_of [$inst getName]]
+    if {[regexp {^g_col\[(\d+)\]\.u_col_port\.(port_|col_credit)} [string map {\\ {}} [$inst getName]] -> column]} {
+        set unit [list port $column]
+    }
     if {$unit eq ""} {
         continue
     }
