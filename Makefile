@@ -20,7 +20,7 @@ FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
 
 .PHONY: all synth floorplan place cts clock clock-final em em-cases power-report power-report-cases signoff grt route final \
-    timing check image early bench bench8 model ci clean pin-orders pin-orders-bad floorplan-image views views-check views-check-bad \
+    timing check column-ports image early bench bench8 model ci clean pin-orders pin-orders-bad floorplan-image views views-check views-check-bad \
     mutant-proofs mutant-proof-bad mutant-pdrs mutant-pdr-bad
 
 all: check timing
@@ -211,6 +211,17 @@ timing: place
 	$(call staged,timing,$(RESULTS)/3_place.odb flow/report_timing.tcl constraints/rdo_flow.sdc,\
 	    mkdir -p $(REPORTS)/place && \
 	    $(call TIMING_CMD,$(RESULTS)/3_place.odb,$(REPORTS)/place,constraints/rdo_flow.sdc) > $(REPORTS)/place/timing.log 2>&1,,$(REPORTS)/place/units.txt)
+
+# Column port inputs at each stage: pin registers against their pins, and the cell at each input port
+PORT_STAGES ?= 3_3_place_gp 3_place 4_cts 5_1_grt 5_route
+column-ports:
+	@mkdir -p $(REPORTS)/ports
+	@for stage in $(PORT_STAGES); do \
+	    echo "== $$stage"; \
+	    $(call COLUMN_PORTS_CMD,$(RESULTS)/$$stage.odb,$(REPORTS)/ports/$$stage.tsv) > $(REPORTS)/ports/$$stage.log 2>&1 || \
+	        { tail -5 $(REPORTS)/ports/$$stage.log; exit 1; }; \
+	    grep -E '^(column|classes|inputs)' $(REPORTS)/ports/$$stage.log; \
+	done
 
 # Floorplan and scan targets on the placed design
 check: place

@@ -9,7 +9,7 @@ proc center {box} {
 }
 
 proc is_repeater {master} {
-    return [regexp {^sg13g2_(buf|dlygate|dlyb)} [$master getName]]
+    return [regexp {^sg13g2_(buf_|inv_|dlygate|dlyb)} [$master getName]]
 }
 
 # The cells a net drives, and through repeaters the cells beyond them
@@ -34,8 +34,10 @@ proc sinks {net depth chain} {
     return $found
 }
 
+set distances [dict create]
+set delayed_ports [dict create]
 set table [open $::env(RDO_OUT) w]
-puts $table "port\tcolumn\tpin_x\tpin_y\tport_cell\tport_master\tport_cell_x\tport_cell_y\tchain\tregister\treg_x\treg_y\tpin_to_reg\tcell_to_reg"
+puts $table "port\tcolumn\tpin_x\tpin_y\tport_cell\tport_master\tport_cell_x\tport_cell_y\tchain\tregister\treg_x\treg_y\tpin_to_reg\tcell_to_reg\tlast_to_reg"
 foreach port [$block getBTerms] {
     set name [$port getName]
     if {![regexp {^col_(valid|eoe|tag|hit)} $name] || [$port getNet] eq "NULL"} {
@@ -59,19 +61,37 @@ foreach port [$block getBTerms] {
             set first_name -
             set first_master -
         }
+        if {[llength $chain]} {
+            lassign [center [[lindex $chain end] getBBox]] last_x last_y
+        } else {
+            lassign [list $reg_x $reg_y] last_x last_y
+        }
+        set distance [expr {(abs($reg_x - $pin_x) + abs($reg_y - $pin_y)) / $units}]
+        dict lappend distances $column $distance
+        if {[string match sg13g2_dly* $first_master]} {
+            dict incr delayed_ports $column
+        }
         set masters [join [lmap cell $chain { [$cell getMaster] getName }] ,]
         if {$masters eq ""} {
             set masters -
         }
-        puts $table [format "%s\t%d\t%.1f\t%.1f\t%s\t%s\t%.1f\t%.1f\t%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f" $name $column \
+        puts $table [format "%s\t%d\t%.1f\t%.1f\t%s\t%s\t%.1f\t%.1f\t%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f" $name $column \
             [expr {$pin_x / $units}] [expr {$pin_y / $units}] $first_name $first_master \
             [expr {$cell_x / $units}] [expr {$cell_y / $units}] $masters $reg \
             [expr {$reg_x / $units}] [expr {$reg_y / $units}] \
-            [expr {(abs($reg_x - $pin_x) + abs($reg_y - $pin_y)) / $units}] \
-            [expr {(abs($reg_x - $cell_x) + abs($reg_y - $cell_y)) / $units}]]
+            $distance [expr {(abs($reg_x - $cell_x) + abs($reg_y - $cell_y)) / $units}] \
+            [expr {(abs($reg_x - $last_x) + abs($reg_y - $last_y)) / $units}]]
     }
 }
 close $table
+
+# Pin registers by column
+foreach column [lsort -integer [dict keys $distances]] {
+    set values [dict get $distances $column]
+    puts [format "column %2d: %d pin registers, pin to register mean %.1f max %.1f um, %d delay cells at the port" \
+        $column [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        [tcl::mathfunc::max {*}$values] [expr {[dict exists $delayed_ports $column] ? [dict get $delayed_ports $column] : 0}]]
+}
 
 # Cells by class over the block
 set classes [dict create]
