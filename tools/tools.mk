@@ -29,3 +29,6 @@ TIMING_CMD = env RDO_ODB=$(1) RDO_REPORTS=$(2) RDO_SDC=$(3) $(LAYOUT_EXE) -exit 
 CLOCK_CMD = env CLOCK_DB=$(1) CLOCK_SPEF_DIR=$(2) CLOCK_SDC=constraints/rdo_flow.sdc \
     SET_RC_TCL=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
     $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/clock_report.tcl
+
+# Column port inputs of a layout database $(1), as a table in $(2)
+COLUMN_PORTS_CMD = env RDO_ODB=$(1) RDO_OUT=$(2) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/column_ports.tcl
