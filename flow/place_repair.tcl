@@ -3,11 +3,15 @@
 estimate_parasitics -placement
 
 # Input port buffers
-# Repair of the design has just sized each port's buffer for its wire. They are held from here on: hold repair
-# otherwise turns a port buffer into a delay cell, which then drives the whole wire to the register. A held
-# driver makes it put its delay at the register instead.
-set port_buffers {}
-foreach port [[ord::get_db_block] getBTerms] {
+# Repair of the design has just sized each port's buffer for its wire. The buffers are held from here on, and so
+# are the short nets from their ports: hold repair otherwise turns a port buffer into a delay cell, which then
+# drives the whole wire to the register, or puts a delay cell between port and buffer. It then puts its delay
+# at the register instead. The scan inputs' buffers stand by their chains, far from the pins, and their long
+# nets stay open to repair and antenna diodes.
+set block [ord::get_db_block]
+set held 0
+set held_nets 0
+foreach port [$block getBTerms] {
     set net [$port getNet]
     if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
@@ -18,11 +22,21 @@ foreach port [[ord::get_db_block] getBTerms] {
             lappend loads [$iterm getInst]
         }
     }
-    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
-        lappend port_buffers [[lindex $loads 0] getName]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+        continue
+    }
+    set buffer [lindex $loads 0]
+    $buffer setDoNotTouch 1
+    incr held
+    set pin [$port getBBox]
+    set box [$buffer getBBox]
+    set distance [expr {abs([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2 + \
+        abs([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2}]
+    if {$distance < 20 * [$block getDbUnitsPerMicron]} {
+        $net setDoNotTouch 1
+        incr held_nets
     }
 }
-set_dont_touch [get_cells $port_buffers]
-utl::info FLW 908 "Held [llength $port_buffers] input port buffers."
+utl::info FLW 908 "Held $held input port buffers, and the nets of the $held_nets that stand by their ports."
 
 repair_timing -setup -setup_margin $::env(RDO_SETUP_MARGIN) -repair_tns 100 -verbose
