@@ -118,16 +118,27 @@ bank b         the strip beside its own store, and its two fifths of the
                channel next to its store's pins
 south q        the south band of quad q above its 40 um foot
 control        the control column less its 24 um east strip
+port c         the top rows of the north band under column c's pin group,
+               12 um wider on each side (101 by 34 um)
 =============  ===========================================================
 
+A port region holds only the column port's 33 pin registers (``port_valid``,
+``port_eoe``, ``port_tag``, ``port_hit`` and ``col_credit``), and is as deep as
+they need at the region density. The rest of the column port, with its forward
+registers, settles between them and its bank.
+
 At the latest floorplan the bank regions stand at 0.67 to 0.70, the south
-regions at 0.72 and the control region at 0.66 of their rows. The middle fifth of each
-channel, the north bands, the south foot and the control column's east strip
-are left open for the column ports, the root merge and framer (which settle by
-the readout pins at the south centre), the port buffers, the clock tree and
+regions at 0.72, the control region at 0.66 and the port regions at 0.61 of
+their rows. The middle fifth of each channel, the north bands around the port
+regions, the south foot and the control column's east strip are left open for
+the rest of the column ports, the root merge and framer (which settle by the
+readout pins at the south centre), the port buffers, the clock tree and
 repair. Hard placement blockages cover the strip beside each tag store (164 by
 64 um), kept for the quad's vertical wiring, and the gaps under the stores.
-Each SRAM also has a 10 um soft halo.
+Each SRAM also has a 10 um soft halo. The SRAM placer adds one more soft
+blockage over the north band of quad 3, between its top store and the core's
+corner, and ``flow/regions.tcl`` takes it out, since the pin registers of
+columns 13 to 15 stand there (run record *Column port inputs*).
 
 Pins
 ----
@@ -151,8 +162,8 @@ south  67     the 34 readout pins centred on ``clk`` at the middle of the
               four chains
 =====  =====  ==============================================================
 
-A column group spans 77 um, so its pins stand directly above the column port
-registers that take them.
+A column group spans 77 um, and its port region keeps the column port's pin
+registers directly below it.
 
 Power grid
 ----------
