@@ -75,9 +75,7 @@ export POST_RESIZE_TCL = $(RDO_FLOW)/place_repair.tcl
 export RDO_SETUP_MARGIN = 0.05
 
 # Clock tree and routing repair
-# Hold repair keeps this setup slack on the paths it delays. At 0 it stacked a second delay cell on column port
-# inputs on global routing, 0.63 ns at the slow corner, and those paths missed setup at sign-off.
-export SETUP_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
