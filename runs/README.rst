@@ -38,6 +38,7 @@ clock_skew.rst (b8, setup margin)  routed      0.031      0.000      0.052      
 signoff_run.rst (whole run 5)      GDS         0.031      0.000      0.052      94        0 / 0     2,346,580 um2, 75.9%
 column_inputs.rst (run A)          GDS         -0.032     -0.136     -0.010     not read  not read  not read
 column_inputs.rst (run B)          GDS         -0.082     -2.218     0.087      not read  not read  not read
+column_inputs.rst (run C)          GDS         -0.008     -0.024     0.052      not read  not read  not read
 =================================  ==========  =========  =========  =========  ========  ========  ===========================
 
 ``first_route.rst`` records the first routed block and the fixes from its
@@ -57,4 +58,4 @@ buses that fixed it, and ``ir_em_report.rst`` the IR drop and
 electromigration report of that layout, with its drop map ``ir_drop.png``.
 ``column_inputs.rst`` records the column ports' pin registers brought under
 their pins and the port buffers kept out of hold repair, with sign-off's slack
-check alone on two runs.
+check alone on three runs.

@@ -100,72 +100,85 @@ sign-off by up to 0.032 ns (run A below). At the clock tree stage two of them
 (``col_hit[146]`` and ``col_hit[377]``) passed hold by 0.141 and 0.155 ns on
 the placement estimate at the fast corner, just above the flow's 0.1 ns
 margin, and at sign-off ``col_hit[146]`` passed hold by 0.497 ns with its two
-delay cells. ``SETUP_SLACK_MARGIN`` is now 0.1 ns, so that hold repair keeps
-0.1 ns of setup on the paths it delays (run B). It applies to every repair
-that reads it: the floorplan, clock tree and global routing stages.
+delay cells. ``flow/post_cts.tcl`` therefore holds every column input from
+port to pin register, delay cell included, once the clock tree stage has
+repaired hold (run C). A setup margin of 0.1 ns for all repairs
+(``SETUP_SLACK_MARGIN``) also kept the second delay cell off (run B), but it
+reached the floorplan stage's repair as well, moved the placement and the
+clock tree, and was taken back.
 
 Runs
 ----
 
 Run A has the regions and the held port buffers. Run B adds the held port
-nets and the setup margin, and is the state of the flow. Both are
-``make final`` followed by ``signoff run signoff/rdo.toml --only
-parasitics,slack,electrical``. Release 1.0 is read from its kept layout
-(``make column-ports`` with ``RESULTS`` set to its results folder) and its
-sign-off results. Slack at placement is ``make timing`` (slow corner, ideal
-clocks); after the clock tree it is the flow's own report at the end of the
-stage.
+nets and the 0.1 ns setup margin. Run C has run A's settings with the held
+port nets and the column inputs held after the clock tree, and is the state
+of the flow. Each is ``make final`` followed by ``signoff run
+signoff/rdo.toml --only parasitics,slack,electrical``. Release 1.0 is read
+from its kept layout (``make column-ports`` with ``RESULTS`` set to its
+results folder) and its sign-off results. Slack at placement is ``make
+timing`` (slow corner, ideal clocks); after the clock tree it is the flow's
+own report at the end of the stage.
 
-============================================  ==============  ==============  ==============
-Figure                                        release 1.0     run A           run B
-============================================  ==============  ==============  ==============
-setup, placed (ns)                            0.032           -0.017          0.126
-setup / hold after the clock tree (ns)        0.05 / 0.10     0.12 / 0.10     0.12 / 0.10
-column inputs, worst setup, slow (ns)         0.031           -0.032          0.433
-column inputs, worst hold, fast (ns)          0.155           0.186           0.122
-column inputs under 0.1 ns of setup           2               53              0
-input ports with a delay cell at the port     97              1               0
-column inputs with one / two delay cells      438 / 49 (*)    240 / 272       512 / 0
-column 15, pin to register, mean / max (um)   483 / 809       39 / 67         41 / 73
-all columns, pin to register, max (um)        983             103             96
-cells, routed (fill, decap, diodes left out)  100,217         99,130          98,169
-buffers                                       23,569          21,659          20,842
-delay cells                                   2,213           2,247           2,093
-sign-off setup, worst of all modes (ns)       0.031           -0.032          -0.082
-sign-off hold, worst of all modes (ns)        0.052           -0.010          0.087
-============================================  ==============  ==============  ==============
+============================================  ============  ============  ============  ============
+Figure                                        release 1.0   run A         run B         run C
+============================================  ============  ============  ============  ============
+setup, placed (ns)                            0.032         -0.017        0.126         -0.017 (**)
+setup / hold after the clock tree (ns)        0.05 / 0.10   0.12 / 0.10   0.12 / 0.10   0.12 / 0.10
+column inputs, worst setup, slow (ns)         0.031         -0.032        0.433         0.452
+column inputs, worst hold, fast (ns)          0.155         0.186         0.122         0.091
+column inputs under 0.1 ns of setup           2             53            0             0
+input ports with a delay cell at the port     97            1             0             0
+column inputs with one / two delay cells      438 / 49 (*)  240 / 272     512 / 0       512 / 0
+column 15, pin to register, mean / max (um)   483 / 809     39 / 67       41 / 73       39 / 67
+all columns, pin to register, max (um)        983           103           96            103
+cells, routed (fill, decap, diodes left out)  100,217       99,130        98,169        98,287
+buffers                                       23,569        21,659        20,842        21,082
+delay cells                                   2,213         2,247         2,093         1,979
+sign-off setup, worst of all modes (ns)       0.031         -0.032        -0.082        -0.008
+sign-off hold, worst of all modes (ns)        0.052         -0.010        0.087         0.052
+clock skew over all sinks, slow (ns)          0.555         not run       0.649         0.618
+============================================  ============  ============  ============  ============
 
-(*) 25 had none.
+(*) 25 had none. (**) The same placement as run A.
 
-In run B the worst column input is ``col_hit[149]`` into column 6 (+0.433
-ns), and ``col_tag[92]`` has +0.577 ns through its port buffer, one delay cell
-and a second buffer, all within 31 um of the pin::
+In run C the worst column input is ``col_hit[106]`` into column 4 (+0.452
+ns), and ``col_tag[92]`` reaches its register through its port buffer and one
+delay cell, 37 um from the pin::
 
-    col_tag[92]  input35034  sg13g2_buf_1  sg13g2_buf_1,sg13g2_dlygate4sd3_1,sg13g2_buf_1
-                 g_col[15].u_col_port.port_tag[2]$_DFF_PN0_  pin to register 30.8 um
+    col_tag[92]  input35219  sg13g2_buf_1  sg13g2_buf_1,sg13g2_dlygate4sd3_1
+                 g_col[15].u_col_port.port_tag[2]$_DFF_PN0_  pin to register 36.9 um
 
-On the clock tree of run B, ``make clock`` gives a skew of 0.575 ns over all
-sinks at the slow corner (0.381 fast) and 0.273 ns for the registers alone,
-and ``make check`` passes.
+The skew over all sinks is ``make clock-final`` on sign-off's parasitics of
+each run (release 1.0 from the release record). ``make check`` passes on runs
+B and C.
 
 What failed and what is open
 ----------------------------
 
-Run B fails sign-off's setup on the B port reads of bank 8's store, 33
-endpoints, the worst -0.082 ns
-(``g_bank[8].u_bank.u_store.u_macro/B_DOUT[24]`` to ``b_q[24]``). The clock
-tree stage hung the store's clock on a net of quad 3's tree, chosen for its
-arrival, while its capture registers are on quad 2's (release 1.0 and run A
-used quad 2's), and after the ECO's SRAM clock buffers its clock came 0.23 ns
-after theirs. This belongs to the clock tree and its ECO, and was not worked
-on here. Run A failed on the column inputs as described, on ``u_regs.init_busy_q`` (-0.018
-ns) and on a scan hold path from column 7's forward register into bank 8
-(-0.010 ns at fast).
+Run C fails one item of sign-off's slack group: the recovery check of three
+clear pins of quad 1's tag store from the core reset synchronizer, -0.008 ns
+(``g_quad[1].u_tag_store.captured[42]$_DFF_PN0_/RESET_B``). Its worst setup
+on register paths is +0.060 ns (the A port reads of bank 9's store), below
+release 1.1's 0.10 ns. ``make clock-final`` fails on runs B and C: the skew
+over all sinks at the slow corner is 0.618 ns in run C (limit 0.60), from the
+B port BIST clock of bank 8's store at 2.161 ns to the framer's ``tag[1]`` at
+2.779 ns, while the registers alone span 0.442 ns (0.471 in release 1.0).
+Both belong to the reset and clock trees, which these runs changed only
+through the placement, and were not worked on here.
+
+Run B failed setup on the B port reads of bank 8's store, 33 endpoints, the
+worst -0.082 ns. The clock tree stage hung the store's clock on a net of
+quad 3's tree, chosen for its arrival, while its capture registers are on
+quad 2's (release 1.0 and runs A and C used quad 2's), and after the ECO's
+SRAM clock buffers its clock came 0.23 ns after theirs. Run A failed on the
+column inputs as described, on ``u_regs.init_busy_q`` (-0.018 ns) and on a
+scan hold path from column 7's forward register into bank 8 (-0.010 ns at
+fast).
 
 Not checked: the other sign-off groups (routing, antennas, DRC, LVS, power,
-IR and the clock checks on sign-off's parasitics) on either run, and ``make
-clock-final``.
-Holding the port nets keeps repair and antenna diodes off them, which is safe
-only while they stay short. The clock tree stage is being rewritten, and
-the hold delay that the column inputs need depends on how late their
-registers' clocks are against the mean.
+IR and clocks) on any run. The held nets on the column inputs and at the other
+input ports are kept from repair and from antenna diodes, which is safe only
+while they stay short (the longest is 103 um, pin to register). The clock
+tree stage is being rewritten, and the hold delay that the column inputs need
+depends on how late their registers' clocks are against the mean.
