@@ -2,8 +2,9 @@
 # Regions are fences: their cells stay inside, and no other cell enters. Each bank's logic stays in its half of
 # the channel by its store's pins together with the strip beside its store. Tag store control, merge and output
 # buffers of a quad stay in the upper part of its south band, and the trigger, drain, APB, registers and BIST in
-# the control column. The middle of each channel, the north bands, the foot of the south bands and a strip along
-# the control column stay open for the column ports, the root merge and framer by the readout pins, port buffers,
+# the control column. The pin registers of each column port stay in the north band under the column's pins. The
+# middle of each channel, the rest of the north bands, the foot of the south bands and a strip along the control
+# column stay open for the rest of the column ports, the root merge and framer by the readout pins, port buffers,
 # the clock tree and repair. The gaps between stacked stores and the strip beside each tag store are blocked, the
 # latter to keep its tracks for the quad's vertical wiring.
 source $::env(RDO_FLOW)/plan.tcl
