@@ -150,7 +150,8 @@ delay cell, 37 um from the pin::
                  g_col[15].u_col_port.port_tag[2]$_DFF_PN0_  pin to register 36.9 um
 
 The skew over all sinks is ``make clock-final`` on sign-off's parasitics of
-each run (release 1.0 from the release record). ``make check`` passes on runs
+each run (release 1.0 from the release record). ``make final`` on commit
+``f3c41e4`` gave the same final DEF as run C. ``make check`` passes on runs
 B and C.
 
 What failed and what is open
