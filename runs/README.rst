@@ -37,6 +37,9 @@ clock_skew.rst (b7, tap balance)   routed      -0.045     -0.045     0.053      
 clock_skew.rst (b8, setup margin)  routed      0.031      0.000      0.052      not read  0         not read
 signoff_run.rst (whole run 5)      GDS         0.031      0.000      0.052      94        0 / 0     2,346,580 um2, 75.9%
 rail_taps.rst (pw)                 GDS         not run    not run    not run    not read  0         not read
+column_inputs.rst (run A)          GDS         -0.032     -0.136     -0.010     not read  not read  not read
+column_inputs.rst (run B)          GDS         -0.082     -2.218     0.087      not read  not read  not read
+column_inputs.rst (run C)          GDS         -0.008     -0.024     0.052      not read  not read  not read
 =================================  ==========  =========  =========  =========  ========  ========  ===========================
 
 ``first_route.rst`` records the first routed block and the fixes from its
@@ -57,3 +60,6 @@ electromigration report of that layout, with its drop map ``ir_drop.png``.
 ``rail_taps.rst`` records the rails by the supply taps at peak power and the
 grid that feeds every strap from the south buses, with TopMetal1 bridges
 joining the pieces of the VDD bus.
+``column_inputs.rst`` records the column ports' pin registers brought under
+their pins and the port buffers kept out of hold repair, with sign-off's slack
+check alone on three runs.

@@ -33,3 +33,5 @@ CLOCK_CMD = env CLOCK_DB=$(1) CLOCK_SPEF_DIR=$(2) CLOCK_SDC=constraints/rdo_flow
 # The flow's timing of a routed database against sign-off's parasitics (scripts/flow_correlation.tcl); the
 # variables come from the Makefile's correlation target
 CORRELATION_CMD = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/flow_correlation.tcl
+# Column port inputs of a layout database $(1), as a table in $(2)
+COLUMN_PORTS_CMD = env RDO_ODB=$(1) RDO_OUT=$(2) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/column_ports.tcl
