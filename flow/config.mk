@@ -115,11 +115,13 @@ export SLEW_MARGIN = 20
 export POST_DETAIL_ROUTE_TCL = $(RDO_FLOW)/eco.tcl
 
 # The ECO aims at sign-off's own targets with no allowance for correlation, since its parasitics equal
-# sign-off's at both corners: limits as given, setup +0.10 ns and hold +0.05 ns, and SRAM clocks held within
-# the skew limit over all sinks (0.50 ns) of the latest register.
+# sign-off's at both corners: limits as given, setup +0.10 ns and hold +0.05 ns, and SRAM clocks held close to
+# the latest register, below.
 export ECO_CAP_MARGIN = 0
 export ECO_SLEW_MARGIN = 0
 export ECO_SETUP_MARGIN = 0.10
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ROUNDS = 3
-export ECO_CLOCK_WINDOW = 0.50
+# The repair rounds after the SRAM clock step moved the latest register 0.023 ns later on one run (skew 0.510
+# at sign-off for a window of 0.50), so the SRAM clocks are held 0.03 ns inside the 0.50 ns aim.
+export ECO_CLOCK_WINDOW = 0.47
