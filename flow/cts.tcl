@@ -292,12 +292,17 @@ if {![info exists ::cts_taps]} {
 
     # Sinks of the core clock below the trunk
     set sinks {}
-    set repeated {}
+    set tap_nets [dict create]
+    set register_tap [dict create]
     foreach tap $::cts_taps {
         lassign [cts_walk [$block findNet $tap]] tap_sinks tap_repeated tap_gated
         set sinks [concat $sinks $tap_sinks]
-        set repeated [concat $repeated $tap_repeated]
+        dict set tap_nets $tap $tap_repeated
+        foreach iterm $tap_sinks {
+            dict set register_tap [cts_name [$iterm getInst]] $tap
+        }
     }
+    set destroyed [dict create]
     set register_arrivals {}
     set macro_pins [dict create]
     foreach iterm $sinks {
@@ -356,8 +361,25 @@ if {![info exists ::cts_taps]} {
     set number 0
     dict for {macro pins} $macro_pins {
 
-        # The lead counts from the registers that capture the read data, within the skew window
-        set capture [lmap iterm [cts_capture_registers $macro] { cts_arrival $iterm }]
+        # The lead counts from the registers that capture the read data, within the skew window, and the SRAM
+        # hangs on the tree of the tap that clocks most of them, so that the read path and its capture share
+        # the trunk and tap (bank 8's SRAM on the next quad's tree lost that credit, about 0.1 ns of OCV)
+        set capture_pins [cts_capture_registers $macro]
+        set capture [lmap iterm $capture_pins { cts_arrival $iterm }]
+        set votes [dict create]
+        foreach iterm $capture_pins {
+            set name [cts_name [$iterm getInst]]
+            if {[dict exists $register_tap $name]} {
+                dict incr votes [dict get $register_tap $name]
+            }
+        }
+        set home ""
+        dict for {tap count} $votes {
+            if {$home eq "" || $count > [dict get $votes $home]} {
+                set home $tap
+            }
+        }
+        set repeated [expr {$home eq "" ? [concat {*}[dict values $tap_nets]] : [dict get $tap_nets $home]}]
         set reference [expr {[llength $capture] ? [tcl::mathop::+ {*}$capture] / [llength $capture] : $mean}]
         set target [expr {max($reference - $offset, $floor)}]
         set old_nets [lsort -unique [lmap iterm $pins { $iterm getNet }]]
@@ -385,7 +407,7 @@ if {![info exists ::cts_taps]} {
                     expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
                 odb::dbInst_destroy $inst
                 odb::dbNet_destroy $old
-                set repeated [lmap item $repeated { expr {$item eq $old ? [continue] : $item} }]
+                dict set destroyed $old 1
                 set old $upstream
             }
         }
@@ -398,7 +420,7 @@ if {![info exists ::cts_taps]} {
         for {set round 0} {$round < 4} {incr round} {
             set best ""
             foreach candidate $repeated {
-                if {[llength [$candidate getITerms]] >= 8 || $candidate in $tried} {
+                if {[dict exists $destroyed $candidate] || [llength [$candidate getITerms]] >= 8 || $candidate in $tried} {
                     continue
                 }
                 set driver [cts_driver $candidate]
