@@ -20,7 +20,7 @@ FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
 
 .PHONY: all synth floorplan place cts clock clock-final correlation correlation-bad em em-cases power-report power-report-cases signoff grt route final \
-    timing check column-ports image early bench bench8 model ci clean pin-orders pin-orders-bad floorplan-image views views-check views-check-bad \
+    timing check column-ports cell-classes image early bench bench8 model ci clean pin-orders pin-orders-bad floorplan-image views views-check views-check-bad \
     mutant-proofs mutant-proof-bad mutant-pdrs mutant-pdr-bad
 
 all: check timing
@@ -249,6 +249,11 @@ column-ports:
 check: place
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
 	    --units $(BUILD)/synth/units.tsv --chains $(BUILD)/scan_chains.txt
+
+# Placed cells by class of routed layouts, given as LABEL=DEF words (the current one by default)
+CELL_DEFS ?= current=$(RESULTS)/6_final.def
+cell-classes:
+	python3 scripts/cell_classes.py $(CELL_DEFS)
 
 # Pin order tables of the routed block for its neighbours, included by the integration notes
 PIN_DEF ?= $(RESULTS)/6_final.def

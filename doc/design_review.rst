@@ -8,8 +8,11 @@ and the design's own hazards. Only faults that could be shown with a failing
 case were kept. The plan was then fixed, and *Umbrine-RDO specification* and
 *Umbrine-RDO interface* describe the fixed design. Rows R1 to R13 come from that
 review, rows R14 to R17 from a second review of the fixed plan, row R18
-from the four-state check of the routed netlist, and rows R19 to R22 from a
-reading of the routed block's power, grid and clock figures.
+from the four-state check of the routed netlist, rows R19 to R22 from a
+reading of the routed block's power, grid and clock figures, and rows R23 to
+R32 from a review of the clock structure for release 1.1 against the
+requirements, in which the reviewer read only the requirements and the
+floorplan's clocking section.
 
 A high fault gives wrong events or stops the block in ordinary operation, a
 medium one does so after an error, in a corner case or in the 8-bank build, and
@@ -245,6 +248,97 @@ pass). A layout row is marked "passes" with the run that showed it.
        for.
      - ``runs/clock_skew.rst``, ``make clock-final``
      - passes (whole run 5)
+   * - R23
+     - The tap trees are said to balance gate pins against registers to
+       0.15 ns, which would leave gated registers up to 0.57 ns after the
+       ungated ones.
+     - high
+     - None needed in the design. The tree builder balances at the
+       registers: it counts the time behind each gate, and the report
+       measures the registers alone. The clocking section says so.
+     - ``make clock``, ``make clock-final``
+     - open: the registers alone spread 0.409 ns (run r4, ``runs/clock_tree.rst``)
+   * - R24
+     - The section says the depth follows the gated branches, but 1,700 loads
+       in clusters of eight give 213 clusters, and a tree that splits in two
+       needs 7.7 levels for them, which follows the count.
+     - medium
+     - The section now gives the cause as the builder's two-way split.
+       Zones of up to eight buffers above smaller trees were tried twice and
+       gave no shorter path (``runs/clock_tree.rst``), so the levels stay.
+     - ``runs/clock_tree.rst``
+     - as stated
+   * - R25
+     - A lead of 0.45 ns and a register spread of 0.25 ns make 0.70 ns of
+       skew, and the clamp named no reference register.
+     - medium
+     - The lead counts from the mean of the registers that capture the
+       SRAM's read data, and the clamp at the latest register less 0.4 ns
+       binds for every SRAM, so the skew over all sinks stays within 0.50 ns
+       at the tree. A buffer joins only a tree net with seven loads or fewer.
+     - ``make clock``
+     - see the release run
+   * - R26
+     - The trunks were read as one buffer driving five unbuffered trunks,
+       balanced at one corner with buffers down to ``sg13g2_buf_1`` in front
+       of a ``sg13g2_buf_16`` tap.
+     - medium
+     - Each trunk has its own ``sg13g2_buf_16`` at the port. The balance
+       buffers are at least ``sg13g2_buf_2``, and both corners are reported
+       by ``make clock-final``.
+     - ``make clock-final``
+     - see the release run
+   * - R27
+     - Clock corrections after the last hold repair could shift a region
+       and use up the hold margin between regions.
+     - medium
+     - The taps are balanced again on the global routes, before detailed
+       routing, and the routed-wire step no longer moves taps. Its repair of
+       setup and hold runs after its SRAM clock step.
+     - whole run
+     - see the release run
+   * - R28
+     - The port budgets count from the mean arrival, and a port register
+       0.1 ns off the mean loses part of its budget.
+     - medium
+     - None. Sign-off times the ports from the mean arrival and holds the
+       port registers within 2% of the period or 0.3 ns of it ("clocks").
+     - sign-off ``clocks``
+     - passes
+   * - R29
+     - Scan shift between regions pays OCV over most of the tree at the
+       fast corner, and repair names no mode.
+     - medium
+     - None. The flow's constraints leave ``scan_en`` free, so repair sees
+       the shift paths, and sign-off judges hold in the shift mode at the
+       fast corner.
+     - sign-off ``slack``, ``make scan-shift``
+     - passes
+   * - R30
+     - The control column's figures were unclear: its loads, depth and
+       trunk delay.
+     - low
+     - The section gives them (929 ungated registers and 30 gates, six
+       levels against eight to ten in a quad, and its trunk buffers).
+     - *Umbrine-RDO floorplan*, Clocking
+     - as stated
+   * - R31
+     - Moving a gate lengthens its enable wire (a median 124 um, up to
+       579 um), and no legalization or enable repair was stated.
+     - low
+     - The gates are legalized with the tree, and repair after the tree
+       times the gates' enables. One enable path missed by 0.044 ns on a
+       run with the old wire estimates and passed once repair saw the
+       fitted ones.
+     - whole run
+     - passes (run r4: setup +0.113 ns)
+   * - R32
+     - The pclk tree, the trunk's layers and the rule on the nets from the
+       port to the taps were not given.
+     - low
+     - The section now states them.
+     - *Umbrine-RDO floorplan*, Clocking
+     - as stated
 
 Cases that were worked and found sound include the four-cycle broadcast
 pipeline, the north-edge pin count (512 inputs and 23 outputs), 8 credits for
