@@ -36,6 +36,7 @@ clock_skew.rst (b4, insertion)     routed      0.041      0.000      0.075      
 clock_skew.rst (b7, tap balance)   routed      -0.045     -0.045     0.053      not read  0         not read
 clock_skew.rst (b8, setup margin)  routed      0.031      0.000      0.052      not read  0         not read
 signoff_run.rst (whole run 5)      GDS         0.031      0.000      0.052      94        0 / 0     2,346,580 um2, 75.9%
+parasitics.rst (kit extraction)    GDS         0.046      0.000      0.069      95        0 / none  not read
 =================================  ==========  =========  =========  =========  ========  ========  ===========================
 
 ``first_route.rst`` records the first routed block and the fixes from its
@@ -49,6 +50,8 @@ the main figures that sign-off's record check compares against.
 ``scan_chain_end.rst`` records the X check on the routed netlist and the scan
 chains that now end on flops that reset clears, with sign-off's slack check
 alone before and after.
+``parasitics.rst`` records the flow's extraction and wire estimates against
+sign-off's parasitics, before and after they were matched to the kit's.
 ``clock_skew.rst`` records the attempts on the clock skew over all sinks and
 the insertion delay, and ``rail_em.rst`` records the rail current at the supply taps and the south
 buses that fixed it, and ``ir_em_report.rst`` the IR drop and
