@@ -1,6 +1,6 @@
 # The flow's timing of a routed layout against sign-off's parasitics on the same layout
 #
-# laypnr -exit scripts/flow_correlation.tcl with CORR_DB (a routed .odb), CORR_SDC (read with the tree built),
+# Run by the layout tool (make correlation) with CORR_DB (a routed .odb), CORR_SDC (read with the tree built),
 # CORR_SIGNOFF_SPEF_DIR (sign-off's slow_*.spef and fast_*.spef), CORR_OUT, CORR_SOURCES, SLOW_LIB_FILES and
 # FAST_LIB_FILES, and for each source the variables it names below; CORR_ENDPOINTS adds endpoints to the 20
 # compared. Each source of parasitics is timed in a session of its own at both corners, and the last step
