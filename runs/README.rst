@@ -40,6 +40,7 @@ rail_taps.rst (pw)                 GDS         not run    not run    not run    
 column_inputs.rst (run A)          GDS         -0.032     -0.136     -0.010     not read  not read  not read
 column_inputs.rst (run B)          GDS         -0.082     -2.218     0.087      not read  not read  not read
 column_inputs.rst (run C)          GDS         -0.008     -0.024     0.052      not read  not read  not read
+parasitics.rst (kit extraction)    GDS         0.046      0.000      0.069      95        0 / none  not read
 =================================  ==========  =========  =========  =========  ========  ========  ===========================
 
 ``first_route.rst`` records the first routed block and the fixes from its
@@ -53,6 +54,8 @@ the main figures that sign-off's record check compares against.
 ``scan_chain_end.rst`` records the X check on the routed netlist and the scan
 chains that now end on flops that reset clears, with sign-off's slack check
 alone before and after.
+``parasitics.rst`` records the flow's extraction and wire estimates against
+sign-off's parasitics, before and after they were matched to the kit's.
 ``clock_skew.rst`` records the attempts on the clock skew over all sinks and
 the insertion delay, and ``rail_em.rst`` records the rail current at the supply taps and the south
 buses that fixed it, and ``ir_em_report.rst`` the IR drop and
