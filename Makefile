@@ -20,7 +20,7 @@ FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
 
 .PHONY: all synth floorplan place cts clock clock-final correlation correlation-bad em em-cases power-report power-report-cases signoff grt route final \
-    timing check column-ports cell-classes image early bench bench8 model ci clean pin-orders pin-orders-bad floorplan-image views views-check views-check-bad \
+    timing check column-ports cell-classes abstract-pins abstract-pins-bad image early bench bench8 model ci clean pin-orders pin-orders-bad floorplan-image views views-check views-check-bad \
     mutant-proofs mutant-proof-bad mutant-pdrs mutant-pdr-bad
 
 all: check timing
@@ -208,6 +208,20 @@ views-check: views
 	        > $(VIEWS_CHECK)/sdc_$$mode.log 2>&1; status=$$?; grep -E '^SDC READ|^clocks' $(VIEWS_CHECK)/sdc_$$mode.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
+
+# The abstract's pins and outline against those of release 1.0 (doc/pins/abstract_pins_1.0.txt, written by
+# scripts/compare_pins.py --table from release 1.0's abstract)
+abstract-pins: views
+	python3 scripts/compare_pins.py doc/pins/abstract_pins_1.0.txt $(VIEWS)/rdo_top.lef
+
+# The comparison must fail on a pin moved by one pitch
+abstract-pins-bad:
+	@mkdir -p build
+	@sed -e 's/^PIN col_hit\[0\] INPUT SIGNAL Metal2:\([0-9.]*\)/PIN col_hit[0] INPUT SIGNAL Metal2:9\1/' \
+	    doc/pins/abstract_pins_1.0.txt > build/abstract_pins_moved.txt
+	@if python3 scripts/compare_pins.py doc/pins/abstract_pins_1.0.txt build/abstract_pins_moved.txt \
+	    > build/abstract_pins_bad.log; then cat build/abstract_pins_bad.log; echo 'abstract-pins-bad: a moved pin passed'; exit 1; fi
+	@grep 'PIN COMPARE FAIL: col_hit\[0\]' build/abstract_pins_bad.log && echo 'abstract-pins-bad: failed as expected'
 
 # Each readback check must fail on its bad case: a broken abstract and model, figures that disagree, and
 # constraints that name a missing port
