@@ -260,7 +260,8 @@ Trunk
   column and to each quad, on a rule of double width and double spacing that
   the router lays on Metal2 to Metal5. Each trunk ends in a ``sg13g2_buf_16``
   tap at the centre of its region's clock loads. The trunks are 1.4 to 2.3 mm
-  long and take 0.1 to 0.2 ns of wire.
+  long and take 0.1 to 0.2 ns of wire, and their slow edge adds about as
+  much again to the tap buffer's delay.
 
 Clock gates
   Placement leaves a clock gate by the logic of its enable, a median 124 um

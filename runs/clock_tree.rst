@@ -71,26 +71,44 @@ moved by up to 0.15 ns from one try to the next, and the balance ran away to
 a 0.559 ns spread. With the balance buffers by the port (run r4), where they
 drive short wires, the trunks stay as they are.
 
+F: each SRAM hung on the tree of the tap that clocks its read registers. In
+run r5 (the column port placement merged, SRAM clocks held within 0.47 ns)
+bank 8's SRAM hung on a net of quad 3's tree, beside it, while its read
+registers sit on quad 2's: the read path and its capture shared no clock
+buffer, got no credit for common path pessimism, and were the worst setup
+path (+0.076 ns). Run r6 keeps each SRAM on its read registers' tree.
+
 Results
 -------
 
-========================  =========  =========  =========  =========  =========
-Sign-off, slow corner     1.0        r1 (D)     r2         r4 (D, E)  aim
-========================  =========  =========  =========  =========  =========
-skew over all sinks (ns)  0.555      0.637      0.778      0.510      0.50
-registers alone (ns)      0.471      0.358      0.645      0.409      0.25
-insertion delay (ns)      2.916      2.771      2.813      2.626      2.70
-setup, all modes (ns)     +0.031     -0.044     -0.076     +0.113     +0.10
-hold, all modes (ns)      +0.052     +0.082     +0.071     +0.091     +0.05
-========================  =========  =========  =========  =========  =========
+========================  =========  =========  =========  =========  =========  =========  =========
+Sign-off, slow corner     1.0        r1 (D)     r2         r4 (D, E)  r5         r6 (F)     aim
+========================  =========  =========  =========  =========  =========  =========  =========
+skew over all sinks (ns)  0.555      0.637      0.778      0.510      0.478      0.485      0.50
+registers alone (ns)      0.471      0.358      0.645      0.409      0.379      0.351      0.25
+insertion delay (ns)      2.916      2.771      2.813      2.626      2.663      2.646      2.70
+setup, all modes (ns)     +0.031     -0.044     -0.076     +0.113     +0.076     +0.129     +0.10
+hold, all modes (ns)      +0.052     +0.082     +0.071     +0.091     +0.061     +0.071     +0.05
+========================  =========  =========  =========  =========  =========  =========  =========
 
-In run r4 the regions' mean arrivals lie between 2.29 and 2.46 ns, and
-within a quad the registers spread 0.17 to 0.36 ns: quad 2 came 0.15 ns late,
-where the global routes had it 0.08 ns late, and quad 3's latest registers
-stand 0.2 ns behind the rest of its tree. The registers alone stay over
-0.25 ns after three different attempts (A and B, D, E); the builder's own
-trees spread 0.11 to 0.13 ns before routing and about 0.1 ns more after it.
+Run r6 is the layout of release 1.1 (the whole run records it again). At the
+fast corner it reads 0.350 ns of skew over all sinks, 0.292 ns for the
+registers alone and 1.304 ns of insertion delay.
+
+The registers alone stay over 0.25 ns after three different attempts (A and
+B, D, E). In run r6 the regions' mean arrivals lie between 2.37 and 2.44 ns,
+and 98% of the registers arrive between 2.317 and 2.563 ns (0.246 ns). The
+spread of 0.351 ns comes from the last 1% at each end: the late ones are
+gated groups of SRAM read registers and output buffers (``a_q`` and ``b_q``
+of banks 1 and 13, ``captured`` of quad 1's tag store, ``arrive_data`` of the
+output buffers of banks 12 and 15), each behind one clock gate with 29 to 64
+registers, and the early ones are column port and bank lane registers. The
+tree builder's own trees spread 0.11 to 0.13 ns before routing and about
+0.1 ns more after it.
 
 Run r4's skew over all sinks (0.510 ns) came from the routed-wire step's
 repair rounds, which moved the latest register 0.023 ns after the SRAM clocks
 had been set to within 0.50 ns of it; the step now holds them within 0.47 ns.
+
+Not checked here: the clock trees at the typical corner, and the fast
+corner on runs other than r6.
