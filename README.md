@@ -15,9 +15,15 @@ its SRAM column (four bank stores and a tag store) at its east side, the bank
 logic in the channels between facing stores and its south band along the
 south edge. `make floorplan-image` draws the picture from the routed DEF.
 
-The routed block is signed off: whole sign-off run 5 (`make signoff` on a
+Release 1.0 is signed off: whole sign-off run 5 (`make signoff` on a
 clean checkout of commit `8cdb1ea`) ends SIGNOFF PASS, every project check
-passes, and `signoff/pending` is empty. The RTL is frozen at commit
+passes, and `signoff/pending` is empty. The layout has since changed for
+release 1.1, with the same RTL, ports, pins and outline: the flow extracts
+and estimates wires as sign-off does (`runs/parasitics.rst`), the clock tree
+was rebuilt (`runs/clock_tree.rst`), the column port registers stand under
+their pins (`runs/column_inputs.rst`), and the taps feed only the south
+supply buses (`runs/rail_taps.rst`). The table below gives release 1.0's
+figures until a whole run of release 1.1 is recorded. The RTL is frozen at commit
 `d93c921`; a later RTL change needs a reason from a report, a review or a
 failing test, written in its commit message.
 
@@ -108,6 +114,9 @@ check and the power report on their bad cases, and the X check on the RTL. A pro
 | `make timing`, `make check`, `make image` | placed timing by unit, floorplan and scan targets, layout picture |
 | `make floorplan-image` | the floorplan picture above, from the routed DEF |
 | `make clock`, `make clock-final` | skew and insertion delay after the tree, and on the routed block |
+| `make correlation`, `make correlation-bad` | the flow's extraction and wire estimates of a routed block against sign-off's parasitics, and its bad case |
+| `make column-ports`, `make cell-classes` | the column port inputs at each stage, and placed cells by class of routed layouts |
+| `make abstract-pins`, `make abstract-pins-bad` | the abstract's pins and outline against release 1.0's (`doc/pins/abstract_pins_1.0.txt`), and its bad case |
 | `make early` | the sign-off command's early run on the placed DEF |
 | `make signoff` | the whole sign-off run and the project's own checks (about 35 minutes) |
 | `make em`, `make scan-shift`, `make xcheck`, `make xcheck-final`, `make equivalence` | the project's own checks, also run by `make signoff` |
