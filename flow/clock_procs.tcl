@@ -133,3 +133,13 @@ proc cts_register_mean {net_name} {
     }
     return [expr {$count ? $total / $count : 0.0}]
 }
+
+# Place of a trunk balance buffer: 40 um north of its trunk driver
+#
+# The five trunk drivers stand in the lowest rows by the clock port. With their balance buffers beside them,
+# the VDD rail of those rows carried 0.48 of the LEF's current limit, against 0.42 allowed, so the buffers
+# stand ten rows further north and draw from other rails.
+proc cts_pad_location {driver} {
+    lassign [$driver getLocation] x y
+    return [list $x [expr {$y + 40 * [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}

@@ -205,7 +205,7 @@ if {![info exists ::cts_taps]} {
         set region [string range $tap [string length clock_tap_] end]
         set driver [$block findInst clock_trunk_buffer_$region]
         set input [$driver findITerm A]
-        set location [$driver getLocation]
+        set location [cts_pad_location $driver]
         set mean [dict get $means $tap]
         set count 0
         set root [get_nets [cts_name [$input getNet]]]

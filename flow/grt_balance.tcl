@@ -45,7 +45,7 @@ proc grt_add_pad {region master} {
     set upstream [$input getNet]
     unset_dont_touch [get_cells clock_trunk_buffer_$region]
     unset_dont_touch [get_nets [cts_name $upstream]]
-    set pad [cts_buffer $block $master clock_balance_buffer_${region}_$count {*}[$driver getLocation]]
+    set pad [cts_buffer $block $master clock_balance_buffer_${region}_$count {*}[cts_pad_location $driver]]
     set net [odb::dbNet_create $block clock_balance_${region}_$count]
     $net setSigType CLOCK
     $input disconnect
