@@ -136,7 +136,7 @@ proc cts_register_mean {net_name} {
 
 # Place of a trunk balance buffer: 40 um north of its trunk driver
 #
-# The five trunk drivers stand in the lowest rows by the clock port. With their balance buffers beside them,
+# The five trunk drivers stand by the clock port. With the balance buffers beside them in the lowest rows,
 # the VDD rail of those rows carried 0.48 of the LEF's current limit, against 0.42 allowed, so the buffers
 # stand ten rows further north and draw from other rails.
 proc cts_pad_location {driver} {

@@ -61,6 +61,9 @@ if {![info exists ::cts_taps]} {
     }
 
     # Trunk: a driver at the port for each region, a wide wire to a tap at the region's load centre
+    #
+    # The drivers stand 15 um apart going north from the port. Side by side in the lowest rows, three of them
+    # shared one VDD rail, which carried 0.44 of the LEF's current limit, against 0.42 allowed.
     create_ndr -name clock_trunk -width {*2} -spacing {*2}
     set ::cts_taps {}
     set trunk_nets [list [cts_name $root_net]]
@@ -78,7 +81,8 @@ if {![info exists ::cts_taps]} {
         }
         lassign [cts_clear_of_macros $block [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] tap_x tap_y
 
-        set driver [cts_buffer $block $buffer_master clock_trunk_buffer_$region $root_x $root_y]
+        set driver [cts_buffer $block $buffer_master clock_trunk_buffer_$region $root_x \
+            [expr {$root_y + [lsearch $regions $region] * 15 * $units}]]
         set tap [cts_buffer $block $buffer_master clock_tap_buffer_$region $tap_x $tap_y]
         set trunk [odb::dbNet_create $block clock_trunk_$region]
         set leaf [odb::dbNet_create $block clock_tap_$region]
