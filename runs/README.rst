@@ -41,6 +41,13 @@ column_inputs.rst (run A)          GDS         -0.032     -0.136     -0.010     
 column_inputs.rst (run B)          GDS         -0.082     -2.218     0.087      not read  not read  not read
 column_inputs.rst (run C)          GDS         -0.008     -0.024     0.052      not read  not read  not read
 parasitics.rst (kit extraction)    GDS         0.046      0.000      0.069      95        0 / none  not read
+clock_tree.rst (r1, D)             routed      -0.044     not read   0.082      not read  not read  not read
+clock_tree.rst (r2)                routed      -0.076     not read   0.071      not read  not read  not read
+clock_tree.rst (r4, D and E)       routed      0.113      0.000      0.091      not read  not read  not read
+clock_tree.rst (r5)                routed      0.076      0.000      0.061      not read  not read  not read
+clock_tree.rst (r6, F)             routed      0.129      0.000      0.071      not read  not read  not read
+release_1_1.rst (whole run 6)      GDS         met        0.000      met        not read  0 / 0     not read
+release_1_1.rst (whole run 9)      GDS         0.116      0.000      0.059      56        0 / 0     2,319,159 um2, 75.4%
 =================================  ==========  =========  =========  =========  ========  ========  ===========================
 
 ``first_route.rst`` records the first routed block and the fixes from its
@@ -63,6 +70,10 @@ electromigration report of that layout, with its drop map ``ir_drop.png``.
 ``rail_taps.rst`` records the rails by the supply taps at peak power and the
 grid that feeds every strap from the south buses, with TopMetal1 bridges
 joining the pieces of the VDD bus.
+``clock_tree.rst`` records the clock tree attempts for release 1.1, judged by
+``make clock`` and by ``make clock-final`` on sign-off's parasitics, and
+``release_1_1.rst`` the whole sign-off runs of release 1.1, its release run,
+views and pins, and the comparison with release 1.0.
 ``column_inputs.rst`` records the column ports' pin registers brought under
 their pins and the port buffers kept out of hold repair, with sign-off's slack
 check alone on three runs.

@@ -81,19 +81,23 @@ path (+0.076 ns). Run r6 keeps each SRAM on its read registers' tree.
 Results
 -------
 
-========================  =========  =========  =========  =========  =========  =========  =========
-Sign-off, slow corner     1.0        r1 (D)     r2         r4 (D, E)  r5         r6 (F)     aim
-========================  =========  =========  =========  =========  =========  =========  =========
-skew over all sinks (ns)  0.555      0.637      0.778      0.510      0.478      0.485      0.50
-registers alone (ns)      0.471      0.358      0.645      0.409      0.379      0.351      0.25
-insertion delay (ns)      2.916      2.771      2.813      2.626      2.663      2.646      2.70
-setup, all modes (ns)     +0.031     -0.044     -0.076     +0.113     +0.076     +0.129     +0.10
-hold, all modes (ns)      +0.052     +0.082     +0.071     +0.091     +0.061     +0.071     +0.05
-========================  =========  =========  =========  =========  =========  =========  =========
+========================  =======  =======  =======  =========  =======  =======  =======  =======
+Sign-off, slow corner     1.0      r1 (D)   r2       r4 (D, E)  r5       r6 (F)   w9       aim
+========================  =======  =======  =======  =========  =======  =======  =======  =======
+skew over all sinks (ns)  0.555    0.637    0.778    0.510      0.478    0.485    0.459    0.50
+registers alone (ns)      0.471    0.358    0.645    0.409      0.379    0.351    0.354    0.25
+insertion delay (ns)      2.916    2.771    2.813    2.626      2.663    2.646    2.624    2.70
+setup, all modes (ns)     +0.031   -0.044   -0.076   +0.113     +0.076   +0.129   +0.116   +0.10
+hold, all modes (ns)      +0.052   +0.082   +0.071   +0.091     +0.061   +0.071   +0.059   +0.05
+========================  =======  =======  =======  =========  =======  =======  =======  =======
 
-Run r6 is the layout of release 1.1 (the whole run records it again). At the
-fast corner it reads 0.350 ns of skew over all sinks, 0.292 ns for the
-registers alone and 1.304 ns of insertion delay.
+At the fast corner run r6 reads 0.350 ns of skew over all sinks, 0.292 ns for
+the registers alone and 1.304 ns of insertion delay. Column w9 is whole
+sign-off run 9 on commit ``5457dce``, the layout of release 1.1: r6's tree with
+the trunk drivers 15 um apart going north from the port and the balance
+buffers 40 um north of them, off the supply rail that they had overloaded
+(``release_1_1.rst``). At the fast corner it reads 0.351 ns over all sinks,
+0.283 ns for the registers alone and 1.278 ns of insertion delay.
 
 The registers alone stay over 0.25 ns after three different attempts (A and
 B, D, E). In run r6 the regions' mean arrivals lie between 2.37 and 2.44 ns,
@@ -111,4 +115,4 @@ repair rounds, which moved the latest register 0.023 ns after the SRAM clocks
 had been set to within 0.50 ns of it; the step now holds them within 0.47 ns.
 
 Not checked here: the clock trees at the typical corner, and the fast
-corner on runs other than r6.
+corner on runs other than r6 and w9.

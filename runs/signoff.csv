@@ -2,17 +2,17 @@ name,figure,value
 rdo,bench_sustained_end_ns,20721
 rdo,bench_sustained_hits_per_kcycle,8000
 rdo,bench_sustained_start_ns,4722
-rdo,cell_area_um2,2.34658e+06
+rdo,cell_area_um2,2.31916e+06
 rdo,core_area_um2,5.388e+06
 rdo,die_area_um2,5.46695e+06
 rdo,die_aspect,2.96874
 rdo,excepted_endpoints,46048
 rdo,exceptions,24
-rdo,hold_slack_ns,0.052403
+rdo,hold_slack_ns,0.058593
 rdo,max_delays_ns,6.25
 rdo,period_ns,6.25
-rdo,power_mw,216.127
-rdo,setup_slack_ns,0.030942
+rdo,power_mw,215.081
+rdo,setup_slack_ns,0.115945
 rdo,synth_cells,70054
 rdo,timed_endpoints,184584
-rdo,wire_length_um,8.17413e+06
+rdo,wire_length_um,8.19528e+06
