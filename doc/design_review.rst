@@ -257,7 +257,7 @@ pass). A layout row is marked "passes" with the run that showed it.
        registers: it counts the time behind each gate, and the report
        measures the registers alone. The clocking section says so.
      - ``make clock``, ``make clock-final``
-     - open: the registers alone spread 0.351 ns (run r6, ``runs/clock_tree.rst``)
+     - open: the registers alone spread 0.354 ns (whole run 9, ``runs/release_1_1.rst``)
    * - R24
      - The section says the depth follows the gated branches, but 1,700 loads
        in clusters of eight give 213 clusters, and a tree that splits in two
@@ -277,7 +277,7 @@ pass). A layout row is marked "passes" with the run that showed it.
        binds for every SRAM, so the skew over all sinks stays within 0.50 ns
        at the tree. A buffer joins only a tree net with seven loads or fewer.
      - ``make clock``
-     - passes (run r6: 0.485 ns over all sinks)
+     - passes (whole run 9: 0.459 ns over all sinks)
    * - R26
      - The trunks were read as one buffer driving five unbuffered trunks,
        balanced at one corner with buffers down to ``sg13g2_buf_1`` in front
@@ -287,7 +287,7 @@ pass). A layout row is marked "passes" with the run that showed it.
        buffers are at least ``sg13g2_buf_2``, and both corners are reported
        by ``make clock-final``.
      - ``make clock-final``
-     - passes (run r6: 0.350 ns at the fast corner)
+     - passes (whole run 9: 0.351 ns at the fast corner)
    * - R27
      - Clock corrections after the last hold repair could shift a region
        and use up the hold margin between regions.
@@ -296,7 +296,7 @@ pass). A layout row is marked "passes" with the run that showed it.
        routing, and the routed-wire step no longer moves taps. Its repair of
        setup and hold runs after its SRAM clock step.
      - whole run
-     - passes (run r6: hold +0.071 ns)
+     - passes (whole run 9: hold +0.059 ns)
    * - R28
      - The port budgets count from the mean arrival, and a port register
        0.1 ns off the mean loses part of its budget.
@@ -331,7 +331,7 @@ pass). A layout row is marked "passes" with the run that showed it.
        run with the old wire estimates and passed once repair saw the
        fitted ones.
      - whole run
-     - passes (run r6: setup +0.129 ns)
+     - passes (whole run 9: setup +0.116 ns)
    * - R32
      - The pclk tree, the trunk's layers and the rule on the nets from the
        port to the taps were not given.

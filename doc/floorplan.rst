@@ -218,7 +218,9 @@ neighbouring straps' stacks, and at peak power a VSS rail beside the westernmost
 VSS tap carried 0.410 of the limit. With the taps on the buses alone and the
 bridges, the worst rail is at 0.364 (VDD) and 0.280 (VSS), and the static drop
 is 0.83% on VDD and 0.90% on VSS at 216.1 mW (run record *Rails by the supply
-taps*).
+taps*). On the layout of release 1.1, whole sign-off run 9 reads 0.325
+(a VSS rail) and 0.289 (a VDD rail) at 215.1 mW, and a static drop of 0.84%
+on VDD and 0.88% on VSS (run record *Release 1.1*).
 
 With the derated limits (0.42 of the LEF's), a 0.44 um rail carries 0.185 mA,
 a 10 um TopMetal1 strap 63 mA, a 10 um TopMetal2 strap 67 mA, a bus 161 mA, a
@@ -256,7 +258,8 @@ their test enable is joined to ``scan_en`` together with the scan flip-flops.
 builds the ``pclk`` tree (57 registers) on its own.
 
 Trunk
-  Five ``sg13g2_buf_16`` at the port each drive one trunk, to the control
+  Five ``sg13g2_buf_16`` by the port, 15 um apart going north from it so
+  that no two share a supply rail, each drive one trunk, to the control
   column and to each quad, on a rule of double width and double spacing that
   the router lays on Metal2 to Metal5. Each trunk ends in a ``sg13g2_buf_16``
   tap at the centre of its region's clock loads. The trunks are 1.4 to 2.3 mm
@@ -286,14 +289,16 @@ Tap trees
 
 Balance and SRAM clocks
   The control column's tree is two to four levels shallower than a quad's.
-  Buffers go in front of each early region's trunk driver, by the port,
-  until the mean arrival of its registers is within 0.05 ns of the latest
+  Buffers go in front of each early region's trunk driver, 40 um north of
+  it and so off the rails of the drivers' rows, until the mean arrival of its registers is within 0.05 ns of the latest
   region's, and the last of them is sized from ``sg13g2_buf_2`` to
   ``sg13g2_buf_16`` to land nearest. By the port they drive short wires with
   sharp edges, and adding one leaves the trunk's wire as it is. After global
   routing, ``flow/grt_balance.tcl`` does the same again on the global routes,
   which foretell each region within about 0.04 ns where the estimates missed
-  by up to 0.12 ns. Each SRAM's clock pins get a ``sg13g2_buf_4``
+  by up to 0.12 ns. Beside the drivers in the lowest rows, the balance buffers
+  and drivers put 0.44 to 0.48 of the LEF's current limit on one VDD rail at
+  peak power (run record *Release 1.1*). Each SRAM's clock pins get a ``sg13g2_buf_4``
   beside them, joined to a tree net with seven loads or fewer whose arrival
   gives the SRAM a lead of 0.45 ns over the mean of the registers that
   capture its read data, but never earlier than the latest register less
@@ -307,7 +312,7 @@ capacitance of each layer fitted to sign-off's extraction
 the tree built, so that the port budgets count from the mean arrival, and
 repairs setup and hold at both corners. After routing, ``flow/eco.tcl``
 extracts the wires as sign-off does, delays any SRAM clock that has come out
-more than 0.5 ns before the latest register, and then repairs setup and hold.
+more than 0.47 ns before the latest register, and then repairs setup and hold.
 It moves no tap, since a trunk that the router has to lay again in the routed
 block comes out longer. ``scripts/clock_report.tcl`` measures the tree over
 all sinks, SRAM pins included (``make clock`` after the tree, ``make
@@ -324,9 +329,9 @@ Metal4 and Metal5 out of its capacity, which leaves room for the pins and
 for the detailed router. Before it, a diode is placed beside every SRAM input
 and every gate that an SRAM output drives, because the SRAM abstracts carry
 no antenna values. Antennas are repaired after global and after detailed
-routing. After detailed routing ``flow/eco.tcl`` extracts the wires, repairs
-capacitance, slew, setup and hold on them with 15% of each limit in hand, and
-routes again only the nets it touched. Fill is ``sg13g2_fill_1`` and
+routing. After detailed routing ``flow/eco.tcl`` extracts the wires as
+sign-off does, repairs capacitance and slew to their limits and setup and hold
+to +0.10 and +0.05 ns on them, and routes again only the nets it touched. Fill is ``sg13g2_fill_1`` and
 ``sg13g2_fill_2`` alone, since decap cells under the wiring break Metal1
 spacing.
 

@@ -68,19 +68,22 @@ modes.
 
 Inside the block the insertion delay of ``clk`` is limited to 3.0 ns and its
 skew to 0.6 ns over all sinks, macros included. On the routed block of
-commit ``8cdb1ea`` with sign-off's parasitics (``make clock-final``):
+release 1.1 (commit ``5457dce``, whole sign-off run 9) with sign-off's
+parasitics (``make clock-final``):
 
 ======  ==============  ====================  ==============  ==============
 Corner  Insertion (ns)  Skew, all sinks (ns)  Registers (ns)  SRAM pins (ns)
 ======  ==============  ====================  ==============  ==============
-slow    2.916           0.555                 2.445 to 2.916  2.361 to 2.561
-fast    1.458           0.390                 1.123 to 1.458  1.068 to 1.216
+slow    2.624           0.459                 2.270 to 2.624  2.165 to 2.340
+fast    1.278           0.351                 0.995 to 1.278  0.927 to 1.064
 ======  ==============  ====================  ==============  ==============
 
-The mean arrival over all sinks is 2.663 ns at the slow corner and 1.232 ns at
-the fast one, and ``pclk`` arrives at 0.80 ns and 0.35 ns with under 0.02 ns of
+The mean arrival over all sinks is 2.380 ns at the slow corner and 1.084 ns at
+the fast one, and ``pclk`` arrives at 0.95 ns and 0.41 ns with under 0.03 ns of
 skew. The chip balances the insertion delay against the matrix, and the
-Liberty view of each corner gives it.
+Liberty view of each corner gives it. Release 1.0 (commit ``8cdb1ea``) read
+2.916 ns of insertion and 0.555 ns of skew at the slow corner, and 1.458 ns
+and 0.390 ns at the fast one.
 
 Every I/O budget counts from the clock at the block's own registers (the mean
 arrival at its port registers), not from the clock pin, so the neighbours'
@@ -226,20 +229,20 @@ gives their positions from the routed DEF.
 Peak power is that of the sustained workload on the final netlist. It sets the
 static drop on both rails and the current that each tap carries.
 
-Whole sign-off run 5 (commit ``8cdb1ea``, ``make power-report``) gives, over
-the sustained window of the workload run:
+Whole sign-off run 9 of release 1.1 (commit ``5457dce``, ``make
+power-report``) gives, over the sustained window of the workload run:
 
 ======================  ==========================================================
 Figure                  Value
 ======================  ==========================================================
-Peak power              216.1 mW (180.1 mA at 1.2 V), 81.5 mW of it in the SRAMs
-                        and 45.0 mW in the clock network
-Static drop at peak     VDD 9.71 mV (0.81%), VSS 10.10 mV (0.84%)
-At 1.25 times peak      VDD 12.14 mV (1.01%), VSS 12.62 mV (1.05%)
-VDD tap currents        27.8, 35.9, 36.9, 38.1 and 41.5 mA, west to east
-VSS tap currents        41.6, 37.7, 36.5, 35.4 and 29.0 mA, west to east
-Worst supply segment    0.410 of the LEF's DC limit (a VSS Metal1 rail by the
-                        westernmost VSS tap), against 0.42
+Peak power              215.1 mW (179.2 mA at 1.2 V), 81.5 mW of it in the SRAMs
+                        and 43.6 mW in the clock network
+Static drop at peak     VDD 10.10 mV (0.84%), VSS 10.60 mV (0.88%)
+At 1.25 times peak      VDD 12.62 mV (1.05%), VSS 13.25 mV (1.10%)
+VDD tap currents        27.0, 35.7, 37.2, 37.8 and 41.6 mA, west to east
+VSS tap currents        40.8, 37.6, 36.4, 35.0 and 29.5 mA, west to east
+Worst supply segment    0.325 of the LEF's DC limit (a VSS Metal1 rail), against
+                        0.42
 ======================  ==========================================================
 
 The chip's wire into each tap must carry that tap's current with its own
