@@ -15,56 +15,83 @@ its SRAM column (four bank stores and a tag store) at its east side, the bank
 logic in the channels between facing stores and its south band along the
 south edge. `make floorplan-image` draws the picture from the routed DEF.
 
-Release 1.0 is signed off: whole sign-off run 5 (`make signoff` on a
-clean checkout of commit `8cdb1ea`) ends SIGNOFF PASS, every project check
-passes, and `signoff/pending` is empty. The layout has since changed for
-release 1.1, with the same RTL, ports, pins and outline: the flow extracts
-and estimates wires as sign-off does (`runs/parasitics.rst`), the clock tree
-was rebuilt (`runs/clock_tree.rst`), the column port registers stand under
-their pins (`runs/column_inputs.rst`), and the taps feed only the south
-supply buses (`runs/rail_taps.rst`). The table below gives release 1.0's
-figures until a whole run of release 1.1 is recorded. The RTL is frozen at commit
-`d93c921`; a later RTL change needs a reason from a report, a review or a
-failing test, written in its commit message.
+Release 1.1 is signed off: whole sign-off run 9 (`make signoff` on a clean
+checkout of commit `5457dce`) ends SIGNOFF PASS, every project check passes,
+`signoff/pending` is empty, and the release run on that checkout passes. It
+has the same RTL, ports, pin positions and layers, outline and supply taps as
+release 1.0 (commit `8cdb1ea`), with a new layout: the flow extracts and
+estimates wires as sign-off does (`runs/parasitics.rst`), the clock tree was
+rebuilt (`runs/clock_tree.rst`), the column port registers stand under their
+pins (`runs/column_inputs.rst`), and the taps feed only the south supply
+buses (`runs/rail_taps.rst`). `runs/release_1_1.rst` records its runs and
+the comparison with release 1.0. The RTL is frozen at commit `d93c921`; a
+later RTL change needs a reason from a report, a review or a failing test,
+written in its commit message.
 
 ## Targets and results
 
-Figures are from whole run 5 (`runs/signoff_run.rst`, commit `8cdb1ea`)
-unless the row names another run.
+Release 1.0's figures are from whole run 5 on commit `8cdb1ea`
+(`runs/signoff_run.rst`), release 1.1's from whole run 9 on commit `5457dce`
+(`runs/release_1_1.rst`), unless the row names another run.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.0 (whole run 5, `8cdb1ea`) | Release 1.1 (whole run 9, `5457dce`) |
 |---|---|---|---|
-| Sustained ingest | 8,000 hits a kcycle or more | 8,000 | bench `test=workload`, whole run 5 |
-| Testbench on RTL and netlists | every run passes | 16 of 16 on RTL; gate-level from three random starts and all ones on both netlists (24 of 24) | whole run 5 (bench, gatesim) |
-| BIST on the final netlist | passes | passes: `test=bist` and both fault runs on the routed netlist | whole run 5 (gatesim, `make bist-final`) |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches, no exclusion | whole run 5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20; survivor 16 proved equal to the RTL on a cut, 13 and 21 unproved, 30 a change of order that the interface leaves free (specification, Verification) | whole run 5; `make mutant-pdr-16` |
-| Bank protocol model check | no error, under 5 minutes | no error, 3 min 21 s | `make model` |
-| Core clock 6.25 ns, every mode, slow and fast corners, 5% OCV | no negative slack | setup +0.031 ns (func, slow), hold +0.052 ns (fast), all 57 items met | whole run 5 |
-| Clock skew and insertion delay | 0.6 ns and 3.0 ns over all sinks | skew 0.555 ns slow, 0.390 ns fast; insertion 2.916 ns slow (`runs/clock_skew.rst`) | `make clock-final` on whole run 5's SPEF |
-| Outline | die at most 5,470,000 um2, aspect 2.9 to 3.1 | die 4028.64 x 1357.02 um (5,466,945 um2), aspect 2.969; core 4015.20 x 1341.90 um | whole run 5 (goals) |
-| Utilization | 62% at the start | 61.9% of the synthesized netlist, 70.1% placed with scan flip-flops, 75.9% routed (cells and SRAMs over the core) | `make check` on the placed design of commit `8cdb1ea`; whole run 5 (placement) |
-| Static IR drop at peak power | 1.6% at peak, 2% at 1.25 times peak | 0.84% (10.1 mV, VSS; VDD 0.81%) at 216.1 mW; 1.05% at 1.25 times | whole run 5, `make power-report` (`runs/ir_em_report.rst`) |
-| Supply electromigration | 0.42 of the LEF's DC limit, rails included | 0.410 (a VSS Metal1 rail by a tap); straps 0.177; vias 0.038 a cut (1.061 read per um2 of cut, not judged) | `make em` on whole run 5 |
-| Router, DRC, LVS, antennas | clean | router 0 markers, DRC (main rules) and LVS pass, antennas pass; extra rules: see below | whole run 5 |
-| Equivalence of the final netlist | proved | sign-off's equiv and rtl pass; the equivalence checker proves it against the RTL | whole run 5, `make equivalence` |
-| Scan | 16 chains within one flop, shift through every chain | 16 chains of 1,454 to 1,455, one lockup latch; shift passes on the routed netlist | `make scan-shift` in whole run 5 |
-| Four-state check after reset | no unknown control output | passes on the RTL and on the routed netlist | `make xcheck`, `make xcheck-final` in whole run 5 |
-| Size | about 95,000 placed cells (locked bound 190,000) | 104,894 placed (70,054 synthesized); 2.347 mm2 of cells | whole run 5 |
-| Power at peak | no limit; gives the IR and EM load | 216.1 mW over the sustained window, of which 81.5 in the SRAMs and 45.0 in the clock network | whole run 5 |
-| Views for the chip | built from the routed database, read back | GDS, abstract LEF, netlists, SPEF and Liberty at three corners, SDC of three modes; readback within 4 ps | `make views`, `make views-check` on the layout of commit `8cdb1ea` (`runs/views_readback.rst`) |
+| Sustained ingest | 8,000 hits a kcycle or more | 8,000 | 8,000 |
+| Testbench on RTL and netlists | every run passes | 16 of 16 on RTL; gate-level from three random starts and all ones on both netlists (24 of 24) | the same, passes (bench, gatesim) |
+| BIST on the final netlist | passes | passes (gatesim, `make bist-final`) | passes (gatesim, `make bist-final`) |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches, no exclusion | 99.8%, 99.1% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20; survivor 16 proved equal to the RTL on a cut (`make mutant-pdr-16`), 13 and 21 unproved, 30 a change of order that the interface leaves free (specification, Verification) | 26 of 30, 20 of 20, the same survivors |
+| Bank protocol model check | no error, under 5 minutes | no error, 3 min 21 s (`make model`) | RTL unchanged; not rerun |
+| Core clock 6.25 ns, every mode, slow and fast corners, 5% OCV | no negative slack | setup +0.031 ns (func, slow), hold +0.052 ns (fast), all 57 items met | setup +0.116 ns (func, slow), hold +0.059 ns (fast), all 57 items met |
+| Clock skew and insertion delay (`make clock-final` on the run's SPEF) | 0.6 ns and 3.0 ns over all sinks | skew 0.555 ns slow, 0.390 ns fast; insertion 2.916 ns slow | skew 0.459 ns slow, 0.351 ns fast; insertion 2.624 ns slow, 1.278 ns fast |
+| Outline | die at most 5,470,000 um2, aspect 2.9 to 3.1 | die 4028.64 x 1357.02 um (5,466,945 um2), aspect 2.969; core 4015.20 x 1341.90 um | the same |
+| Utilization | 62% at the start | 61.9% synthesized, 70.1% placed with scan flip-flops, 75.9% routed (cells and SRAMs over the core; `make check` on the placed design) | 75.4% routed |
+| Static IR drop at peak power | 1.6% at peak, 2% at 1.25 times peak | 0.84% (10.1 mV, VSS) at 216.1 mW; 1.05% at 1.25 times (`runs/ir_em_report.rst`) | 0.88% (10.6 mV, VSS) at 215.1 mW; 1.10% at 1.25 times (`make power-report`) |
+| Supply electromigration (`make em`) | 0.42 of the LEF's DC limit, rails included | 0.410 (a VSS Metal1 rail by a tap); straps 0.177; vias 0.038 a cut (1.061 read per um2 of cut, not judged) | 0.325 (a VSS Metal1 rail); TopMetal2 taps 0.216; vias 0.020 a cut (0.544 read per um2 of cut, not judged) |
+| Router, DRC, LVS, antennas | clean | router 0 markers, DRC (main rules) and LVS pass, antennas pass | the same; the kit's extra rules: see below |
+| Equivalence of the final netlist | proved | sign-off's equiv and rtl pass; `make equivalence` proves it against the RTL | the same |
+| Scan | 16 chains within one flop, shift through every chain | 16 chains of 1,454 to 1,455, one lockup latch; `make scan-shift` passes on the routed netlist | the same |
+| Four-state check after reset | no unknown control output | `make xcheck`, `make xcheck-final` pass | pass |
+| Size | about 95,000 placed cells (locked bound 190,000) | 104,894 placed (70,054 synthesized); 2.347 mm2 of cells | 102,237 placed (70,054 synthesized); 2.319 mm2 of cells |
+| Power at peak | no limit; gives the IR and EM load | 216.1 mW over the sustained window, 81.5 in the SRAMs and 45.0 in the clock network | 215.1 mW, 81.5 in the SRAMs and 43.6 in the clock network |
+| Views for the chip (`make views`, `make views-check`) | built from the routed database, read back | GDS, abstract LEF, netlists, SPEF and Liberty at three corners, SDC of three modes; readback within 4 ps (`runs/views_readback.rst`) | the same set; readback passes, 24 figures within 0.01 ns; abstract pins and outline equal to 1.0's (`make abstract-pins`) |
+
+Release 1.1's own targets, on the same runs (the locked limits above are
+unchanged):
+
+| Target of release 1.1 | Bar | 1.0 | 1.1 | |
+|---|---|---|---|---|
+| Setup, slow corner, every mode | +0.10 ns | +0.031 ns | +0.116 ns | met |
+| Hold, fast corner | +0.05 ns | +0.052 ns | +0.059 ns | met |
+| Skew over all sinks, slow (fast) | 0.50 ns | 0.555 (0.390) ns | 0.459 (0.351) ns | met |
+| Registers alone, slow (fast) | 0.25 ns | 0.471 (0.335) ns | 0.354 (0.283) ns | missed, see below |
+| Insertion delay, slow (fast) | 2.70 ns | 2.916 (1.458) ns | 2.624 (1.278) ns | met |
+| Worst supply segment at peak | 0.38 of the LEF limit | 0.410 | 0.325 | met |
+| Pins, layers, outline and taps as in 1.0 | equal | | pin tables regenerate with every row unchanged; abstract pins equal | met |
+| Placed cells by class, clock power | reported | | `runs/release_1_1.rst` (clock network 45.0 to 43.6 mW) | done |
+
+## Release 1.1
+
+Release 1.1 is commit `5457dce`. On a clean checkout of it, `make signoff`
+with `--record` gave SIGNOFF PASS (29 checks passed) and every project check
+passed (whole run 9, which repeated whole run 8 on the same commit with the
+same figures), and `signoff run signoff/rdo.toml --release` then gave SIGNOFF PASS with 30
+checks passed, the record check included (34 minutes). Then `make views`, `make views-check` and
+`make abstract-pins` passed on that checkout, and `make pin-orders` rewrote
+the pin tables with every row unchanged. Against release 1.0 it gains 0.085 ns
+of setup, 0.007 ns of hold, 0.096 ns of skew and 0.292 ns of insertion delay,
+and the worst supply segment falls from 0.410 to 0.325 of the LEF limit. The
+registers alone spread 0.354 ns against the release's own aim of 0.25 ns
+(below). The commits after `5457dce` change documents and records only.
 
 ## Release 1.0
 
 Release 1.0 is commit `8cdb1ea`. On a clean checkout of it, `make signoff`
 with `--record` gave SIGNOFF PASS (28 checks passed) and every project check
 passed (whole run 5), and `signoff run signoff/rdo.toml --release` then gave
-SIGNOFF PASS with 29 checks passed, the record check included; nothing is
-pending. The commits after it change documents, records and the place of one
-make target only. CI (`.ci/run` with an empty HOME) passed all 14 steps on a
-clean clone of commit `2a35dd1` in 25 minutes. What stays open is listed
-below: the kit's extra DRC rules on this layout, metal density, and two
-mutant survivors without a proof or a test.
+SIGNOFF PASS with 29 checks passed, the record check included. `make final`
+on a clean checkout of it still builds the same routed block (104,894 placed
+cells).
 
 ## What is closed and what is open
 
@@ -75,24 +102,40 @@ clock tree, routing with an ECO on extracted wires, fill cells and GDS at full
 size, the clock skew over all sinks with the SRAM pins, the peak power window,
 the supply rails' electromigration, the four-state check on the routed
 netlist, the views for the chip with their readback, the pin order tables and
-the integration notes.
+the integration notes; for release 1.1, the flow's parasitics matched to
+sign-off's, the setup, hold, skew, insertion and supply targets, and the pins
+and outline held to release 1.0's.
 
 Open, and listed here rather than in `signoff/pending` because no limit
 names them:
-- The kit's extra DRC rules have not run on the signed-off layout. On the
-  layout before the south supply buses five of the six extra-rule decks found
-  nothing, and the front-end deck had not finished after 3 h 35 min
-  (`runs/signoff_run.rst`). Metal density is not checked, as the block carries
-  no fill (`doc/integration.rst`).
+- The registers alone spread 0.354 ns at the slow corner and 0.283 ns at the
+  fast one (whole run 9), against release 1.1's aim of 0.25 ns, after the
+  attempts of `runs/clock_tree.rst` (zones, a tighter bound in the tree
+  builder, gates moved to their registers, balance on the global routes, each
+  SRAM on its read registers' tree). The cause is about 1% of the registers at
+  each end: gated groups of SRAM read and output buffer registers arrive late,
+  column port and bank lane registers early, and the tree builder's own trees
+  spread 0.11 to 0.13 ns before routing and about 0.1 ns more after it. The
+  locked skew limit (0.6 ns over all sinks) passes with 0.14 ns to spare.
+- The kit's extra DRC rules have not yet finished on the release 1.1 layout
+  (`runs/release_1_1.rst`). On the layout before the south supply buses five
+  of the six extra-rule decks found nothing, and the front-end deck had not
+  finished after 3 h 35 min (`runs/signoff_run.rst`).
+  Metal density is not checked, as the block carries no fill
+  (`doc/integration.rst`).
 - Mutant survivors 13 and 21 are argued unobservable in the specification's
   Verification section, but neither the equivalence checker (no answer after
   8 and 18 minutes) nor the open tools (no answer in 3 hours and in 1.5 hours) proved
   them, and no test kills them. Survivor 30 changes only the order of hit
   words between buses, which the interface leaves free; survivor 16 is proved
   equal on a cut of the design.
-- The supply via stacks under the taps would be over the limit if the LEF's cut density
-  were read per square micron (1.061); the project reads it per cut, as the
-  kit's process specification does (`doc/floorplan.rst`).
+- The supply via stacks would be over the limit if the LEF's cut density were
+  read per square micron (0.544 at most in whole run 9, 1.061 in release 1.0);
+  the project reads it per cut, as the kit's process specification does
+  (`doc/floorplan.rst`).
+- The layout tool's timer reads 0.04 to 0.08 ns less slack than sign-off on
+  the same parasitics (`runs/parasitics.rst`), so the routed-wire step works
+  with that much in hand.
 - The 8-bank build is tested by `make bench8` but not laid out (its quads are
   narrower than the tag store).
 
