@@ -48,6 +48,7 @@ clock_tree.rst (r5)                routed      0.076      0.000      0.061      
 clock_tree.rst (r6, F)             routed      0.129      0.000      0.071      not read  not read  not read
 release_1_1.rst (whole run 6)      GDS         met        0.000      met        not read  0 / 0     not read
 release_1_1.rst (whole run 9)      GDS         0.116      0.000      0.059      56        0 / 0     2,319,159 um2, 75.4%
+release_1_1.rst (extra rules)      GDS         not run    not run    not run    not read  none / 0  not read
 =================================  ==========  =========  =========  =========  ========  ========  ===========================
 
 ``first_route.rst`` records the first routed block and the fixes from its
@@ -55,7 +56,8 @@ whole sign-off run, failed runs included. ``signoff_run.rst`` records the
 whole sign-off runs of ``make signoff`` and the runs between them, with the
 failing items and the report's lines. ``views_readback.rst`` records the views for the chip and
 their readback. ``layout_final.png`` shows the routed
-block, ``floorplan_small.png`` its floorplan at the README's size (``make
+block of release 1.1 (whole run 9's DEF, drawn by ``flow/layout_image.tcl``
+with ``RDO_WIRES=1``), ``floorplan_small.png`` its floorplan at the README's size (``make
 floorplan-image``), ``layout_place.png`` an earlier placement, and ``signoff.csv`` holds
 the main figures that sign-off's record check compares against.
 ``scan_chain_end.rst`` records the X check on the routed netlist and the scan

@@ -211,6 +211,37 @@ limit passes, and release 1.1 keeps this miss listed in the README.
 The kit's extra DRC rules
 -------------------------
 
-``signoff run signoff/rdo_extra.toml --only drc -j 8`` started on the layout
-of whole run 9 (commit ``5457dce``) at 11:15 UTC, with nothing else running
-on the machine. It had not finished at this commit.
+``signoff run signoff/rdo_extra.toml --only drc -j 8 --out build/signoff/extra``
+ran on the layout of whole run 9 (commit ``5457dce``), on the same checkout,
+from 11:15 to 13:41 UTC with nothing else running on the machine. Every deck
+finished, and none found a marker::
+
+    PASS  drc          3 of 3 items passed, 8750 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL rdo (not signed off): 1 passed; not run: (every other check)
+
+Its deck item reads "ran 862 KLayout rules", against 590 for the main rules
+alone. Each deck's log gives its time and its count of markers; each ran on
+one core, at most four at a time:
+
+=========  ===========================================  ==========  =======  ===========
+Deck       Rules                                        Time (s)    Markers  Peak memory
+=========  ===========================================  ==========  =======  ===========
+extra0     front end (wells, Activ, pSD, gate, seal     8,373       0        6.3 GB
+           ring, pad and device rules; 194 rules)
+extra1     latch-up LU.a                                885         0        1.8 GB
+extra2     latch-up LU.d                                1,738       0        2.3 GB
+extra3     latch-up LU.d1                               1,612       0        2.9 GB
+extra4     latch-up LU.c and LU.c1                      5,928       0        4.1 GB
+extra5     metal, via, fill and slot rules (93 rules)   905         0        4.4 GB
+front      main rules, front end                        681         0
+back       main rules, back end                         739         0
+wells      main rules, wells                            442         0
+=========  ===========================================  ==========  =======  ===========
+
+The marker databases (``drc/*.lyrdb``) hold no item. The front-end deck, which
+had not finished after 3 hours 35 minutes on the layout before the south
+supply buses on another machine, took 2 hours 20 minutes here. Metal density
+was not checked: the block carries no metal fill, which the chip adds
+(integration notes, *Metal fill*).

@@ -48,7 +48,7 @@ Release 1.0's figures are from whole run 5 on commit `8cdb1ea`
 | Utilization | 62% at the start | 61.9% synthesized, 70.1% placed with scan flip-flops, 75.9% routed (cells and SRAMs over the core; `make check` on the placed design) | 75.4% routed |
 | Static IR drop at peak power | 1.6% at peak, 2% at 1.25 times peak | 0.84% (10.1 mV, VSS) at 216.1 mW; 1.05% at 1.25 times (`runs/ir_em_report.rst`) | 0.88% (10.6 mV, VSS) at 215.1 mW; 1.10% at 1.25 times (`make power-report`) |
 | Supply electromigration (`make em`) | 0.42 of the LEF's DC limit, rails included | 0.410 (a VSS Metal1 rail by a tap); straps 0.177; vias 0.038 a cut (1.061 read per um2 of cut, not judged) | 0.325 (a VSS Metal1 rail); TopMetal2 taps 0.216; vias 0.020 a cut (0.544 read per um2 of cut, not judged) |
-| Router, DRC, LVS, antennas | clean | router 0 markers, DRC (main rules) and LVS pass, antennas pass | the same; the kit's extra rules: see below |
+| Router, DRC, LVS, antennas | clean | router 0 markers, DRC (main rules) and LVS pass, antennas pass; the kit's extra rules not run on this layout | the same; the kit's extra rules (`signoff/rdo_extra.toml`, every deck, 2 h 26 min) pass with no marker (`runs/release_1_1.rst`) |
 | Equivalence of the final netlist | proved | sign-off's equiv and rtl pass; `make equivalence` proves it against the RTL | the same |
 | Scan | 16 chains within one flop, shift through every chain | 16 chains of 1,454 to 1,455, one lockup latch; `make scan-shift` passes on the routed netlist | the same |
 | Four-state check after reset | no unknown control output | `make xcheck`, `make xcheck-final` pass | pass |
@@ -78,7 +78,8 @@ passed (whole run 9, which repeated whole run 8 on the same commit with the
 same figures), and `signoff run signoff/rdo.toml --release` then gave SIGNOFF PASS with 30
 checks passed, the record check included (34 minutes). Then `make views`, `make views-check` and
 `make abstract-pins` passed on that checkout, and `make pin-orders` rewrote
-the pin tables with every row unchanged. Against release 1.0 it gains 0.085 ns
+the pin tables with every row unchanged. The kit's extra DRC rules
+then ran on that layout alone and every deck passed with no marker. Against release 1.0 it gains 0.085 ns
 of setup, 0.007 ns of hold, 0.096 ns of skew and 0.292 ns of insertion delay,
 and the worst supply segment falls from 0.410 to 0.325 of the LEF limit. The
 registers alone spread 0.354 ns against the release's own aim of 0.25 ns
@@ -104,7 +105,8 @@ the supply rails' electromigration, the four-state check on the routed
 netlist, the views for the chip with their readback, the pin order tables and
 the integration notes; for release 1.1, the flow's parasitics matched to
 sign-off's, the setup, hold, skew, insertion and supply targets, and the pins
-and outline held to release 1.0's.
+and outline held to release 1.0's, and the kit's extra DRC rules on its
+layout.
 
 Open, and listed here rather than in `signoff/pending` because no limit
 names them:
@@ -117,11 +119,7 @@ names them:
   column port and bank lane registers early, and the tree builder's own trees
   spread 0.11 to 0.13 ns before routing and about 0.1 ns more after it. The
   locked skew limit (0.6 ns over all sinks) passes with 0.14 ns to spare.
-- The kit's extra DRC rules have not yet finished on the release 1.1 layout
-  (`runs/release_1_1.rst`). On the layout before the south supply buses five
-  of the six extra-rule decks found nothing, and the front-end deck had not
-  finished after 3 h 35 min (`runs/signoff_run.rst`).
-  Metal density is not checked, as the block carries no fill
+- Metal density is not checked, as the block carries no fill
   (`doc/integration.rst`).
 - Mutant survivors 13 and 21 are argued unobservable in the specification's
   Verification section, but neither the equivalence checker (no answer after
