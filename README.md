@@ -83,7 +83,9 @@ then ran on that layout alone and every deck passed with no marker. Against rele
 of setup, 0.007 ns of hold, 0.096 ns of skew and 0.292 ns of insertion delay,
 and the worst supply segment falls from 0.410 to 0.325 of the LEF limit. The
 registers alone spread 0.354 ns against the release's own aim of 0.25 ns
-(below). The commits after `5457dce` change documents and records only.
+(below). The commits after `5457dce` change documents and records only. CI (`.ci/run`
+with an empty HOME) passed all 15 steps on a clean clone of commit `57e0918`
+in 21 minutes, with the same slack figures as whole run 9.
 
 ## Release 1.0
 
