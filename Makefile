@@ -15,6 +15,7 @@ include tools/scan.mk
 include tools/views.mk
 include tools/mutant_proof.mk
 include flow/kit.mk
+include eco/eco.mk
 
 FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks.tcl fastroute.tcl pins.tcl \
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
