@@ -141,6 +141,40 @@ proc binding {spec port} {
     error "eco: no binding for port $port"
 }
 
+# A register that resets to 1 holds its complement, since every flip-flop of the kit resets to 0. The graft works
+# on true values, so an inverter stands between it and such a register's pins.
+proc inverted {inst} {
+    return [regexp {_PN1P?_$} [$inst getName]]
+}
+
+proc inverter {input output inst} {
+    set cell [odb::dbInst_create $::block [$::db findMaster sg13g2_inv_1] [dbname "eco.inv.[string map {\\ {}} [$output getName]]"]]
+    [$cell findITerm A] connect $input
+    [$cell findITerm Y] connect $output
+    dict set ::anchors [$cell getName] [location_um $inst]
+    lappend ::new_cells $cell
+}
+
+# The true value of a register's Q or D net
+proc true_net {inst net name} {
+    if {![inverted $inst]} {
+        return $net
+    }
+    set true [odb::dbNet_create $::block [dbname $name]]
+    inverter $net $true $inst
+    return $true
+}
+
+# The net for a register pin that takes the true value on net
+proc stored_net {inst net name} {
+    if {![inverted $inst]} {
+        return $net
+    }
+    set stored [odb::dbNet_create $::block [dbname $name]]
+    inverter $net $stored $inst
+    return $stored
+}
+
 proc graft_net {name} {
     set net [$::block findNet [dbname $name]]
     if {$net eq "NULL"} {
@@ -176,13 +210,13 @@ foreach graft [concat [list [regs_spec] [apb_spec] [drain_spec] [framer_spec]] \
         switch $kind {
             q {
                 set inst [register $name]
-                dict set nets $port [pin_net $inst Q]
+                dict set nets $port [true_net $inst [pin_net $inst Q] "eco.$prefix.$port"]
                 dict set port_points $port [location_um $inst]
                 lappend anchor_points [location_um $inst]
             }
             d {
                 set inst [register $name]
-                dict set nets $port [pin_net $inst D]
+                dict set nets $port [true_net $inst [pin_net $inst D] "eco.$prefix.$port"]
                 dict set port_points $port [location_um $inst]
                 lappend anchor_points [location_um $inst]
             }
@@ -190,7 +224,7 @@ foreach graft [concat [list [regs_spec] [apb_spec] [drain_spec] [framer_spec]] \
                 set inst [register $name]
                 set net [odb::dbNet_create $block [dbname "eco.$prefix.$port"]]
                 dict set nets $port $net
-                lappend rewires [list [$inst findITerm D] $net]
+                lappend rewires [list [$inst findITerm D] [stored_net $inst $net "eco.$prefix.${port}_stored"]]
                 dict set port_points $port [location_um $inst]
                 lappend anchor_points [location_um $inst]
             }
@@ -216,7 +250,7 @@ foreach graft [concat [list [regs_spec] [apb_spec] [drain_spec] [framer_spec]] \
                 set inst [register $name]
                 set net [odb::dbNet_create $block [dbname "eco.$prefix.$port"]]
                 dict set nets $port $net
-                lappend splits [list [pin_net $inst Q] $net [dbname "$prefix."]]
+                lappend splits [list [pin_net $inst Q] [stored_net $inst $net "eco.$prefix.${port}_stored"] [dbname "$prefix."]]
                 dict set port_points $port [location_um $inst]
                 lappend anchor_points [location_um $inst]
             }
@@ -480,17 +514,18 @@ foreach inst $new_cells {
 proc lock_start_cells {} {
     set locked {}
     foreach inst [$::block getInsts] {
-        if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+            lappend locked [list $inst [$inst getPlacementStatus]]
             $inst setPlacementStatus LOCKED
-            lappend locked $inst
         }
     }
     return $locked
 }
 
 proc unlock {cells} {
-    foreach inst $cells {
-        $inst setPlacementStatus PLACED
+    foreach entry $cells {
+        lassign $entry inst status
+        $inst setPlacementStatus $status
     }
 }
 
@@ -667,16 +702,53 @@ if {[check_antennas]} {
 write_db $::env(RESULTS_DIR)/5_2_eco_graft.odb
 
 # Repair on extracted wires, as the routed block's ECO does, with every 1.1 cell held in place
+# The clock tree stays as in 1.1, so no SRAM clock gets pad buffers here, and the repair moves, removes and
+# rebuilds no cell of 1.1 and leaves the tree alone. It may size a 1.1 cell where the larger cell fits in its
+# place among the other 1.1 cells; any other new size is taken back before each placement.
+set ::env(ECO_CLOCK_WINDOW) 1000
+rename repair_timing eco_repair_timing
+proc repair_timing {args} {
+    eco_repair_timing {*}$args -skip_cell_moves -skip_last_gasp -skip_buffer_removal -skip_remap
+}
+
+proc fit_resized_cells {} {
+    set rows [dict create]
+    set resized {}
+    foreach inst [$::block getInsts] {
+        lassign [$inst getLocation] x y
+        dict lappend rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
+        set name [$inst getName]
+        if {[dict exists $::start_cells $name] && [dict get $::start_cells $name] ne [[$inst getMaster] getName]} {
+            lappend resized $inst
+        }
+    }
+    set reverted 0
+    foreach inst $resized {
+        lassign [$inst getLocation] x y
+        set x1 [expr {$x + [[$inst getMaster] getWidth]}]
+        foreach box [dict get $rows $y] {
+            lassign $box bx0 bx1 other
+            if {$other ne $inst && [dict exists $::start_cells [$other getName]] && $bx0 < $x1 && $bx1 > $x} {
+                $inst swapMaster [$::db findMaster [dict get $::start_cells [$inst getName]]]
+                incr reverted
+                break
+            }
+        }
+    }
+    puts "eco: [llength $resized] cells of 1.1 resized, $reverted of them taken back for want of room"
+}
+
 rename detailed_placement eco_detailed_placement
 proc detailed_placement {args} {
+    fit_resized_cells
     set locked [lock_start_cells]
     eco_detailed_placement {*}$args
     unlock $locked
 }
-# The clock tree stays as in 1.1, so no SRAM clock gets pad buffers here
-set ::env(ECO_CLOCK_WINDOW) 1000
 source $::env(RDO_FLOW)/eco.tcl
 rename detailed_placement {}
 rename eco_detailed_placement detailed_placement
+rename repair_timing {}
+rename eco_repair_timing repair_timing
 write_db $::env(RESULTS_DIR)/5_2_eco.odb
 

@@ -27,3 +27,9 @@ reason = "registers are words with at most sixteen writable bits, and a transfer
 [[goal]]
 figure = "bench_one_disabled_hits_per_kcycle"
 min = 7500
+
+# The ECO starts from release 1.1's routed block and keeps its ports, pins, outline, placement and clock tree
+[frozen]
+start = "build/rdo/orfs/results/ihp-sg13g2/rdo/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.2 is a functional ECO on release 1.1's routed database"
