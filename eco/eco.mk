@@ -4,7 +4,7 @@
 ECO ?= build/eco
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 
-.PHONY: eco-sources eco-bench eco-bench8 eco-synth eco-graft eco-route eco-fill eco-final
+.PHONY: eco-sources eco-bench eco-bench8 eco-synth eco-graft eco-route eco-fill eco-final eco-model eco-model-bad
 
 # Patched copies of rtl/ and tb/
 eco-sources:
@@ -56,3 +56,11 @@ eco-fill: eco-route
 eco-final: eco-fill
 	$(call staged,eco_final,$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc flow/config.mk,\
 	    $(ECO_FLOW_CMD) do-finish do-gds,,$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v)
+
+# Bank protocol model check of a lane whose disable can change in any cycle (needs rumur, as make model), and its
+# broken lanes, each of which must fail
+eco-model:
+	$(MAKE) -C model model-eco
+
+eco-model-bad:
+	$(MAKE) -C model model-eco-bad

@@ -9,7 +9,7 @@ OUT ?= ../build/model
 
 MODELS := bank_messages bank_pipeline bank_pipeline_safety
 
-.PHONY: model clean
+.PHONY: model model-eco model-eco-bad clean
 .DELETE_ON_ERROR:
 
 model: $(MODELS:%=$(OUT)/%.pass)
@@ -23,7 +23,7 @@ $(OUT)/bank_pipeline_safety.m: bank_pipeline.m | $(OUT)
 	grep -q '^  NE: 3; ' $@
 	! grep -q '^liveness' $@
 
-$(OUT)/bank_messages.m $(OUT)/bank_pipeline.m: $(OUT)/%.m: %.m | $(OUT)
+$(OUT)/bank_messages.m $(OUT)/bank_pipeline.m $(OUT)/bank_disable.m: $(OUT)/%.m: %.m | $(OUT)
 	cp $< $@
 
 $(OUT)/%.c: $(OUT)/%.m
@@ -36,6 +36,57 @@ $(OUT)/%.pass: $(OUT)/%.check
 	timeout $(TIME_LIMIT) $< > $(OUT)/$*.log 2>&1 || { tail -n 40 $(OUT)/$*.log; echo "$*: failed or timed out"; exit 1; }
 	grep -q 'No error found' $(OUT)/$*.log
 	grep -A2 'State Space Explored' $(OUT)/$*.log | tail -n 1 | tee $@
+
+# Release 1.2 column bus disable, kept apart from the runs of release 1.1
+ECO_MODELS := bank_disable bank_disable_safety
+ECO_BAD := bank_disable_bad_busy bank_disable_bad_store bank_disable_bad_reading bank_disable_bad_no_force
+
+model-eco: $(ECO_MODELS:%=$(OUT)/%.pass)
+
+# bank_disable.m at two cells and a cap of two, without the silent bus and liveness
+$(OUT)/bank_disable_safety.m: bank_disable.m | $(OUT)
+	sed -e 's/^  NC: 1; /  NC: 2; /' -e 's/^  CAP: 1; /  CAP: 2; /' -e 's/^  BUS_STOP: true; /  BUS_STOP: false; /' \
+	    -e '/^liveness /,$$d' $< > $@
+	grep -q '^  NC: 2; ' $@
+	grep -q '^  CAP: 2; ' $@
+	grep -q '^  BUS_STOP: false; ' $@
+	! grep -q '^liveness' $@
+
+# Broken lanes, each of which must fail: the forced close ignores a busy close
+# register, a disabled lane still stores, the forced close ignores a take's
+# read (two hits to an event are needed, so on the safety sizes), and the lane
+# of release 1.1 (no forced close) behind a silent bus
+$(OUT)/bank_disable_bad_busy.m: bank_disable.m | $(OUT)
+	sed -e 's/^    force_close := disabled & !reading & !close_valid & /    force_close := disabled \& !reading \& /' $< > $@
+	! cmp -s $< $@
+
+$(OUT)/bank_disable_bad_store.m: bank_disable.m | $(OUT)
+	sed -e 's/^      is_outstanding := distance < open_span & !disabled;/      is_outstanding := distance < open_span;/' $< > $@
+	! cmp -s $< $@
+
+$(OUT)/bank_disable_bad_reading.m: $(OUT)/bank_disable_safety.m
+	sed -e 's/^    force_close := disabled & !reading & /    force_close := disabled \& /' $< > $@
+	! cmp -s $< $@
+
+$(OUT)/bank_disable_bad_no_force.m: bank_disable.m | $(OUT)
+	sed -e 's/^    force_close := disabled & .*;$$/    force_close := false;/' $< > $@
+	! cmp -s $< $@
+
+# a bad model passes this check only when rumur reports its own error
+EXPECT_bank_disable_bad_busy := a close overwrote a pending close
+EXPECT_bank_disable_bad_store := disabled lane stored a word
+EXPECT_bank_disable_bad_reading := close without the first cell of its event
+EXPECT_bank_disable_bad_no_force := liveness property "every tag can be closed and freed" violated
+
+$(OUT)/%.fails: $(OUT)/%.check
+	timeout $(TIME_LIMIT) $< > $(OUT)/$*.log 2>&1; test $$? -le 1
+	grep -q 'error(s) found' $(OUT)/$*.log
+	! grep -q 'No error found' $(OUT)/$*.log
+	grep -q -F '$(EXPECT_$*)' $(OUT)/$*.log
+	{ grep -m1 -A2 'error trace for' $(OUT)/$*.log | tail -n 1; grep -m1 'violated' $(OUT)/$*.log; \
+	    grep -A2 'State Space Explored' $(OUT)/$*.log | tail -n 1; } | tee $@
+
+model-eco-bad: $(ECO_BAD:%=$(OUT)/%.fails)
 
 clean:
 	rm -rf $(OUT)
