@@ -52,9 +52,9 @@ Bank operation
 
 Every signal that comes from the control column or along the quad is
 registered where it enters the bank: ``issue_ptr``, ``closed_ptr``, the
-``cmd_free_*`` and ``cmd_ro_*`` commands and the whole BIST bus. A lane
-therefore sees a tag issued, closed or commanded one cycle after the source
-register changed.
+lanes' bits of ``col_disable``, the ``cmd_free_*`` and ``cmd_ro_*`` commands
+and the whole BIST bus. A lane therefore sees a tag issued, closed or
+commanded, or its bus disabled, one cycle after the source register changed.
 
 A column word enters the lane's 8-word input buffer. The lane decides on the
 word at the head of the buffer in one cycle against its open pointer and the
@@ -208,6 +208,53 @@ takes at most one hit every two cycles for both buses together. Port B and
 the token grant alternate on a turn bit. Records carry the bus number
 ``FIRST_BUS + lane`` in ``out_data`` bits 27..24.
 
+A disabled lane
+---------------
+
+A lane's ``disabled`` input is the bank's register of its bit of
+``col_disable``. While ``disabled`` is high the tag check finds no tag
+outstanding. The word at the head of the buffer is then dropped as a word for a
+closed tag, with its ``credit_return`` and ``ev_word_drop``, one a cycle while
+the bank runs. The drop waits neither for the close register nor for a take,
+because it touches neither. The lane takes no hit, so it asks for no port A
+cycle, and in the 8-bank build the other lane has port A to itself.
+
+The bank runs (``run``) while it neither initializes, nor waits for the
+initialization pass that follows BIST, nor has ``bist_en`` high. A bit that
+changes while the bank does not run acts from its first running cycle, since
+no word is decided and no tag is outstanding before it.
+
+The lane's tags are ended by a forced close instead. In a cycle in which the
+bank runs, the registered issue pointer differs from ``open_ptr``, the close
+register is empty and no take of the lane is in its link read (``reading``
+low), the lane loads the close register with ``open_ptr``, ``open_head`` and
+``open_count`` and moves ``open_ptr`` on, exactly as an empty end-of-event word
+for the open tag would. The close then waits for the tag store like any other.
+Because the register must be seen empty first, forced closes come at most one
+every two cycles, so in a burst of triggers faster than that the lane falls
+behind and catches up after the burst. This backlog is not seen at the ports,
+which is why the interface leaves the first events after a clear in traffic
+unspecified. A forced close raises no ``lost_valid``, so it sets no bit of the
+lost map.
+
+A take granted in the cycle before the lane saw the bit completes. If its hit
+ends the event, it closes the tag in its link read as usual. Otherwise the
+forced close waits for the link read and is loaded in the record write cycle at
+the earliest, one cycle after a hit that ends its event would have closed the
+tag. By then the close carries that hit. ``open_count`` grew at the edge that
+granted the take, and for the first hit of an event ``open_head`` took the
+cell at the edge that ended the link read. The walks thus find the right count
+and head, and they keep their margin after the last record write.
+
+When ``disabled`` falls, the lane decides words again against ``open_ptr``,
+which then names the oldest tag that it has not closed, and a close still in
+the register completes.
+
+The lane's ``open_any`` is high while the registered issue pointer differs from
+``open_ptr``, that is, while the lane has an outstanding tag. The bank
+registers it as its ``col_open`` bit, and the register file registers it once
+more where it arrives, so COL_OPEN lags the lane by two cycles.
+
 Model check
 -----------
 
@@ -258,6 +305,18 @@ the absence of stuck states, but not for liveness. A mutated model in which
 the splice ignores port A fails with the assertion on the free tail within a
 few seconds.
 
+A third model, ``bank_disable.m``, is the cycle model of one lane with the
+column bus disable of release 1.2, from the column word to the tag release.
+Its tag check, close register and forced close follow the patched lane, and
+its ports and free list follow ``bank_pipeline.m``. The disable that the lane sees is a free input at
+every edge, and the column may stop for good. It asserts that a disabled lane
+stores and closes nothing on a word, that closes are in order and never
+overwrite a pending close, that no forced close falls in the cycle of a take's
+link read, that a close carries as many hits as the lane stored for its tag,
+and the port and chain assertions of ``bank_pipeline.m``. Its liveness
+property is that every tag can be closed and freed. ``make model`` runs it
+(sizes, states, time and outcome to come).
+
 Left out of the models:
 
 * the other lane of a two-lane bank (``OTHER_LANE`` is false), the tag
@@ -266,7 +325,9 @@ Left out of the models:
   stall,
 * sizes of the design (256 cells, 255 hits, 64 tags, 8-word buffers),
 * the row window (the message model sends every record or none),
-* initialization and BIST.
+* initialization and BIST,
+* in ``bank_messages.m`` and ``bank_pipeline.m``, the column bus disable of
+  release 1.2, which ``bank_disable.m`` holds instead.
 
 The two-lane bank, the field queue, the window, the output credits and BIST
 are exercised instead by the bank testbench at both lane counts.

@@ -128,15 +128,19 @@ initialization   one link write per cell                        256 cycles
 Port A has no margin at the sustained rate, so bursts at one word a cycle wait
 in the 8-word input buffer, and the credits hold the sender back rather than
 drop words. The sustained figure of the specification's limits (8,000 hits per
-1,000 cycles) is exactly 16 buses at 0.5. A single walk could serve only the
-sustained rate itself, which is why port B runs three. The block's own part of
-the credit loop, from a word at the pin register to its credit at the pin
-register when the buffer is empty, is about 5 cycles (pin register, forwarding
-register, buffer write, credit return and credit register). This is an estimate
-from the specification's stages, so the matrix may take up to about 11 cycles
-from a credit pulse at our pin to the next word at our pin. In the 8-bank
-build each bank serves two buses at half the rate, so the loads of a bank stay
-as above.
+1,000 cycles) is exactly 16 buses at 0.5. With one bus disabled in release 1.2
+the other fifteen give 7,500 (15 at 0.5), the goal for that case in the 16-bank
+build. A disabled bus stores no hit, so it takes no port A cycle and leaves its
+walks no new cell to read. A single walk could serve only the sustained rate
+itself, which is why port B runs three. The block's own part of the credit
+loop, from a word at the pin register to its credit at the pin register when
+the buffer is empty, is about 5 cycles (pin register, forwarding register,
+buffer write, credit return and credit register). This is an estimate from the
+specification's stages, so the matrix may take up to about 11 cycles from a
+credit pulse at our pin to the next word at our pin. In the 8-bank build each
+bank serves two buses at half the rate, so the loads of a bank stay as above
+and the block sustains half the ingest (4,000 hits per 1,000 cycles). With one
+bus disabled that build has no target of its own.
 
 Supply
 ------
@@ -179,10 +183,22 @@ netlist.
 Scan
 ----
 
-The plan's count of about 12,600 flip-flops in 16 chains gives chains of 787
-and 788 flops. At 40 MHz one load takes 788 x 25 ns = 19.7 us, and the unload of
-one pattern overlaps the load of the next. The count is an estimate until the
-first synthesis, whose netlist then sets the chain length.
+The routed block of release 1.1 holds 23,265 scan flip-flops in 16 chains,
+1,455 in chain 0 and 1,454 in each of the others (*Umbrine-RDO integration
+notes*, Scan test). At 40 MHz one load takes 1,455 x 25 ns = 36.4 us, and the
+unload of one pattern overlaps the load of the next.
+
+Release 1.2 adds 79 flip-flops, a count taken from the RTL change that no
+netlist has confirmed yet: 15 bits of the APB write data (on ``pclk``), which
+release 1.1 left unused, the 16 bits of COL_DISABLE, 16 arrival registers of
+COL_OPEN in the register file, and a disable and an open register for each of
+the 16 buses in the banks. That makes 23,344, or exactly 1,459 in every chain.
+The 15 write data flip-flops join chain 0 among its ``pclk`` flip-flops, ahead
+of its lockup latch, so the chain still passes from ``pclk`` to ``clk`` once.
+Chain 0 then hands its last 11 ``clk`` flip-flops to the other chains in
+blocks, and with the 64 new ``clk`` flip-flops each of chains 1 to 15 grows by
+5. One load takes 1,459 x 25 ns = 36.5 us at 40 MHz. The chain lengths of the
+ECO's netlist come from its layout run (run to come).
 
 Reset lengths
 -------------

@@ -12,7 +12,9 @@ from the four-state check of the routed netlist, rows R19 to R22 from a
 reading of the routed block's power, grid and clock figures, and rows R23 to
 R32 from a review of the clock structure for release 1.1 against the
 requirements, in which the reviewer read only the requirements and the
-floorplan's clocking section.
+floorplan's clocking section. Rows R33 onward come from a review of the release
+1.2 specification change (the column bus disable), in which the reviewer read
+only the requirements and the changed sections.
 
 A high fault gives wrong events or stops the block in ordinary operation, a
 medium one does so after an error, in a corner case or in the 8-bank build, and
@@ -23,7 +25,9 @@ layout finding is covered by the record of a run in ``runs/``, and
 
 A row is marked "passes" when its bench run or model check passes on the
 RTL as committed (all twelve bench runs, the 8-bank bench and ``make model``
-pass). A layout row is marked "passes" with the run that showed it.
+pass). A layout row is marked "passes" with the run that showed it. Rows R33
+onward are judged on the patched RTL of release 1.2, with the bench runs of
+``make eco-bench`` and ``make eco-bench8``.
 
 .. list-table::
    :header-rows: 1
@@ -339,6 +343,177 @@ pass). A layout row is marked "passes" with the run that showed it.
      - The section now states them.
      - *Umbrine-RDO floorplan*, Clocking
      - as stated
+   * - R33
+     - Bus 5 stops after storing 3 hits of tag 17 while the readout of tag 17
+       waits for it. Once bit 5 is set the frame shows header bit 5, those 3
+       hits and no truncation mark. Frames of tags that the disable closed
+       look the same if the bit is cleared before their readout starts.
+     - medium
+     - None in the RTL. The interface states that a header bit means read
+       out, not complete, and gives both cases. The run control treats frames
+       of tags issued before the disable as incomplete for that bus, and
+       clears a bit only while STATUS.IDLE is high.
+     - test=silent, test=disable_traffic
+     - open
+   * - R34
+     - The forced close joins the close protocol with no model check, and a
+       forced close loaded while a take of the lane is in its link read had
+       no stated count or head.
+     - medium
+     - The forced close waits for the link read and is loaded in the record
+       write cycle, when the count and head already hold the hit, one cycle
+       after the end-of-event close of the same take. The bank chapter says
+       so, and ``bank_disable.m`` checks a lane whose disable can change at
+       any edge.
+     - ``make model`` (run to come)
+     - open
+   * - R35
+     - A bit cleared while triggers come faster than one every two cycles
+       rejoins at a tag that depends on the lane's backlog of forced closes,
+       which the ports do not show, so the bus's first events after the clear
+       cannot be predicted.
+     - medium
+     - An integration rule. A bit is cleared only while STATUS.IDLE is high.
+       A clear at any other time is safe for the block, and which of the
+       first events are complete is not specified. The mid-traffic clear is
+       checked for safety only.
+     - test=disable_traffic
+     - open
+   * - R36
+     - A ``presetn`` just after the request of a COL_DISABLE write was raised
+       seemed able to load 0x0000 or a mix of bits, which would put the
+       silent bus back or take healthy buses out.
+     - medium
+     - None needed in the RTL. The request's address, direction and write
+       data registers have no reset and hold while the request is up (R16),
+       so a write that the core synchronized loads its whole value and one
+       that it did not is lost. The ``presetn`` row and the APB section say
+       so.
+     - test=disable_reset
+     - open
+   * - R37
+     - Bus 3 loses the end-of-event word of the newest tag as the stall on
+       bus 5 completes. COL_OPEN then reads bits 3 and 5, and the procedure
+       gave no way to choose between them.
+     - medium
+     - The procedure disables every bus whose bit stays set, after a second
+       read with CTRL.ENABLE low if more than one does. A bus that lost its
+       newest end-of-event word is disabled too or waits for its sender.
+       That COL_OPEN shows no tag is stated as a limitation.
+     - (run to come)
+     - open
+   * - R38
+     - A disabled bus whose sender keeps sending never has an empty buffer
+       with 8 credits home, so STATUS.IDLE stays low and every BIST_START
+       fails.
+     - low
+     - None. A disabled bus still returns credits, as intended, and the
+       interface and integration notes say that BIST waits until the sender
+       stops.
+     - test=disable_bist
+     - open
+   * - R39
+     - Nothing in the block shows that the sender of a disabled bus works
+       again. ``CNT_WORD_DROP`` is shared by all buses, and COL_OPEN shows
+       only the closes still owed.
+     - low
+     - None. It is stated as a limitation, and the run control learns it from
+       the matrix's own status.
+     - *Umbrine-RDO integration notes*, Column bus out of service
+     - open
+   * - R40
+     - After ``rst_n``, setting CTRL.ENABLE before COL_DISABLE is written
+       again leaves tags open on the silent bus and gives the frames of R33. A
+       write during initialization had no stated outcome, and "the bank
+       runs" was not defined.
+     - medium
+     - After ``rst_n`` the run control writes COL_DISABLE before
+       CTRL.ENABLE. A write during initialization or BIST takes effect at
+       once and acts from the first cycle in which the bank runs, which the
+       interface and the bank chapter define.
+     - test=disable_reset
+     - open
+   * - R41
+     - A word for the open tag + 4 has closed two tags as skips when its bit
+       is set. Whether it counts in ``CNT_WORD_SKIP``, ``CNT_WORD_DROP`` or
+       both was not stated.
+     - low
+     - The word counts in ``CNT_WORD_SKIP`` at its first skip close and,
+       once the disable drops it, in ``CNT_WORD_DROP`` as well. A word at the
+       head when the bit arrives is handled under the old or the new setting.
+     - test=disable_traffic
+     - open
+   * - R42
+     - The text said that every word of a disabled bus enters its buffer, but
+       a word without a credit, such as a ninth word sent during BIST, is
+       dropped at the column port and never counted in ``CNT_WORD_DROP``.
+     - low
+     - Text corrected. A word that comes with a credit enters the buffer, and
+       one without is counted in ``CNT_WORD_NO_CREDIT``, disabled or not.
+     - test=disable_bist
+     - open
+   * - R43
+     - COL_OPEN's two-cycle lag counted from the close register, so the delay
+       from a closing word at the pins depends on the buffer, the close
+       register and port A, and a port-level bench could not check it.
+     - low
+     - The interface gives COL_OPEN for quiet states. With no word on bus k
+       and no trigger for 16 cycles, bit k is 1 exactly when bus k has not
+       closed some broadcast tag, and the bench reads it only then.
+     - test=silent
+     - open
+   * - R44
+     - The release 1.2 runs had no names, the 8-bank bench seemed to repeat
+       an 8,000-hit workload that its build cannot reach, one bus disabled
+       had no 8-bank target, and no bars were given for coverage and mutants
+       on the patched copy.
+     - low
+     - The 8-bank bench keeps its build's half-rate expectation, and 8,000
+       and 7,500 hold for the 16-bank build. One bus disabled in the 8-bank
+       build has no target. Coverage and mutants have the limits of release
+       1.1. The names come with the testbench.
+     - test=disable_sustained, ``make eco-bench8``
+     - open
+   * - R45
+     - ``col_disable`` was said to cross up to 4 mm in one cycle, against the
+       rule that no path is longer than about half the die.
+     - low
+     - Text corrected. The far bank is about 3.5 to 3.9 mm from the control
+       column on the 4,029 x 1,357 um die. Like ``issue_ptr`` these are
+       register-to-register wires with repeaters, and the half-die rule is
+       about logic between registers.
+     - ECO layout run (run to come)
+     - open
+   * - R46
+     - The scan budget still gave the plan's 12,600 flip-flops and 19.7 us,
+       and did not say where the 15 new ``pclk`` flip-flops go.
+     - low
+     - The budgets give the chains of release 1.1 (23,265 flip-flops, 1,454
+       and 1,455) and of release 1.2 (23,344, every chain 1,459, 36.5 us).
+       The write data flip-flops join chain 0 ahead of its lockup latch, and
+       chain 0 hands 11 ``clk`` flip-flops to the others.
+     - ECO layout run (run to come)
+     - open
+   * - R47
+     - Mutant 16's verdict relies on a free at most every other cycle, which
+       the drain section gave as one a cycle, and mutant 30's text read as a
+       change of order within bus 12 in a run counted among the twelve.
+     - low
+     - Wording corrected. The drain dispatches a free at most every other
+       cycle, and a further run of ``refuse`` with seed 22 moved bus 12's
+       words among those of other buses. Verdicts and figures stand.
+     - *Umbrine-RDO specification*, Verification
+     - open
+   * - R48
+     - "Disabled" meant both CTRL.ENABLE low and a bus in COL_DISABLE, "the
+       bank runs" was not defined, and the request outcomes lacked "when the
+       readout starts".
+     - low
+     - A bus in COL_DISABLE is disabled or out of service, CTRL.ENABLE is
+       named where it is meant, the bank's running cycles are defined, and
+       the request outcomes say when the readout starts.
+     - *Umbrine-RDO interface*
+     - open
 
 Cases that were worked and found sound include the four-cycle broadcast
 pipeline, the north-edge pin count (512 inputs and 23 outputs), 8 credits for

@@ -121,7 +121,7 @@ The minimum lengths hold for any start state and for both resets together
 (*Umbrine-RDO budgets*, Reset lengths). After ``rst_n`` rises the block
 initializes its stores for about 260 cycles (``STATUS.INIT_BUSY``), refuses
 every trigger meanwhile, and then returns 8 credits on each bus. The block
-starts disabled, so software sets ``CTRL.ENABLE`` once the stores are ready.
+starts with ``CTRL.ENABLE`` low, so software sets it once the stores are ready.
 While the core is in reset, and up to the second ``pclk`` edge after ``rst_n``
 rises, an APB access completes at once with ``apb_pslverr``.
 
@@ -209,6 +209,91 @@ theirs through it, and a BIST_START write while BIST runs ends with
 ``apb_pslverr``. The testbench's BIST runs pass on the routed netlist
 (``make bist-final``): the clean run and the runs with a stuck cell in the
 macros of masks 0xAAAAA and 0x55555, where BIST_FAIL reads exactly the mask.
+
+Column bus out of service
+-------------------------
+
+A column sender that stops in the middle of an event holds the whole block,
+because its bus never closes that event's tag (*Umbrine-RDO interface*,
+section Column bus disable). In release 1.2 the run control finds such a bus
+and takes it out of service with COL_DISABLE, and the rest of the chip goes on
+taking data. Release 1.1 has no way to run without a bus. There only a core
+reset clears the stall, and with the bus still silent it comes back within 64
+triggers. Software tells the releases apart by the low byte of ID (8'h12 in
+release 1.2, 8'h10 in releases 1.0 and 1.1).
+
+=======  ================  ====  =================================================
+Offset   Register          Type  Bits used here
+=======  ================  ====  =================================================
+0x000    ID                RO    bits 7..0 revision
+0x004    CTRL              RW    bit 0 ENABLE
+0x008    STATUS            RO    bit 5 IDLE, bits 14..8 tags in use
+0x014    COL_DISABLE       RW    bit k takes bus k out of service
+0x018    COL_OPEN          RO    bit k high while bus k has a tag to close
+0x020    CNT_TRG_REFUSED   RC    refused triggers
+0x030    CNT_WORD_DROP     RC    also every buffered word of a disabled bus
+0x044    CNT_FRAMES        RC    frames sent
+=======  ================  ====  =================================================
+
+To find and disable the bus:
+
+#. Watch CNT_TRG_REFUSED and the tags in use of STATUS. A silent bus shows as
+   triggers that stay refused while the tags in use stay at 64.
+#. Read COL_OPEN a few times, with triggers still arriving or not. A bit that
+   stays set while the others read 0 names the bus that holds the block.
+#. If more than one bit stays set, write 0 to CTRL, wait a while and read
+   COL_OPEN again. The healthy buses close their tags meanwhile, and the bits
+   still set are those of the silent bus and of any bus that lost the
+   end-of-event word of the newest tag.
+#. Read COL_DISABLE, set every bit that stays set and write the value back, so
+   that buses already out of service stay out.
+#. The buses then close their tags, the readouts and frees finish, tags are
+   released and triggers are accepted again, once CTRL.ENABLE is set again if
+   step 3 cleared it.
+
+COL_OPEN does not show the tag, so a bus that lost the end-of-event word of
+the newest tag cannot be told from the silent bus. Its sender is healthy, and
+the bus closes that tag on the sender's first word for a later tag. Such a bus
+is disabled with the silent one, or left in service to wait for its sender
+once triggers are accepted again. Disabling it loses its hits until its bit is
+cleared.
+
+From then on the frames carry no hit of a disabled bus, and their header mask
+shows its bit 0, in accepts as in region-of-interest frames. Events whose
+readout starts after the disable lose the bus's hits, including those that it
+stored before. A header bit of 1 means that the bus was read out, not that its
+data is complete, and a disable sets no truncation mark. The frame of the
+readout that was waiting for the bus, and the frames of the other tags that
+were in use when the bit took effect, may therefore show the bus's bit set with
+part of its hits or none, and a clear truncation bit. The run control knows
+when it wrote the bit, and from CNT_FRAMES and the tags of the frames it can
+tell which frames belong to tags issued before then. It treats those frames as
+incomplete for that bus, whatever their header and trailer show. A truncation
+mark that the bus set before the disable stays and is correct, since the bus
+did drop a hit of that event.
+
+``CNT_WORD_DROP`` counts the words that a disabled bus still takes into its
+buffer, and their credits keep coming back, so a sender that recovers is never
+held back. A disabled bus whose sender keeps sending also keeps STATUS.IDLE
+low, and BIST then waits until the sender stops. The block gives no sign for
+one bus that its sender works again. ``CNT_WORD_DROP`` is shared by all buses,
+and COL_OPEN of a disabled bus shows only the closes that it still owes. The
+run control learns this from the matrix's own status.
+
+A bit is cleared (again by a read-modify-write) only while STATUS.IDLE is
+high, that is with CTRL.ENABLE low, every frame sent and every tag freed. No
+tag that the disable closed is then still in the pool, and the bus starts
+again with the next tag issued. A clear at any other time is safe for the
+block, but which of the bus's first events after it are complete is not
+specified (*Umbrine-RDO interface*, section Column bus disable). Clearing the
+bit of a sender that is still silent brings the stall back.
+
+A core reset clears COL_DISABLE. After ``rst_n`` the run control therefore
+writes COL_DISABLE again for every bus that is to stay out of service, and it
+does so before it sets CTRL.ENABLE, so that no tag is issued to a silent bus.
+A write while the stores initialize takes effect at once. ``presetn`` leaves
+COL_DISABLE as it is, and a ``presetn`` during a write leaves it with the old
+value or the whole new one.
 
 Supply and power
 ----------------

@@ -21,6 +21,13 @@ as a kit mux), the last change that the first routed runs called for. From
 there on an RTL change needs a reason from a report, a review or a failing
 test, and its commit message gives that reason.
 
+Release 1.2 adds the column bus disable (*Umbrine-RDO interface*, section
+Column bus disable) as an ECO of the routed database of release 1.1 (commit
+``5457dce``). The RTL of release 1.1 stays frozen at ``d93c921`` and rebuilds
+unchanged. The 1.2 change is kept as a patch, ``eco/rtl.patch``, which the
+build applies to a copy of the RTL in ``build/eco/rtl`` (``make eco-sources``),
+and the units below are given as that copy has them.
+
 Sizes
 -----
 
@@ -75,10 +82,12 @@ Unit interfaces
 
 Every signal between units is registered at its source. A signal that runs
 between the control column and a quad, or along the length of a quad, is
-registered again where it arrives, so no combinational path is longer than
-about half the die. Pulses are one cycle wide. A handshake named valid and
-ready moves a word at an edge where both are high, and valid, once high,
-stays high with stable data until the word moves.
+registered again where it arrives, so no path with logic on it is longer than
+about half the die. The crossing itself is then a wire with repeaters from one
+register to the next, and from the control column at the west end to the far
+quad it runs most of the die's width in one cycle. Pulses are one cycle wide. A
+handshake named valid and ready moves a word at an edge where both are high,
+and valid, once high, stays high with stable data until the word moves.
 
 Column port (``rdo_col_port``, one a bus)
     Registers the column word at the pin and forwards it (``word_*``) a cycle
@@ -107,6 +116,24 @@ Bank (``rdo_bank``, ``NUM_BANKS`` copies)
     ``issue_ptr``
         The trigger's issue counter. A tag ``t`` is outstanding for a lane
         whose open pointer is ``o`` when ``(t - o) mod 64 < issue_ptr - o``.
+    ``col_disable``
+        One bit a lane from COL_DISABLE in the register file, registered where
+        it enters the bank and given to the lane (``rdo_bank_lane``) as its
+        input ``disabled``. Like ``issue_ptr`` it crosses from the control
+        column to the bank in one cycle, as a register-to-register wire with
+        repeaters. On the die of 4,029 x 1,357 um that is about 3.5 to 3.9 mm
+        to the banks of the far quad. The timing of these paths comes from the
+        ECO's layout run (run and slack to come). While the bit is high the
+        lane's tag check finds no tag outstanding, so the lane drops every
+        word, and it closes the tags that it has not yet closed, one at a time,
+        with the hits stored so far (*Umbrine-RDO bank*, section A disabled
+        lane).
+    ``col_open``
+        One bit a lane, registered in the bank, from the lane's output
+        ``open_any``, which is high while the registered ``issue_ptr``
+        differs from the lane's open pointer. It goes back to the register
+        file in one cycle over the same distance, as ``free_retire`` goes to
+        the drain.
     ``close_*``
         One close a lane at a time, as a valid/ready handshake with the tag,
         the head cell and the hit count of the event (0 to 255). The lane
@@ -126,9 +153,10 @@ Bank (``rdo_bank``, ``NUM_BANKS`` copies)
         up to 8 such tags and frees them in order, two at a time.
     ``cmd_ro_*``
         Broadcast to every bank: read out tag ``t``. A lane whose bit of the
-        mask is set sends each record whose row lies in the window; every
-        other record is freed unread. The drain sends an accept with the mask
-        all ones and the window 0 to 255. One readout is outstanding at a time.
+        mask is set sends each record whose row lies in the window; every other
+        record is freed unread. The drain sends an accept with the mask all
+        ones, less the buses disabled when the readout starts, and the window 0
+        to 255. One readout is outstanding at a time.
     ``free_retire``
         A pulse when a lane has spliced the cells of a freed tag onto its free
         list, in the order of the free commands.
@@ -178,16 +206,20 @@ Trigger (``rdo_trigger``)
     are empty.
 
 Drain (``rdo_drain``)
-    The readout engine takes the pool's head (``pool_pop``), sends
-    ``cmd_ro_*`` to the banks and ``frame_start`` to the framer, waits for
-    ``frame_done``, and then releases the tag (``release_ro_*``) and counts
-    the frame. The free engine finds the first set bit of the reject map in
-    rotation order from the tag after the last one that it dispatched, clears
-    it (``reject_clear_*``), sends ``cmd_free_*`` and enters the tag in an
-    8-entry dispatch queue. Each lane retires the queue's entries in order,
+    The readout engine takes the pool's head (``pool_pop``), sends ``cmd_ro_*``
+    to the banks and ``frame_start`` to the framer, waits for ``frame_done``,
+    and then releases the tag (``release_ro_*``) and counts the frame. When it
+    takes the pool's head it clears the bits of ``col_disable`` from the
+    request's mask (all ones for an accept), and it uses the result both as
+    ``cmd_ro_mask`` and as the frame's mask, so a readout keeps the buses that
+    it took at its start. The free engine finds the first set bit of the reject
+    map in rotation order from the tag after the last one that it dispatched,
+    clears it (``reject_clear_*``), sends ``cmd_free_*`` and enters the tag in
+    an 8-entry dispatch queue. Each lane retires the queue's entries in order,
     and the head entry is released (``release_free_*``) once every lane has
     retired it. A free is dispatched only while the queue has room, at most one
-    a cycle. ``idle`` is high when the queue is empty and no readout runs.
+    every other cycle. ``idle`` is high when the queue is empty and no readout
+    runs.
 
 Merge (``rdo_merge``, four quad merges and the root)
     A 4:1 merge of 29-bit words with a registered valid/ready skid buffer on
@@ -195,10 +227,12 @@ Merge (``rdo_merge``, four quad merges and the root)
 
 Framer (``rdo_framer``)
     On ``frame_start`` it sends the header, then every hit word that the root
-    merge delivers, and counts tokens. After the 16th token it sends the
-    trailer, with the truncation bit from the lost map and the number of hit
-    words, and pulses ``frame_done`` once the trailer has entered the output
-    register slice. The ``ro_*`` ports come from a two-entry register slice.
+    merge delivers, and counts tokens. The header's mask is the drain's
+    ``frame_mask`` for both types of readout (in release 1.1 an accept always
+    showed 16'hFFFF). After the 16th token it sends the trailer, with the
+    truncation bit from the lost map and the number of hit words, and pulses
+    ``frame_done`` once the trailer has entered the output register slice. The
+    ``ro_*`` ports come from a two-entry register slice.
 
 APB slave (``rdo_apb``) and register file (``rdo_regs``)
     The crossing is a four-phase handshake. The slave raises ``xfer_req``
@@ -212,6 +246,16 @@ APB slave (``rdo_apb``) and register file (``rdo_regs``)
     its view of the core reset is asserted, an access phase completes in its
     first cycle with ``apb_pslverr``, and a pending request is dropped and its
     access completed the same way.
+
+    The register file holds COL_DISABLE, loaded from bits 15..0 of
+    ``xfer_wdata`` (the only bits of a write that it uses) and cleared by the
+    core reset alone, and drives it as ``col_disable`` to the drain and the
+    banks. It registers the banks' ``col_open`` where it arrives and returns
+    that register as COL_OPEN. Because ``xfer_addr``, ``xfer_write`` and
+    ``xfer_wdata`` have no reset and hold while ``xfer_req`` is up, a
+    ``presetn`` during a write of COL_DISABLE cannot change them. The write
+    takes effect with all 16 bits if the register file has synchronized the
+    request, and is lost otherwise.
 
 BIST (``rdo_bist``)
     A March C- engine: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
@@ -254,8 +298,8 @@ protocol     lost end-of-event words, skipped, closed and unknown tags, and a
              truncation mark from every bus for every tag
 backpressure ``ro_ready`` held low through requests of every type, with the
              pool full
-refuse       refusals while disabled, with all 64 tags in use, during BIST,
-             and requests in the cycle of their trigger
+refuse       refusals with CTRL.ENABLE low, with all 64 tags in use and during
+             BIST, and requests in the cycle of their trigger
 apb          every register, error responses and counter clearing
 bist         BIST passing and refused while busy, and a trigger in every
              cycle across its end. Two more runs make macros fail
@@ -330,5 +374,64 @@ whatever the rest of the block does.
        free, so no test of the specified behaviour can fail on it, and no
        proof applies because the outputs do differ. In a cycle-by-cycle
        comparison of the outputs the twelve runs showed no difference, and
-       run ``refuse`` with seed 22 sent the hit words of bus 12 in another
-       order.
+       a further run of ``refuse`` with seed 22 sent the hit words of bus 12
+       in another order among those of the other buses.
+
+Release 1.2 runs
+~~~~~~~~~~~~~~~~
+
+The runs of release 1.2 use the patched copy of the RTL, with the testbench and
+reference model as ``eco/tb.patch`` brings them to it (``make eco-bench``, and
+``make eco-bench8`` for the 8-bank build). The twelve runs above are repeated
+there and must pass. The 8-bank bench keeps the expectations of its build, so
+its workload run asks for half the sustained ingest (4,000 hits per 1,000
+cycles), and the 8,000 of the specification's limits holds for the 16-bank
+build only. Coverage and the mutant check on the patched copy are held to the
+same limits as release 1.1 (26 of 30 mutants and 14 of 20 in control logic).
+
+Further runs check the column bus disable against the reference model, one for
+each purpose below. Their names go into the Run column once the testbench has
+them. COL_OPEN is checked in quiet states only, and a clear in mid-traffic is
+checked for the block's safety, not for the contents of the bus's first events
+(*Umbrine-RDO interface*, section Column bus disable).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Checks
+   * -
+     - a bus that stops inside an event stalls the block as in *Umbrine-RDO
+       interface*, section Column bus disable. COL_OPEN names the bus, a
+       write of COL_DISABLE takes it out, and triggers, readouts and frees
+       go on again. The frame of the waiting readout and those of the tags
+       in use at the disable are checked as the interface gives them. The
+       stall also comes with a second bus that lost the end-of-event word of
+       the newest tag, and a clear of a bus that is still silent brings it
+       back
+   * -
+     - a disabled bus that keeps sending: every word that it sends with a
+       credit dropped and counted in ``CNT_WORD_DROP``, its credits
+       returned, no hit of it in any frame, header masks of accepts and
+       region-of-interest requests, and all 16 buses disabled
+   * -
+     - a bit set and cleared against words, stores, skips, closes, walks and
+       readout starts, as in *Umbrine-RDO interface*, section Outcome of
+       requests that meet, a bus that rejoins after a clear with STATUS.IDLE
+       high, and clears in mid-traffic
+   * -
+     - BIST with a bus disabled, held off by a sender that keeps sending,
+       and 9 words sent on a disabled bus during BIST (8 in
+       ``CNT_WORD_DROP`` after it, 1 in ``CNT_WORD_NO_CREDIT``). Both resets
+       with bits set, writes of COL_DISABLE during the initialization after
+       ``rst_n``, ``presetn`` in every ``pclk`` cycle of a write of
+       COL_DISABLE, and ID, COL_DISABLE and COL_OPEN over APB
+   * -
+     - one bus of a two-bus bank disabled in the 8-bank build
+   * -
+     - the workload with one bus disabled in the 16-bank build: at least
+       7,500 hits stored per 1,000 cycles on the other fifteen buses, printed
+       as ``one_disabled_hits_per_kcycle`` and held as a goal by the sign-off
+       of release 1.2. The 8-bank build with one bus disabled has no
+       throughput target
