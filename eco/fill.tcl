@@ -11,7 +11,7 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
-# The 1.1 cells that kept their master, by name; only the others can stand where a filler was
+# The 1.1 cells that kept their master and place, by name; only the others can stand where a filler was
 set start_cells [dict create]
 set stream [open $::env(RESULTS_DIR)/5_2_eco_start_cells.txt]
 while {[gets $stream line] >= 0} {
@@ -22,7 +22,7 @@ close $stream
 set rows [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
         continue
     }
     lassign [$inst getLocation] x y

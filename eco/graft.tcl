@@ -18,10 +18,12 @@ source $::env(ECO_GRAFT)
 # Registers of 1.1 by their RTL names
 set registers [dict create]
 set start_cells [dict create]
+set start_places [dict create]
 set stream [open $::env(RESULTS_DIR)/5_2_eco_start_cells.txt w]
 foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [[$inst getMaster] getName]
-    puts $stream [list [$inst getName] [[$inst getMaster] getName]]
+    dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    puts $stream [list [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]]
     if {[regexp {^(.*)\$_[A-Z0-9_]+_$} [$inst getName] -> base]} {
         dict set registers [string map {\\ {}} $base] $inst
     }
@@ -330,7 +332,7 @@ foreach graft [concat [list [regs_spec] [apb_spec] [drain_spec] [framer_spec]] \
         incr graft_count
     }
 }
-puts "eco: $graft_count graft cells and [expr {[llength $new_cells] - $graft_count}] input buffers created"
+puts "eco: $graft_count graft cells, and [expr {[llength $new_cells] - $graft_count}] input buffers and inverters, created"
 
 # New nets in place of the 1.1 ones at register inputs and gate enables
 set touched [dict create]
@@ -702,46 +704,32 @@ if {[check_antennas]} {
 write_db $::env(RESULTS_DIR)/5_2_eco_graft.odb
 
 # Repair on extracted wires, as the routed block's ECO does, with every 1.1 cell held in place
-# The clock tree stays as in 1.1, so no SRAM clock gets pad buffers here, and the repair moves, removes and
-# rebuilds no cell of 1.1 and leaves the tree alone. It may size a 1.1 cell where the larger cell fits in its
-# place among the other 1.1 cells; any other new size is taken back before each placement.
+# The clock tree stays as in 1.1, so no SRAM clock gets pad buffers here, and the repair removes and rebuilds
+# no cell of 1.1, moves none for shorter wires, and leaves the tree alone. It may size a 1.1 cell; such a cell
+# stays where it stands if it fits and is otherwise moved to the nearest free place by the placement that follows,
+# while every other 1.1 cell is locked. The cells so moved are listed in the report and in [frozen].
 set ::env(ECO_CLOCK_WINDOW) 1000
 rename repair_timing eco_repair_timing
 proc repair_timing {args} {
     eco_repair_timing {*}$args -skip_cell_moves -skip_last_gasp -skip_buffer_removal -skip_remap
 }
 
-proc fit_resized_cells {} {
-    set rows [dict create]
-    set resized {}
+proc lock_unsized_cells {} {
+    set locked {}
     foreach inst [$::block getInsts] {
-        lassign [$inst getLocation] x y
-        dict lappend rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
         set name [$inst getName]
-        if {[dict exists $::start_cells $name] && [dict get $::start_cells $name] ne [[$inst getMaster] getName]} {
-            lappend resized $inst
+        if {[dict exists $::start_cells $name] && [dict get $::start_cells $name] eq [[$inst getMaster] getName] &&
+                [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+            lappend locked [list $inst [$inst getPlacementStatus]]
+            $inst setPlacementStatus LOCKED
         }
     }
-    set reverted 0
-    foreach inst $resized {
-        lassign [$inst getLocation] x y
-        set x1 [expr {$x + [[$inst getMaster] getWidth]}]
-        foreach box [dict get $rows $y] {
-            lassign $box bx0 bx1 other
-            if {$other ne $inst && [dict exists $::start_cells [$other getName]] && $bx0 < $x1 && $bx1 > $x} {
-                $inst swapMaster [$::db findMaster [dict get $::start_cells [$inst getName]]]
-                incr reverted
-                break
-            }
-        }
-    }
-    puts "eco: [llength $resized] cells of 1.1 resized, $reverted of them taken back for want of room"
+    return $locked
 }
 
 rename detailed_placement eco_detailed_placement
 proc detailed_placement {args} {
-    fit_resized_cells
-    set locked [lock_start_cells]
+    set locked [lock_unsized_cells]
     eco_detailed_placement {*}$args
     unlock $locked
 }
@@ -750,5 +738,18 @@ rename detailed_placement {}
 rename eco_detailed_placement detailed_placement
 rename repair_timing {}
 rename eco_repair_timing repair_timing
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_places $name] && [lrange [dict get $start_places $name] 0 1] ne [$inst getLocation]} {
+        lappend moved [list $name [dict get $start_cells $name] [[$inst getMaster] getName] \
+            {*}[lrange [dict get $start_places $name] 0 1] {*}[$inst getLocation]]
+    }
+}
+set stream [open $::env(REPORTS_DIR)/eco_moved_cells.txt w]
+puts $stream "# 1.1 cell, 1.1 size, new size, 1.1 place, new place (dbu)"
+puts $stream [join $moved \n]
+close $stream
+puts "eco: [llength $moved] cells of 1.1 sized up by the repair and moved to fit"
 write_db $::env(RESULTS_DIR)/5_2_eco.odb
 

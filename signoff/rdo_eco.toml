@@ -32,4 +32,44 @@ min = 7500
 [frozen]
 start = "build/rdo/orfs/results/ihp-sg13g2/rdo/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.2 is a functional ECO on release 1.1's routed database"
+except = [
+    # the new flip-flops, on leaves of their registers' clock trees
+    "g_bank[*].u_bank.disable_q$_DFF_PN0_",
+    "g_bank[*].u_bank.col_open$_DFF_PN0_",
+    "u_regs.col_disable[*]$_DFFE_PN0P_",
+    "u_regs.col_open_q[*]$_DFF_PN0_",
+    # the write data flip-flops 15 to 1 of the APB slave, which release 1.1 had dropped as unused
+    "u_apb.xfer_wdata[1]$_DFF_P_",
+    "u_apb.xfer_wdata[2]$_DFF_P_",
+    "u_apb.xfer_wdata[3]$_DFF_P_",
+    "u_apb.xfer_wdata[4]$_DFF_P_",
+    "u_apb.xfer_wdata[5]$_DFF_P_",
+    "u_apb.xfer_wdata[6]$_DFF_P_",
+    "u_apb.xfer_wdata[7]$_DFF_P_",
+    "u_apb.xfer_wdata[8]$_DFF_P_",
+    "u_apb.xfer_wdata[9]$_DFF_P_",
+    "u_apb.xfer_wdata[10]$_DFF_P_",
+    "u_apb.xfer_wdata[11]$_DFF_P_",
+    "u_apb.xfer_wdata[12]$_DFF_P_",
+    "u_apb.xfer_wdata[13]$_DFF_P_",
+    "u_apb.xfer_wdata[14]$_DFF_P_",
+    "u_apb.xfer_wdata[15]$_DFF_P_",
+    # cells of 1.1 that the timing repair sized up and the placement moved to fit (eco_moved_cells.txt of the run)
+    "u_framer._0417_",  # sg13g2_inv_1 to sg13g2_inv_2
+    "u_framer._0707_",  # sg13g2_inv_1 to sg13g2_inv_2
+    "g_bank[11].u_bank.g_lane[0].u_lane.open_ptr[3]$_DFFE_PN0P_",  # sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+    "g_bank[2].u_bank.g_lane[0].u_lane.credit_return$_DFF_PN0_",  # sized up in one round and back in a later one
+    "u_framer.mask[10]$_DFF_PN0_",  # sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+    "u_framer.mask[9]$_DFF_PN0_",  # sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+    "fanout40877",  # sg13g2_buf_1 to sg13g2_buf_2
+    "fanout42588",  # sized up in one round and back in a later one
+    "fanout43784",  # sg13g2_buf_1 to sg13g2_buf_2
+    "load_slew49587",  # sg13g2_buf_1 to sg13g2_buf_2
+    "load_slew49690",  # sg13g2_buf_1 to sg13g2_buf_2
+    "load_slew49957",  # sg13g2_buf_1 to sg13g2_buf_2
+    "load_slew50260",  # sg13g2_buf_1 to sg13g2_buf_2
+    "load_slew50307",  # sg13g2_buf_1 to sg13g2_buf_2
+    "rebuffer51501",  # sg13g2_inv_1 to sg13g2_inv_2
+    "rebuffer53320",  # sg13g2_buf_1 to sg13g2_buf_2
+]
+reason = "release 1.2 is a functional ECO on release 1.1's routed database: it adds 79 flip-flops to the clock tree, and moves 1.1 cells only where the timing repair sized them up and they no longer fitted"
