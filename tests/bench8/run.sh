@@ -4,13 +4,17 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-out=build/bench8
+
+# sources and output folder, by default those of the release in the repository
+rtl_dir=${BENCH8_RTL:-rtl}
+tb_dir=${BENCH8_TB:-tb}
+out=${BENCH8_OUT:-build/bench8}
 mkdir -p "$out"
 
 # the bench with the parameter set on the design instance
-sed 's/^\( *\)rdo_top dut (/\1rdo_top #(.NUM_BANKS(8)) dut (/' tb/rdo_tb.sv > "$out/rdo_tb.sv"
+sed 's/^\( *\)rdo_top dut (/\1rdo_top #(.NUM_BANKS(8)) dut (/' "$tb_dir/rdo_tb.sv" > "$out/rdo_tb.sv"
 if ! grep -q 'rdo_top #(.NUM_BANKS(8)) dut (' "$out/rdo_tb.sv"; then
-    echo "bench8: the design instance was not found in tb/rdo_tb.sv"
+    echo "bench8: the design instance was not found in $tb_dir/rdo_tb.sv"
     exit 1
 fi
 
@@ -30,21 +34,21 @@ module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
 endmodule
 CELL
 
-# design files in the order that design.json gives
+# design files in the order that design.json gives, taken from the RTL folder
 rtl=$(python3 -c '
-import glob, json
+import glob, json, sys
 design = json.load(open("design.json"))
 for pattern in design["files"]:
-    for name in sorted(glob.glob(pattern)):
+    for name in sorted(glob.glob(sys.argv[1] + pattern[len("rtl"):])):
         print(name)
-')
+' "$rtl_dir")
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
     --top-module rdo_tb -Mdir "$out/obj" \
     "$out/sg13g2_slgcp_1.v" "$out/sg13g2_mux2_1.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-    $rtl tb/rdo_model.sv "$out/rdo_tb.sv" > "$out/build.log" 2>&1 || {
+    "$tb_dir/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$tb_dir/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
+    $rtl "$tb_dir/rdo_model.sv" "$out/rdo_tb.sv" > "$out/build.log" 2>&1 || {
     grep -A4 '%Error' "$out/build.log" | head -40
     echo "bench8: build failed, see $out/build.log"
     exit 1
@@ -65,6 +69,19 @@ runs=(
     "+test=bist +bist_fault=17 +seed=13"
     "+test=reset +seed=11"
 )
+
+# the column bus disable, where the bench has it; in the sustained run bus 7 is off and bus 6 of the
+# same bank keeps its rate
+if grep -q '"disable_sustained"' "$out/rdo_tb.sv"; then
+    runs+=(
+        "+test=silent +seed=21"
+        "+test=disable_traffic +seed=22"
+        "+test=disable_reset +seed=23"
+        "+test=disable_all +seed=24"
+        "+test=disable_bist +seed=25"
+        "+test=disable_sustained +seed=26"
+    )
+fi
 passed=0
 failed=0
 for run in "${runs[@]}"; do
