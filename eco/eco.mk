@@ -64,3 +64,5 @@ eco-model:
 
 eco-model-bad:
 	$(MAKE) -C model model-eco-bad
+
+include eco/checks.mk

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's function checks beside the full-size flow to GDS and its layout checks
+# Landing checks: sign-off's function checks of releases 1.1 and 1.2 beside the full-size flow to GDS and its
+# layout checks
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -45,14 +46,29 @@ signoff_step() {
     [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log/$name.verdict"
 }
 
-# The function checks use six cores and the flow eight; they run side by side.
+# The patched copy of release 1.2, read by its function checks
+step eco_sources make eco-sources
+
+# The function checks of both releases run beside the flow's eight cores in two lanes, sign-off's runs and
+# the 8-bank benches. Each 8-bank build takes four cores at first, then compiles one large file on one core,
+# which for the patched copy lasts about as long as its sign-off run on three cores. So that run goes first
+# on three cores, and release 1.1's run follows on six once only that one core is in use.
 (
+    passed=0 failed=0 failures=""
+    step eco_function signoff_step eco_function signoff/rdo_eco.toml --only lock,design,bench,mutants,coverage -j 3 \
+        --out build/signoff/rdo_eco.function
     step function signoff_step function signoff/rdo.toml --only lock,design,bench,mutants,coverage -j 6 \
         --out build/signoff/rdo.function
-    step bench8 bash tests/bench8/run.sh
     echo "$passed $failed$failures" > "$log/function.summary"
 ) &
 function_job=$!
+(
+    passed=0 failed=0 failures=""
+    step bench8 bash tests/bench8/run.sh
+    step eco_bench8 make eco-bench8
+    echo "$passed $failed$failures" > "$log/bench8.summary"
+) &
+bench8_job=$!
 
 # The block from synthesis to GDS, then sign-off's layout, netlist and timing checks on it
 final=build/rdo/orfs/results/ihp-sg13g2/rdo/base/6_final.v
@@ -71,11 +87,13 @@ step power_report_cases make power-report-cases
 step pin_and_correlation_cases bash -c 'make abstract-pins-bad && make correlation-bad'
 own_step xcheck make xcheck
 
-wait "$function_job"
-read -r function_passed function_failed function_failures < "$log/function.summary"
-passed=$((passed + function_passed))
-failed=$((failed + function_failed))
-failures="$failures ${function_failures:-}"
+wait "$function_job" "$bench8_job"
+for lane in function bench8; do
+    read -r lane_passed lane_failed lane_failures < "$log/$lane.summary"
+    passed=$((passed + lane_passed))
+    failed=$((failed + lane_failed))
+    failures="$failures ${lane_failures:-}"
+done
 
 [ "$failed" -eq 0 ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"
