@@ -66,3 +66,27 @@ eco-model-bad:
 	$(MAKE) -C model model-eco-bad
 
 include eco/checks.mk
+
+# Views of the ECO's database for the chip, their readback, its abstract's pins against release 1.0's, and the pin
+# order tables written from its DEF, which must equal the committed ones but for their first line
+ECO_VIEWS_VARS = BUILD=$(ECO) RESULTS=$(ECO_RESULTS)
+
+.PHONY: eco-views eco-views-check eco-abstract-pins eco-pin-orders
+
+eco-views:
+	$(MAKE) --no-print-directory views $(ECO_VIEWS_VARS)
+
+eco-views-check:
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS_VARS)
+
+eco-abstract-pins:
+	$(MAKE) --no-print-directory abstract-pins $(ECO_VIEWS_VARS)
+
+eco-pin-orders:
+	rm -rf $(ECO)/pins && mkdir -p $(ECO)/pins
+	python3 scripts/pin_orders.py --def $(ECO_RESULTS)/6_final.def --interface doc/interface.rst --out $(ECO)/pins
+	@for table in doc/pins/*.rst; do \
+	    name=$$(basename $$table); tail -n +2 $$table > $(ECO)/pins/$$name.committed; \
+	    tail -n +2 $(ECO)/pins/$$name | cmp -s - $(ECO)/pins/$$name.committed || \
+	        { echo "eco-pin-orders: $$name differs from the committed table"; exit 1; }; \
+	done; echo "eco-pin-orders: every pin table of the ECO's DEF equals the committed one but for its first line"

@@ -392,6 +392,11 @@ proc fanout_side {inst scope} {
             if {[$iterm isOutputSignal] || [dict exists $seen [$next getName]]} {
                 continue
             }
+            # The stitch took some scan links from functional inverters: a scan input is never the unit's
+            if {[[$iterm getMTerm] getName] in {SCD SCE}} {
+                incr outside
+                continue
+            }
             dict set seen [$next getName] 1
             lappend queue $next
         }
@@ -538,8 +543,8 @@ check_placement -verbose
 
 # Scan chains
 #
-# The 15 write data flip-flops join chain 0 among its pclk flip-flops, and chain 0 hands its last 11 flip-flops
-# to chains in three blocks, so that every chain ends at 1459 flip-flops with the 64 new clk flip-flops.
+# The 15 write data flip-flops join chain 0 among its pclk flip-flops, and chain 0 hands 11 clk flip-flops to
+# other chains in three blocks, so that every chain ends at 1459 flip-flops with the 64 new clk flip-flops.
 set chains [dict create]
 set stream [open $::env(ECO_CHAINS_IN)]
 while {[gets $stream line] >= 0} {
@@ -594,39 +599,22 @@ proc quota {chain} {
     return [expr {$::target - [llength [dict get $::chains $chain]]}]
 }
 
-# Chain 0's tail leaves in blocks of 5, 5 and 1
+# Chain 0 hands the 11 flip-flops before its last one to other chains in blocks of 5, 5 and 1; its last
+# flip-flop, which has a reset, stays at its end, so scan_out[0] is known after reset as in 1.1.
 set pclk_count [llength [lsearch -all -index 1 $scan_cells pclk]]
 set surplus [expr {-[quota 0] + $pclk_count}]
 set zero [dict get $chains 0]
-set tail [lrange $zero end-[expr {$surplus - 1}] end]
-set last [$block findInst [lindex [lindex $tail end] 0]]
+set tail [lrange $zero end-$surplus end-1]
+set end_flop [$block findInst [lindex [lindex $zero end] 0]]
 set first [$block findInst [lindex [lindex $tail 0] 0]]
 set cut_net [scan_net $first]
-set net [[$block findBTerm scan_out\[0\]] getNet]
-set input [$block findBTerm scan_out\[0\]]
-while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq ""} {
-        error "eco: scan_out\[0\] has no driver chain"
-    }
-    if {[$driver getInst] eq $last} {
-        break
-    }
-    set input [[$driver getInst] findITerm A]
-    set net [$input getNet]
-}
-set tail_out $net
-$input disconnect
-$input connect $cut_net
+set tail_out [scan_net $end_flop]
+[$end_flop findITerm SCD] disconnect
+[$end_flop findITerm SCD] connect $cut_net
 [$first findITerm SCD] disconnect
 dict set touched [$cut_net getName] 1
 dict set touched [$tail_out getName] 1
-dict set chains 0 [lrange $zero 0 end-$surplus]
+dict set chains 0 [concat [lrange $zero 0 end-[expr {$surplus + 1}]] [lrange $zero end end]]
 set blocks {}
 set position 0
 while {$position < $surplus} {
@@ -648,7 +636,7 @@ foreach block_entry $blocks {
     set allowed [lmap chain [dict keys $chains] {expr {[quota $chain] >= [llength $members] && $chain != 0 ? $chain : [continue]}}]
     lassign [nearest_member $point $allowed clk] chain index
     insert_before $chain $index $first_iterm $out_net $members
-    puts "eco: [llength $members] flip-flops from the end of chain 0 into chain $chain before position $index"
+    puts "eco: [llength $members] flip-flops from chain 0 into chain $chain before position $index"
 }
 
 # New flip-flops
@@ -667,7 +655,7 @@ puts $stream "# chain position instance clock"
 dict for {chain members} $chains {
     set position 0
     foreach member $members {
-        puts $stream "$chain $position [lindex $member 0] [lindex $member 1]"
+        puts $stream "$chain $position [string map {\\ {}} [lindex $member 0]] [lindex $member 1]"
         incr position
     }
     puts "eco: chain $chain, [llength $members] flip-flops"

@@ -55,21 +55,15 @@ except = [
     "u_apb.xfer_wdata[14]$_DFF_P_",
     "u_apb.xfer_wdata[15]$_DFF_P_",
     # cells of 1.1 that the timing repair sized up and the placement moved to fit (eco_moved_cells.txt of the run)
-    "u_framer._0417_",  # sg13g2_inv_1 to sg13g2_inv_2
+    "g_bank[5].u_bank._2707_",  # sized up in one round and back in a later one
     "u_framer._0707_",  # sg13g2_inv_1 to sg13g2_inv_2
     "g_bank[11].u_bank.g_lane[0].u_lane.open_ptr[3]$_DFFE_PN0P_",  # sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
-    "g_bank[2].u_bank.g_lane[0].u_lane.credit_return$_DFF_PN0_",  # sized up in one round and back in a later one
     "u_framer.mask[10]$_DFF_PN0_",  # sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
-    "u_framer.mask[9]$_DFF_PN0_",  # sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
-    "fanout40877",  # sg13g2_buf_1 to sg13g2_buf_2
-    "fanout42588",  # sized up in one round and back in a later one
-    "fanout43784",  # sg13g2_buf_1 to sg13g2_buf_2
     "load_slew49587",  # sg13g2_buf_1 to sg13g2_buf_2
     "load_slew49690",  # sg13g2_buf_1 to sg13g2_buf_2
     "load_slew49957",  # sg13g2_buf_1 to sg13g2_buf_2
     "load_slew50260",  # sg13g2_buf_1 to sg13g2_buf_2
     "load_slew50307",  # sg13g2_buf_1 to sg13g2_buf_2
-    "rebuffer51501",  # sg13g2_inv_1 to sg13g2_inv_2
     "rebuffer53320",  # sg13g2_buf_1 to sg13g2_buf_2
 ]
 reason = "release 1.2 is a functional ECO on release 1.1's routed database: it adds 79 flip-flops to the clock tree, and moves 1.1 cells only where the timing repair sized them up and they no longer fitted"
