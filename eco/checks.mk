@@ -5,7 +5,7 @@ ECO_DFT ?= $(ECO)/dft
 ECO_NETLIST = $(ECO_RESULTS)/6_final.v
 ECO_RTL_FILES = "$$(ls $(ECO)/rtl/*.v | sort | tr '\n' ' ')"
 
-.PHONY: eco-clock-final eco-em eco-power-report eco-scan-shift eco-xcheck eco-xcheck-final eco-equivalence eco-bist-final
+.PHONY: eco-clock-final eco-em eco-power-report eco-scan-shift eco-xcheck eco-xcheck-final eco-equivalence eco-bist-final eco-xcheck-bad
 
 # Clock tree with the ECO sign-off run's parasitics
 eco-clock-final:
@@ -42,3 +42,18 @@ eco-equivalence: eco-sources
 eco-bist-final: eco-sources
 	$(BIST_BENCH) --design eco/design.json --config signoff/rdo_eco.toml --netlist $(ECO_NETLIST) \
 	    --work $(ECO_DFT)/bist_final
+
+# With COL_DISABLE left out of the core reset, the X check of the patched copy must report it unknown
+eco-xcheck-bad: eco-sources
+	rm -rf $(ECO_DFT)/xcheck_bad && mkdir -p $(ECO_DFT)/xcheck_bad/rtl
+	cp $(ECO)/rtl/*.v $(ECO_DFT)/xcheck_bad/rtl/
+	sed -i '/^ *col_disable <= 16.d0;$$/d' $(ECO_DFT)/xcheck_bad/rtl/rdo_regs.v
+	@if grep -q "col_disable <= 16'd0" $(ECO_DFT)/xcheck_bad/rtl/rdo_regs.v; then \
+	    echo 'eco-xcheck-bad: the reset of COL_DISABLE was not removed'; exit 1; fi
+	@$(MAKE) --no-print-directory xcheck XCHECK_WORK=$(ECO_DFT)/xcheck_bad/work \
+	    XCHECK_RTL="$$(ls $(ECO_DFT)/xcheck_bad/rtl/*.v | sort | tr '\n' ' ')" XCHECK_SIM='$(XCHECK_SIM) +release_1_2' \
+	    > $(ECO_DFT)/xcheck_bad/run.log 2>&1 && \
+	    { echo 'eco-xcheck-bad: the X check passed with COL_DISABLE out of reset'; exit 1; } || true
+	@grep -q 'ERROR.*COL_DISABLE reads' $(ECO_DFT)/xcheck_bad/work/xcheck.log && \
+	    echo 'eco-xcheck-bad: COL_DISABLE unknown without its reset' || \
+	    { echo 'eco-xcheck-bad: no error on COL_DISABLE'; exit 1; }
