@@ -314,8 +314,26 @@ stores and closes nothing on a word, that closes are in order and never
 overwrite a pending close, that no forced close falls in the cycle of a take's
 link read, that a close carries as many hits as the lane stored for its tag,
 and the port and chain assertions of ``bank_pipeline.m``. Its liveness
-property is that every tag can be closed and freed. ``make model`` runs it
-(sizes, states, time and outcome to come).
+property is that every tag can be closed and freed. ``make eco-model`` runs it
+with liveness at one cell, a cap of one hit and two tags (74,472 states, 22 s),
+and for safety alone at two cells and a cap of two (1,714,926 states, 128 s),
+in 2 min 40 s with no error. ``make eco-model-bad`` runs four broken lanes
+(a forced close over a busy close register, a disabled lane that stores, a
+forced close during a take's link read, and the lane of release 1.1 behind a
+silent bus), and each fails on its own property. ``make model`` runs the
+models of release 1.1 as before.
+
+The model found one case that the text had missed. A sender that lags a whole
+rotation of 64 tags behind the triggers while its bus is disabled can, after
+the clear, send a word for a tag that has since been freed and issued again,
+and the lane takes it as a hit of the new event. The passing model holds back
+such a trigger. The integration notes' rule that a bit is cleared only while
+the bus's sender is at an event boundary, holding no word of an earlier event,
+rules the case out. STATUS.IDLE alone does not, since it sees only the input
+buffer and the credits. The run ``disable_lag`` shows the outcome: the word is
+stored as a hit of the new event and read out in its frame. At the safety sizes a forced close carries at most one hit, so the
+forced close of an event of two or more cells was not reached, and liveness
+is proved at one cell only.
 
 Left out of the models:
 

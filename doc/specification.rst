@@ -122,8 +122,9 @@ Bank (``rdo_bank``, ``NUM_BANKS`` copies)
         input ``disabled``. Like ``issue_ptr`` it crosses from the control
         column to the bank in one cycle, as a register-to-register wire with
         repeaters. On the die of 4,029 x 1,357 um that is about 3.5 to 3.9 mm
-        to the banks of the far quad. The timing of these paths comes from the
-        ECO's layout run (run and slack to come). While the bit is high the
+        to the banks of the far quad. In the ECO's layout these paths have
+        about 2.1 ns of setup slack at the slow corner, on sign-off's
+        parasitics (``runs/release_1_2.rst``). While the bit is high the
         lane's tag check finds no tag outstanding, so the lane drops every
         word, and it closes the tags that it has not yet closed, one at a time,
         with the hits stored so far (*Umbrine-RDO bank*, section A disabled

@@ -55,7 +55,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=roi,disable_all +seed=2",
+      "+test=roi,disable_all,disable_lag +seed=2",
       "+test=credits,disable_sustained +seed=3",
       "+test=full +seed=4",
       "+test=protocol,disable_traffic +seed=5",
