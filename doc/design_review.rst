@@ -27,7 +27,7 @@ A row is marked "passes" when its bench run or model check passes on the
 RTL as committed (all twelve bench runs, the 8-bank bench and ``make model``
 pass). A layout row is marked "passes" with the run that showed it. Rows R33
 onward are judged on the patched RTL of release 1.2, with the bench runs of
-``make eco-bench`` and ``make eco-bench8``.
+``make eco-bench`` and ``make eco-bench8``. A row whose fix is a change of text alone is marked done.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +354,7 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        of tags issued before the disable as incomplete for that bus, and
        clears a bit only while STATUS.IDLE is high.
      - test=silent, test=disable_traffic
-     - open
+     - passes
    * - R34
      - The forced close joins the close protocol with no model check, and a
        forced close loaded while a take of the lane is in its link read had
@@ -365,8 +365,8 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        after the end-of-event close of the same take. The bank chapter says
        so, and ``bank_disable.m`` checks a lane whose disable can change at
        any edge.
-     - ``make model`` (run to come)
-     - open
+     - ``make eco-model``, test=disable_lag
+     - passes
    * - R35
      - A bit cleared while triggers come faster than one every two cycles
        rejoins at a tag that depends on the lane's backlog of forced closes,
@@ -378,7 +378,7 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        first events are complete is not specified. The mid-traffic clear is
        checked for safety only.
      - test=disable_traffic
-     - open
+     - passes
    * - R36
      - A ``presetn`` just after the request of a COL_DISABLE write was raised
        seemed able to load 0x0000 or a mix of bits, which would put the
@@ -390,7 +390,7 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        that it did not is lost. The ``presetn`` row and the APB section say
        so.
      - test=disable_reset
-     - open
+     - passes
    * - R37
      - Bus 3 loses the end-of-event word of the newest tag as the stall on
        bus 5 completes. COL_OPEN then reads bits 3 and 5, and the procedure
@@ -400,8 +400,8 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        read with CTRL.ENABLE low if more than one does. A bus that lost its
        newest end-of-event word is disabled too or waits for its sender.
        That COL_OPEN shows no tag is stated as a limitation.
-     - (run to come)
-     - open
+     - none
+     - open: no run has a second stuck bus
    * - R38
      - A disabled bus whose sender keeps sending never has an empty buffer
        with 8 credits home, so STATUS.IDLE stays low and every BIST_START
@@ -411,7 +411,7 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        interface and integration notes say that BIST waits until the sender
        stops.
      - test=disable_bist
-     - open
+     - passes
    * - R39
      - Nothing in the block shows that the sender of a disabled bus works
        again. ``CNT_WORD_DROP`` is shared by all buses, and COL_OPEN shows
@@ -420,7 +420,7 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
      - None. It is stated as a limitation, and the run control learns it from
        the matrix's own status.
      - *Umbrine-RDO integration notes*, Column bus out of service
-     - open
+     - limitation, stated
    * - R40
      - After ``rst_n``, setting CTRL.ENABLE before COL_DISABLE is written
        again leaves tags open on the silent bus and gives the frames of R33. A
@@ -432,7 +432,7 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        once and acts from the first cycle in which the bank runs, which the
        interface and the bank chapter define.
      - test=disable_reset
-     - open
+     - passes
    * - R41
      - A word for the open tag + 4 has closed two tags as skips when its bit
        is set. Whether it counts in ``CNT_WORD_SKIP``, ``CNT_WORD_DROP`` or
@@ -442,7 +442,7 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        once the disable drops it, in ``CNT_WORD_DROP`` as well. A word at the
        head when the bit arrives is handled under the old or the new setting.
      - test=disable_traffic
-     - open
+     - passes
    * - R42
      - The text said that every word of a disabled bus enters its buffer, but
        a word without a credit, such as a ninth word sent during BIST, is
@@ -451,7 +451,7 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
      - Text corrected. A word that comes with a credit enters the buffer, and
        one without is counted in ``CNT_WORD_NO_CREDIT``, disabled or not.
      - test=disable_bist
-     - open
+     - passes
    * - R43
      - COL_OPEN's two-cycle lag counted from the close register, so the delay
        from a closing word at the pins depends on the buffer, the close
@@ -461,7 +461,7 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        and no trigger for 16 cycles, bit k is 1 exactly when bus k has not
        closed some broadcast tag, and the bench reads it only then.
      - test=silent
-     - open
+     - passes
    * - R44
      - The release 1.2 runs had no names, the 8-bank bench seemed to repeat
        an 8,000-hit workload that its build cannot reach, one bus disabled
@@ -473,7 +473,7 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        build has no target. Coverage and mutants have the limits of release
        1.1. The names come with the testbench.
      - test=disable_sustained, ``make eco-bench8``
-     - open
+     - passes
    * - R45
      - ``col_disable`` was said to cross up to 4 mm in one cycle, against the
        rule that no path is longer than about half the die.
@@ -482,8 +482,9 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        column on the 4,029 x 1,357 um die. Like ``issue_ptr`` these are
        register-to-register wires with repeaters, and the half-die rule is
        about logic between registers.
-     - ECO layout run (run to come)
-     - open
+     - ``runs/release_1_2.rst`` (about 2.1 ns of setup slack on these
+       paths at the slow corner)
+     - passes
    * - R46
      - The scan budget still gave the plan's 12,600 flip-flops and 19.7 us,
        and did not say where the 15 new ``pclk`` flip-flops go.
@@ -492,8 +493,8 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        and 1,455) and of release 1.2 (23,344, every chain 1,459, 36.5 us).
        The write data flip-flops join chain 0 ahead of its lockup latch, and
        chain 0 hands 11 ``clk`` flip-flops to the others.
-     - ECO layout run (run to come)
-     - open
+     - ``make eco-scan-shift`` (16 chains of 1,459)
+     - passes
    * - R47
      - Mutant 16's verdict relies on a free at most every other cycle, which
        the drain section gave as one a cycle, and mutant 30's text read as a
@@ -503,7 +504,7 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        cycle, and a further run of ``refuse`` with seed 22 moved bus 12's
        words among those of other buses. Verdicts and figures stand.
      - *Umbrine-RDO specification*, Verification
-     - open
+     - done
    * - R48
      - "Disabled" meant both CTRL.ENABLE low and a bus in COL_DISABLE, "the
        bank runs" was not defined, and the request outcomes lacked "when the
@@ -513,7 +514,7 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        named where it is meant, the bank's running cycles are defined, and
        the request outcomes say when the readout starts.
      - *Umbrine-RDO interface*
-     - open
+     - done
 
 Cases that were worked and found sound include the four-cycle broadcast
 pipeline, the north-edge pin count (512 inputs and 23 outputs), 8 credits for

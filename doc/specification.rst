@@ -390,49 +390,62 @@ cycles), and the 8,000 of the specification's limits holds for the 16-bank
 build only. Coverage and the mutant check on the patched copy are held to the
 same limits as release 1.1 (26 of 30 mutants and 14 of 20 in control logic).
 
-Further runs check the column bus disable against the reference model, one for
-each purpose below. Their names go into the Run column once the testbench has
-them. COL_OPEN is checked in quiet states only, and a clear in mid-traffic is
-checked for the block's safety, not for the contents of the bus's first events
+Further tests check the column bus disable against the reference model. Sign-off
+allows twelve runs, so each follows a test of release 1.1 in the same run, from
+a double reset of its own. COL_OPEN is checked in quiet states, in the stall
+and while one bus holds a tag, and a clear is made with triggers stopped
 (*Umbrine-RDO interface*, section Column bus disable).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 22 78
 
    * - Run
      - Checks
-   * -
-     - a bus that stops inside an event stalls the block as in *Umbrine-RDO
-       interface*, section Column bus disable. COL_OPEN names the bus, a
-       write of COL_DISABLE takes it out, and triggers, readouts and frees
-       go on again. The frame of the waiting readout and those of the tags
-       in use at the disable are checked as the interface gives them. The
-       stall also comes with a second bus that lost the end-of-event word of
-       the newest tag, and a clear of a bus that is still silent brings it
-       back
-   * -
-     - a disabled bus that keeps sending: every word that it sends with a
-       credit dropped and counted in ``CNT_WORD_DROP``, its credits
-       returned, no hit of it in any frame, header masks of accepts and
-       region-of-interest requests, and all 16 buses disabled
-   * -
-     - a bit set and cleared against words, stores, skips, closes, walks and
-       readout starts, as in *Umbrine-RDO interface*, section Outcome of
-       requests that meet, a bus that rejoins after a clear with STATUS.IDLE
-       high, and clears in mid-traffic
-   * -
-     - BIST with a bus disabled, held off by a sender that keeps sending,
-       and 9 words sent on a disabled bus during BIST (8 in
-       ``CNT_WORD_DROP`` after it, 1 in ``CNT_WORD_NO_CREDIT``). Both resets
-       with bits set, writes of COL_DISABLE during the initialization after
-       ``rst_n``, ``presetn`` in every ``pclk`` cycle of a write of
-       COL_DISABLE, and ID, COL_DISABLE and COL_OPEN over APB
-   * -
-     - one bus of a two-bus bank disabled in the 8-bank build
-   * -
-     - the workload with one bus disabled in the 16-bank build: at least
-       7,500 hits stored per 1,000 cycles on the other fifteen buses, printed
-       as ``one_disabled_hits_per_kcycle`` and held as a goal by the sign-off
-       of release 1.2. The 8-bank build with one bus disabled has no
-       throughput target
+   * - ``refuse,silent``
+     - bus 5 stops inside the event of tag 17 while triggers and decisions
+       go on, and every trigger is refused within 64 more. COL_OPEN reads
+       only bus 5 on every read, a read-modify-write of COL_DISABLE takes
+       it out, and triggers, readouts and frees go on, with no hit of bus 5
+       in a frame and its header bit clear
+   * - ``roi,disable_all,disable_lag``
+     - all 16 buses disabled: every tag closes empty, triggers (one a cycle
+       in a burst, with every bus sending) go on being accepted, and each
+       readout is a frame with mask 0, no hit and a count of 0; the buses
+       then return with triggers stopped. Then a bus disabled through 140
+       triggers that sends, after the clear, a held-back word of a tag's
+       earlier use: it is stored in the new event (*Umbrine-RDO bank*,
+       section Model check)
+   * - ``credits,disable_sustained``
+     - the sustained workload with bus 7 disabled and its sender going on:
+       every word of it dropped and counted in ``CNT_WORD_DROP``, its
+       credits returned, and at least 7,500 hits stored per 1,000 cycles on
+       the other fifteen buses, printed as ``one_disabled_hits_per_kcycle``
+       and held as a goal by the sign-off of release 1.2
+   * - ``protocol,disable_traffic``
+     - a bit set and cleared with a trigger, a request and a word placed in
+       each core cycle of the APB write (offsets 0 to 27 after the setup
+       cycle), the reference model allowing either value until every lane
+       has the new one. The bus pauses its sender for the set, and triggers
+       stop for the clear
+   * - ``reset,disable_reset``
+     - ``rst_n`` alone and ``presetn`` alone in mid-traffic with buses
+       disabled, each followed by an APB access in the first cycle it may
+       come, a write of COL_DISABLE while ``rst_n`` is low, and ``presetn``
+       in each cycle of a write of COL_DISABLE (old or new value, never a
+       mix)
+   * - ``bist,disable_bist``
+     - BIST with bus 11 disabled, bus 12 disabled while BIST runs, and words
+       of both waiting in their buffers through it and dropped after
+   * - ``apb``
+     - ID 8'h12, COL_DISABLE's sixteen bits, and 0x014 and 0x018 answered
+       without an error
+   * - ``make eco-bench8``
+     - the 8-bank build with the same tests, with bus 7 disabled beside
+       bus 6 in one bank at the full rate of its build (3,750 hits per
+       1,000 cycles for the other fifteen). The 8-bank build with one bus
+       disabled has no throughput target
+
+No run has a second bus that lost the end-of-event word of the newest tag in
+the stall, a clear of a bus that is still silent, words sent without a credit
+on a disabled bus, or a clear while triggers come.
