@@ -38,10 +38,12 @@ eco-graft:
 
 # The ECO on release 1.1's routed database: graft, scan, routing and repair on extracted wires
 eco-route: final eco-graft
-	$(call staged,eco_route,$(ECO_START).odb $(ECO_START).sdc $(ECO)/graft/graft_cells.tcl $(BUILD)/scan_chains.txt \
+	$(call staged,eco_route,$(ECO_START).odb $(ECO_START).sdc $(RESULTS)/5_2_route_eco_3_slow.spef \
+	    $(ECO)/graft/graft_cells.tcl $(BUILD)/scan_chains.txt \
 	    eco/graft.tcl flow/eco.tcl flow/rc_extract.tcl flow/config.mk flow/wire_rc.tcl,\
 	    mkdir -p $(ECO_RESULTS) && \
-	    $(ECO_FLOW_CMD) ECO_START=$(CURDIR)/$(ECO_START) ECO_GRAFT=$(CURDIR)/$(ECO)/graft/graft_cells.tcl \
+	    $(ECO_FLOW_CMD) ECO_START=$(CURDIR)/$(ECO_START) ECO_START_SPEF=$(CURDIR)/$(RESULTS)/5_2_route_eco_3_slow.spef \
+	    ECO_GRAFT=$(CURDIR)/$(ECO)/graft/graft_cells.tcl \
 	    ECO_CHAINS_IN=$(CURDIR)/$(BUILD)/scan_chains.txt ECO_CHAINS_OUT=$(CURDIR)/$(ECO)/scan_chains.txt \
 	    RUN_SCRIPT=$(CURDIR)/eco/graft.tcl RUN_LOG_NAME_STEM=5_2_eco run > $(ECO)/eco_route.log 2>&1 || \
 	    { grep -E 'Error|ERROR' $(ECO)/eco_route.log | tail -5; false; },,$(ECO_RESULTS)/5_2_eco.odb)

@@ -461,8 +461,9 @@ foreach split $splits {
     puts "eco: [$net getName], $moved loads inside $scope moved to [$new_net getName]"
 }
 
-# Clock leaves: each new flip-flop goes on the nearest leaf of its register's tree with a sink to spare, and is
-# placed beside that leaf's buffer
+# Clock leaves: each new flip-flop goes on a leaf of its register's tree with a sink to spare, near its logic and
+# with a clock near the tree's median, and is placed beside that leaf's buffer. The leaves with room nearest the logic
+# were often early ones (up to 0.6 ns before the registers), which the skew over all sinks can't take.
 set leaves [dict create]
 foreach net [$block getNets] {
     if {![regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root]} {
@@ -478,33 +479,64 @@ foreach net [$block getNets] {
     }
     dict set leaves [$net getName] [list $root [location_um $driver] $sinks $net]
 }
+
+proc leaf_arrival {name} {
+    set pins [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    return [get_property [lindex $pins 0] arrival_max_rise]
+}
+
+# The median leaf arrival of the register's trees is the aim; 0.05 ns away from it weighs as much as 100 um of distance. The
+# arrivals are read on release 1.1's last extraction (ECO_START_SPEF), since the estimates put some leaves 0.3 ns
+# off.
+read_spef -corner slow $::env(ECO_START_SPEF)
+set arrivals [dict create]
+dict for {name leaf} $leaves {
+    set arrival [leaf_arrival $name]
+    dict set leaf_arrivals $name $arrival
+    dict lappend arrivals [lindex $leaf 0] $arrival
+}
+set arrival_weight [expr {100.0 / 0.05}]
 foreach entry $clock_pins {
     lassign $entry iterm reference
     set reference_net [[$reference findITerm CLK] getNet]
     regexp {^clknet_leaf_\d+_(.*)$} [$reference_net getName] -> root
+    # the trees of the trunk's taps all carry the ungated core clock, so any of them will do
+    if {[string match clock_tap_* $root]} {
+        set root clock_tap_*
+    }
+    set sorted [lsort -real [concat {*}[lmap tree [dict keys $arrivals $root] {dict get $arrivals $tree}]]]
+    set reference_arrival [lindex $sorted [expr {[llength $sorted] / 2}]]
     lassign [dict get $anchors [[$iterm getInst] getName]] x y
     set best ""
-    set best_distance 1e30
+    set best_score 1e30
     dict for {name leaf} $leaves {
         lassign $leaf leaf_root point sinks
-        if {$leaf_root ne $root || $sinks >= 8} {
+        if {![string match $root $leaf_root] || $sinks >= 8} {
             continue
         }
         set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-        if {$distance < $best_distance} {
+        if {$distance > 600} {
+            continue
+        }
+        set arrival [dict get $leaf_arrivals $name]
+        set score [expr {$distance + $arrival_weight * abs($arrival - $reference_arrival)}]
+        if {$score < $best_score} {
             set best $name
+            set best_score $score
             set best_distance $distance
+            set best_arrival $arrival
         }
     }
     if {$best eq ""} {
-        error "eco: no leaf of $root has a sink to spare for [[$iterm getInst] getName]"
+        error "eco: no leaf of $root within 600 um has a sink to spare for [[$iterm getInst] getName]"
     }
     lassign [dict get $leaves $best] leaf_root point sinks net
     dict set leaves $best [list $leaf_root $point [expr {$sinks + 1}] $net]
     $iterm connect $net
     dict set touched $best 1
     dict set anchors [[$iterm getInst] getName] $point
-    puts [format "eco: %s on %s, %.0f um from where its logic is" [[$iterm getInst] getName] $best $best_distance]
+    puts [format "eco: %s on %s, %.0f um from its logic, clock %.3f ns against the trees' median %.3f ns" \
+        [[$iterm getInst] getName] $best $best_distance $best_arrival $reference_arrival]
 }
 
 # Placement of the new cells beside their registers, every 1.1 cell locked

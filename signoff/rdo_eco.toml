@@ -55,15 +55,37 @@ except = [
     "u_apb.xfer_wdata[14]$_DFF_P_",
     "u_apb.xfer_wdata[15]$_DFF_P_",
     # cells of 1.1 that the timing repair sized up and the placement moved to fit (eco_moved_cells.txt of the run)
-    "g_bank[5].u_bank._2707_",  # sized up in one round and back in a later one
-    "u_framer._0707_",  # sg13g2_inv_1 to sg13g2_inv_2
+    "g_bank[12].u_bank._2699_",  # sized up in one round and back in a later one
+    "g_bank[7].u_bank._2338_",  # sized up in one round and back in a later one
+    "g_bank[7].u_bank._3310_",  # sized up in one round and back in a later one
+    "g_bank[7].u_bank._3701_",  # sg13g2_inv_1 to sg13g2_inv_4
+    "g_bank[7].u_bank._3705_",  # sg13g2_inv_1 to sg13g2_inv_4
+    "u_framer._0414_",  # sized up in one round and back in a later one
+    "u_framer._0463_",  # sg13g2_inv_1 to sg13g2_inv_2
+    "u_framer._0707_",  # sized up in one round and back in a later one
     "g_bank[11].u_bank.g_lane[0].u_lane.open_ptr[3]$_DFFE_PN0P_",  # sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+    "g_bank[11].u_bank.g_lane[0].u_lane.u_fifo.read_ptr[2]$_DFFE_PN0P_",  # sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+    "g_bank[13].u_bank.cmd_ro_tag_q[2]$_DFF_P_",  # sized up in one round and back in a later one
+    "g_bank[3].u_bank.g_lane[0].u_lane.open_ptr[3]$_DFFE_PN0P_",  # sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+    "g_bank[5].u_bank.issue_q[1]$_DFF_PN0_",  # sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+    "g_bank[7].u_bank.g_lane[0].u_lane.close_count[6]$_DFFE_PN0P_",  # sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+    "g_bank[7].u_bank.g_lane[0].u_lane.close_tag[4]$_DFFE_PN0P_",  # sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+    "g_bank[7].u_bank.issue_q[3]$_DFF_PN0_",  # sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
     "u_framer.mask[10]$_DFF_PN0_",  # sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+    "rebuffer18306",  # sg13g2_inv_1 to sg13g2_inv_8
+    "rebuffer18307",  # sg13g2_inv_1 to sg13g2_inv_4
+    "fanout43667",  # sg13g2_buf_1 to sg13g2_buf_2
+    "fanout43784",  # sg13g2_buf_1 to sg13g2_buf_2
+    "load_slew44482",  # sg13g2_buf_1 to sg13g2_buf_2
     "load_slew49587",  # sg13g2_buf_1 to sg13g2_buf_2
     "load_slew49690",  # sg13g2_buf_1 to sg13g2_buf_2
+    "load_slew49767",  # sg13g2_buf_1 to sg13g2_buf_2
     "load_slew49957",  # sg13g2_buf_1 to sg13g2_buf_2
     "load_slew50260",  # sg13g2_buf_1 to sg13g2_buf_2
     "load_slew50307",  # sg13g2_buf_1 to sg13g2_buf_2
     "rebuffer53320",  # sg13g2_buf_1 to sg13g2_buf_2
+    "rebuffer54798",  # sized up in one round and back in a later one
+    "hold56971",  # sized up in one round and back in a later one
+    "remap60610",  # sized up in one round and back in a later one
 ]
 reason = "release 1.2 is a functional ECO on release 1.1's routed database: it adds 79 flip-flops to the clock tree, and moves 1.1 cells only where the timing repair sized them up and they no longer fitted"
