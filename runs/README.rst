@@ -49,6 +49,9 @@ clock_tree.rst (r6, F)             routed      0.129      0.000      0.071      
 release_1_1.rst (whole run 6)      GDS         met        0.000      met        not read  0 / 0     not read
 release_1_1.rst (whole run 9)      GDS         0.116      0.000      0.059      56        0 / 0     2,319,159 um2, 75.4%
 release_1_1.rst (extra rules)      GDS         not run    not run    not run    not read  none / 0  not read
+release_1_2.rst (mux at each reg)  ECO routed  -0.880     not read   0.050      not read  not read  not read
+release_1_2.rst (1.1 cells held)   ECO routed  -0.540     not read   0.050      not read  not read  not read
+release_1_2.rst (whole run 10)     GDS         0.116      0.000      0.059      not read  0 / 0     2,350,330 um2
 =================================  ==========  =========  =========  =========  ========  ========  ===========================
 
 ``first_route.rst`` records the first routed block and the fixes from its
@@ -75,7 +78,11 @@ joining the pieces of the VDD bus.
 ``clock_tree.rst`` records the clock tree attempts for release 1.1, judged by
 ``make clock`` and by ``make clock-final`` on sign-off's parasitics, and
 ``release_1_1.rst`` the whole sign-off runs of release 1.1, its release run,
-views and pins, and the comparison with release 1.0.
+views and pins, and the comparison with release 1.0. ``release_1_2.rst``
+records the ECO of release 1.2 on release 1.1's routed database: the graft,
+the attempts that failed (the first two rows give the layout tool's timer on
+extracted wires), whole run 10 and its failed clock check, with
+``eco_graft.png``.
 ``column_inputs.rst`` records the column ports' pin registers brought under
 their pins and the port buffers kept out of hold repair, with sign-off's slack
 check alone on three runs.

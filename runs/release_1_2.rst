@@ -1,0 +1,237 @@
+Release 1.2
+===========
+
+Release 1.2 adds the column bus disable (registers COL_DISABLE and COL_OPEN) as
+a functional ECO on release 1.1's routed database (commit ``5457dce``). It is
+not released yet: whole run 10 passed sign-off for both configurations but
+failed the project's clock check of the ECO, and the fix (commit ``85d605f``)
+has not had its own whole run. The
+RTL and testbench of 1.1 stay as they are; the change is ``eco/rtl.patch`` and
+``eco/tb.patch`` on copies under ``build/eco``, and ``make eco-final`` builds
+the ECO's database from ``make final``'s. This record holds the stall before
+and the recovery after, the change's cells, the routing it touched, the
+attempts that failed on the way, and the sign-off runs.
+
+The stall and the recovery
+--------------------------
+
+The patched testbench's test ``silent`` stops bus 5 inside the event of tag
+17 while triggers and decisions go on. On the 1.1 RTL (the same test, seed 7,
+in a local build of the patched bench against ``rtl/``) the block stalls and
+the disable has no effect::
+
+    silent: 110 triggers, every one refused from trigger 79 on (it asks for tag 14), 62 tags in use from tag 14
+    ERROR: cycle 4034: silent: COL_OPEN 00000000 in the stall, expected only bus 5 (00000020)
+    ERROR: cycle 4267: COL_DISABLE write of 0020: apb_pslverr 1, status 0
+    ERROR: cycle 6167: silent: stall, every trigger refused from trigger 79 on and still after COL_DISABLE was written
+    BENCH FAIL: 28 errors in test silent
+
+On the patched RTL the stall comes at the same trigger, COL_OPEN reads 0x20 on
+every read, and after the write 57 of 60 triggers are accepted, with 35
+frames that carry no hit of bus 5. In the signed-off run (seed 7 after the
+``refuse`` test) every trigger is refused from trigger 82 on, with 64 tags in
+use (``bench_stall_refused_from_trigger``, ``bench_stall_tags_in_use``).
+
+The change
+----------
+
+Synthesized as release 1.1 was, the patched RTL has 70,229 cells and 23,344
+registers against 70,074 and 23,265 (``make eco-synth``): 79 new flip-flops
+and 155 more cells. The ECO does not copy that netlist. ``eco/graft.v`` holds
+the same change at the register boundary of 1.1's netlist, one module a unit:
+it reads register outputs and the next states that 1.1's logic already forms
+at register inputs, and gives the patched next states. Each module is
+synthesized alone (``make eco-graft``):
+
+=====================  =====  ============================================
+Module                 Cells  Instances
+=====================  =====  ============================================
+``rdo_eco_lane``       148    16, one a bank (2 flip-flops each)
+``rdo_eco_regs``       117    1 (32 flip-flops)
+``rdo_eco_framer``     69     1
+``rdo_eco_apb``        16     1 (15 flip-flops and a tie cell)
+``rdo_eco_drain``      16     1
+=====================  =====  ============================================
+
+That is 2,586 cells. The 1.1 lane logic is shown an empty input buffer while
+its bus is disabled (the loads of the buffer-empty flag inside the lane move to
+a graft net), so it takes nothing, closes nothing and counts nothing, and the
+graft replaces 49 register inputs a lane: the buffer's pointers and fill, the
+credit and drop pulses, the skip flag, the open pointer and count, and the
+close register. 80 inverters stand between the graft and the two registers of
+each bank that reset to 1 (the buffer-empty and initialization flags), which
+hold their complement, and 15 input buffers serve the write data ports that
+release 1.1 left unread. The new flip-flops go on leaves of their registers'
+clock trees with a sink to spare, beside the leaf's buffer.
+
+Sign-off's [frozen] check of whole run 10 (commit ``59cb53b``) gives the size of
+the change on the routed block:
+
+===================  =======
+Figure               Value
+===================  =======
+cells added          2,946
+cells removed        0
+cells resized        22
+cells moved          10
+nets rerouted        7,131
+===================  =======
+
+The 10 moved cells are 1.1 cells that the timing repair sized up and that no
+longer fitted their place (``eco_moved_cells.txt``; up to 10 um; 32 in the
+build of commit ``85d605f``, whose new flip-flops stand elsewhere); every other
+1.1 cell was locked while the new ones were placed. [frozen] names them and
+the 79 flip-flops that join the clock tree; ports, pins, pin order and outline
+are unchanged. Placed cells by class (``make cell-classes`` on the ECO of
+commit ``5142960``, an earlier build of the same graft):
+
+======================  =======  =======
+Class                   1.1      1.2
+======================  =======  =======
+clock tree buffers      4,731    4,731
+clock gates             756      756
+repair buffers          15,396   15,866
+hold delay cells        2,173    2,175
+tie cells               4,376    4,377
+antenna diodes          4,665    4,665
+logic                   70,140   72,624
+placed standard cells   102,237  105,194
+======================  =======  =======
+
+.. image:: eco_graft.png
+
+The picture (``eco/graft_image.py`` on the DEF of the ECO of commit ``85d605f``) shows the grafted cells
+in red over 1.1's in grey, with the SRAMs in blue: beside the registers of
+each bank and in the control column at the west end.
+
+Scan. The 15 write data flip-flops join chain 0 among its ``pclk``
+flip-flops, and chain 0 hands the 11 ``clk`` flip-flops before its last one to
+other chains in blocks of 5, 5 and 1, so all 16 chains hold 1,459 and
+chain 0 still ends on a flip-flop with a reset. ``make eco-scan-shift`` shifts
+through all of them.
+
+What failed on the way
+----------------------
+
+Every attempt ran ``make eco-route`` (about 5 minutes) on the same 1.1
+database.
+
+1. A mux at every register input that the disabled lane changes, with the
+   1.1 logic left as it was. The correction of the free count (1.1's next
+   count plus its take) stood behind 1.1's adder: setup -0.88 ns after three
+   repair rounds, with the fill and empty flags and the discard flag also
+   under 0.10 ns. The lane logic was then shown an empty buffer instead, which
+   leaves the free count to 1.1's logic.
+2. The equivalence check of the grafted netlist with the patched RTL ended
+   NOT-EQUIVALENT at ``col_credit[13]``, and a lockstep simulation of both
+   showed the netlist going unknown when bus 5 was disabled. The buffer-empty
+   and initialization registers reset to 1 and hold their complement, which
+   the graft had read as true values. With inverters the check passes.
+3. With every 1.1 cell kept from resizing, the repair reached only -0.54 ns
+   (the framer's output register, whose header mask now reads the graft).
+   Letting the repair size 1.1 cells in place met timing, but it also moved
+   cells (``repair_timing`` moves cells for shorter wires unless told not to).
+   Putting the moved cells back left wires under their new size and the
+   extraction stopped on a short (ODB-0390). The repair now runs with
+   ``-skip_cell_moves``, and a cell that it sizes beyond its room is moved by
+   the placement and listed.
+4. The X check of the routed netlist found ``scan_out[0]`` unknown after
+   reset: chain 0 had handed away its last flip-flops and ended on one
+   without a reset. Chain 0 now keeps its last one.
+5. The scan shift failed on chains 5 and 13: 1.1's stitch takes some scan
+   links from functional inverters, and the split of the buffer-empty flag had
+   moved two such inverters behind the graft. Scan inputs now count as outside
+   the lane.
+
+6. Whole run 10 (below) found the skew over all sinks at 0.835 ns against
+   the limit of 0.60: the leaves with a sink to spare nearest the new
+   flip-flops were early ones, and the column open registers of banks 0, 7
+   and 10 took their clock at 1.79 to 1.85 ns against registers from
+   2.27 ns. The leaf is now chosen by distance and by its arrival against the
+   median of the register's trees, read on release 1.1's last extraction
+   (commit ``85d605f``). On sign-off's parasitics of that build the skew over
+   all sinks is 0.486 ns, insertion 2.656 ns and registers alone 0.379 ns,
+   against 0.577 ns (flow's extraction) when the arrivals were read on
+   estimates, and 0.835 ns before.
+
+Sign-off runs
+-------------
+
+Before the whole run, ``signoff run signoff/rdo_eco.toml --only`` the layout,
+netlist and timing checks on the ECO's database after attempt 5 passed all 18,
+with setup +0.11648 ns and hold +0.058593 ns, the figures of release 1.1: the
+worst paths are 1.1's own. The 16 disable paths from the register file to the
+banks have about 2.1 ns of setup slack at the slow corner, the COL_OPEN paths
+back about 2.1 ns, and the COL_DISABLE register's input 0.30 ns (OpenROAD on
+that run's parasitics).
+
+Whole run 10
+------------
+
+``make signoff`` with ``SIGNOFF_ARGS=--record`` on a clean checkout of commit
+``59cb53b`` (8 threads, 80 minutes). Release 1.1's part ended as whole run 9
+did: ``SIGNOFF PASS rdo: 29 passed`` and every project check passing, with the
+rows of ``runs/signoff.csv`` for ``rdo`` unchanged. The ECO's part ended::
+
+    SIGNOFF PASS rdo_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: bench_one_disabled_hits_per_kcycle=7500 bench_stall_refused_from_trigger=82 bench_stall_tags_in_use=64
+      synth_cells=70209 cell_area_um2=2.3503e+06 wire_length_um=8.582e+06 power_mw=216.85
+      setup_slack_ns=0.11648 hold_slack_ns=0.058593
+    FAIL  eco_clock_tree
+    PASS  eco_electromigration
+    PASS  eco_power_report
+    PASS  eco_scan_shift
+    PASS  eco_xcheck
+    PASS  eco_xcheck_final
+    PASS  eco_equivalence
+    PASS  eco_bist_final
+
+``eco_clock_tree`` (``make eco-clock-final`` on the run's SPEF)::
+
+    clock slow clk: 23345 sinks (72 macro pins), 4708 tree cells
+      earliest arrival 1.809 ns at g_bank[10].u_bank.col_open$_DFF_PN0_/CLK
+      mean 2.391 ns, skew 0.835 ns (limit 0.60), insertion delay 2.644 ns (limit 3.00)
+      registers alone 1.809 to 2.644 ns, skew 0.835 ns
+    CLOCK REPORT FAIL: slow: clock clk skew 0.835 ns over 0.60
+
+Other lines of the ECO's report: bench 16 of 16 and gatesim 24 of 24; coverage
+99.8% of lines and 99.1% of branches; mutants 26 of 30 and 20 of 20 in control;
+0 opens, shorts and violations on 102,406 nets; DRC and LVS pass; power 216.8 mW
+over the sustained window; IR 0.845% (VDD) and 0.889% (VSS); worst supply
+segment 0.330 of the LEF limit (a VSS Metal1 rail, as in 1.1) and 0.291 on VDD
+(``make eco-em``). The ECO stage took 277 s of routing and repair, 2 s of fill
+and 26 s of finish, and rebuilt the same moved cells as the build it was
+judged against, so the ECO repeats exactly.
+
+The ``rdo_eco`` rows of ``runs/signoff.csv`` are this run's, so they describe
+the database of commit ``59cb53b``; the next whole run with ``--record``
+rewrites them.
+
+Checks on the database of commit ``85d605f``
+--------------------------------------------
+
+On that ECO database: ``make eco-scan-shift`` (16 chains of 1,459),
+``make eco-xcheck-final``, ``make eco-equivalence`` and ``make eco-pin-orders``
+pass. ``signoff run signoff/rdo_eco.toml --only
+frozen,placement,parasitics,corners,slack,clocks,electrical,equiv`` on it
+passed all 8 (setup +0.11557 ns, hold +0.058601 ns; [frozen] with the 32 moved
+cells), and ``make clock-final`` on that run's SPEF passed::
+
+    clock slow clk: 23345 sinks (72 macro pins), 4708 tree cells
+      mean 2.392 ns, skew 0.486 ns (limit 0.60), insertion delay 2.656 ns (limit 3.00)
+      registers alone 2.277 to 2.656 ns, skew 0.379 ns
+    clock fast clk: 23345 sinks (72 macro pins), 4708 tree cells
+      mean 1.090 ns, skew 0.367 ns (limit 0.60), insertion delay 1.296 ns (limit 3.00)
+      registers alone 0.997 to 1.296 ns, skew 0.299 ns
+
+The other checks of sign-off (DRC, LVS, power, IR, routing, the function group)
+and the EM, power report and BIST checks were not run on this database.
+
+Not done for release 1.2
+------------------------
+
+A whole run on the final commit, the release run of ``signoff/rdo_eco.toml``,
+``make eco-views``, ``make eco-views-check`` and ``make eco-abstract-pins`` on
+the ECO's database. The layout's setup slack on the flow's timer after the
+repair is +0.08 ns (+0.09 ns in whole run 10's build, which sign-off read as
++0.116 ns).
