@@ -109,6 +109,11 @@ Its own targets, from whole run 10 (commit `59cb53b`) unless a row says so:
 | Model check of a lane whose disable changes any cycle | no error, under 5 minutes | 2 min 40 s, no error; its counterexample is test `disable_lag` | met |
 | Release run, views and readback of the ECO | pass | not run | open |
 
+CI (`.ci/run` with an empty HOME) passed all 18 steps on a clean clone of
+commit `85d605f` in 30 minutes, the patched copy's function checks (bench,
+mutants, coverage) and 8-bank bench included; later commits change documents
+and records only.
+
 What remains for the release: a whole run (`SIGNOFF_ARGS=--record make
 signoff`) on a clean checkout of the final commit, then `signoff run
 signoff/rdo_eco.toml --release`, `make eco-views`, `make eco-views-check` and
