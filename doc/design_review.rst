@@ -400,8 +400,11 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        read with CTRL.ENABLE low if more than one does. A bus that lost its
        newest end-of-event word is disabled too or waits for its sender.
        That COL_OPEN shows no tag is stated as a limitation.
-     - none
-     - open: no run has a second stuck bus
+     - test=silent_two
+     - passes: COL_OPEN reads buses 3 and 5 in the stall and after a wait
+       with CTRL.ENABLE low, and disabling both lets the block go on; a
+       third bus stuck later is named alone and its disable lets the block
+       go on
    * - R38
      - A disabled bus whose sender keeps sending never has an empty buffer
        with 8 credits home, so STATUS.IDLE stays low and every BIST_START

@@ -437,15 +437,34 @@ and while one bus holds a tag, and a clear is made with triggers stopped
    * - ``bist,disable_bist``
      - BIST with bus 11 disabled, bus 12 disabled while BIST runs, and words
        of both waiting in their buffers through it and dropped after
-   * - ``apb``
+   * - ``apb,silent_two``
      - ID 8'h12, COL_DISABLE's sixteen bits, and 0x014 and 0x018 answered
-       without an error
+       without an error. Then bus 5 stops inside the event of tag 17 and,
+       from the 41st trigger on, bus 3 sends only the first hit of each
+       event, so that in the stall it has not closed the newest tag.
+       COL_OPEN reads buses 3 and 5, also after a wait with CTRL.ENABLE
+       low, and a read-modify-write disabling both lets the block go on.
+       Bus 11 then stops as well: a second stall, COL_OPEN reads only bus
+       11, and a third disable lets the block go on. Bus 11 cleared at
+       STATUS.IDLE with its sender still silent brings the stall back
+       (COL_OPEN bus 11 again), and a new disable clears it. Bus 3 cleared
+       at STATUS.IDLE, its sender whole again, is read out again
    * - ``make eco-bench8``
      - the 8-bank build with the same tests, with bus 7 disabled beside
        bus 6 in one bank at the full rate of its build (3,750 hits per
-       1,000 cycles for the other fifteen). The 8-bank build with one bus
-       disabled has no throughput target
+       1,000 cycles for the other fifteen), and ``disable_lag`` and
+       ``silent_two`` (buses 3, 5 and 11 lie in three banks). The 8-bank
+       build with one bus disabled has no throughput target
 
-No run has a second bus that lost the end-of-event word of the newest tag in
-the stall, a clear of a bus that is still silent, words sent without a credit
-on a disabled bus, or a clear while triggers come.
+No run has words sent without a credit on a disabled bus, a clear while
+triggers come, or a clear of a silent bus other than at STATUS.IDLE.
+
+The free engine queues rejected tags in rotation order, whether their tags
+are closed or not, eight at most, and the lanes retire the queue in order
+(*Umbrine-RDO interface*, section Second-level requests). A rejected tag that a
+stuck bus never closes therefore holds back the frees of later rejects. The
+reference model of release 1.1 holds a rejected tag free 3,000 cycles after
+its decision and last close, which a second stall breaks (``silent_two``
+failed so at seeds 1 and 28 before the change). The patched model counts the 3,000 cycles from the
+close of any other rejected tag that stayed open more than 1,000 cycles after
+its decision, and makes no prediction while such a tag is still open.

@@ -61,7 +61,7 @@
       "+test=protocol,disable_traffic +seed=5",
       "+test=backpressure +seed=6",
       "+test=refuse,silent +seed=7",
-      "+test=apb +seed=8",
+      "+test=apb,silent_two +seed=8",
       "+test=bist,disable_bist +seed=9",
       "+test=bist +bist_fault_mask=aaaaa +seed=10",
       "+test=bist +bist_fault_mask=55555 +seed=12",
