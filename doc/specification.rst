@@ -461,7 +461,7 @@ triggers come, or a clear of a silent bus other than at STATUS.IDLE.
 
 The free engine queues rejected tags in rotation order, whether their tags
 are closed or not, eight at most, and the lanes retire the queue in order
-(*Umbrine-RDO interface*, section Second-level requests). A rejected tag that a
+(section Unit interfaces, the drain). A rejected tag that a
 stuck bus never closes therefore holds back the frees of later rejects. The
 reference model of release 1.1 holds a rejected tag free 3,000 cycles after
 its decision and last close, which a second stall breaks (``silent_two``

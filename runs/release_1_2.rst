@@ -32,6 +32,52 @@ frames that carry no hit of bus 5. In the signed-off run (seed 7 after the
 ``refuse`` test) every trigger is refused from trigger 82 on, with 64 tags in
 use (``bench_stall_refused_from_trigger``, ``bench_stall_tags_in_use``).
 
+Two and three stuck buses
+-------------------------
+
+Test ``silent_two`` (run ``apb,silent_two``, seed 8, commit ``499f00d``) stops
+bus 5 inside the event of tag 17 and, from the 41st trigger on, lets bus 3
+send only the first hit of each event, so that at the stall bus 3 has not
+closed the newest tag. It follows the procedure of the integration notes. On
+the patched RTL (a local build of the patched bench, as sign-off builds it)::
+
+    silent two, buses 5 and 3: 110 triggers, every one refused from trigger 78 of them on
+    silent two, buses 5 and 3: COL_OPEN 0028 on four reads in the stall
+    silent two, buses 5 and 3 disabled: COL_DISABLE 0028, 59 of 60 triggers accepted and 34 frames after it was written
+    silent two, bus 11: 110 triggers, every one refused from trigger 69 of them on
+    silent two, bus 11: COL_OPEN 0800 on four reads in the stall
+    silent two, buses 3, 5 and 11 disabled: COL_DISABLE 0828, 53 of 60 triggers accepted and 34 frames after it was written
+    silent two, bus 11 cleared while silent: 100 triggers, every one refused from trigger 65 of them on
+    silent two, bus 11 cleared while silent: COL_OPEN 0800 on four reads in the stall
+    silent two, bus 11 disabled again: COL_DISABLE 0828, 54 of 60 triggers accepted and 31 frames after it was written
+    silent two: bus 3 cleared, 18 headers with bus 3 and 11 hit words of it
+    test apb,silent_two passed at cycle 26475, 137 frames (69 region of interest, 298 hits in them), 10300 hits stored
+
+COL_OPEN also read 0x28 after a wait of 200 cycles with CTRL.ENABLE low. The
+test fails where it should: on the 1.1 RTL COL_OPEN answers with
+``apb_pslverr`` and reads 0 in the first stall (20 errors, the bench's limit),
+and on a copy of the patched RTL in which bank 11 never sees its disable bit
+the third disable leaves the stall (``0 of 60 triggers accepted and 0
+frames``, then 64 tags still in use).
+
+Its first version failed on the patched RTL at seeds 1, 8 and 28, with
+triggers that the block refused where the reference model expected a tag.
+The reference model of release 1.1 holds a rejected tag free 3,000 cycles
+after its decision and last close. The free engine, however, queues rejected
+tags in rotation order whether they are closed or not, eight at most, and the
+lanes retire that queue in order, so the rejects of tags that bus 11 never
+closes held back the free of an older reject beyond that bound. The
+specification's unit contract for the drain gives that queue, so the block was
+right and the model too strict.
+The patched model now counts the 3,000 cycles from the close of any other
+rejected tag that stayed open more than 1,000 cycles after its decision, and
+makes no prediction while such a tag is still open. With it, ``silent_two``
+passes at seeds 1, 3, 7, 8, 13, 21, 22, 28, 31, 32 and 33, and the twelve runs
+of ``eco/design.json`` pass. The 1.1 testbench keeps the old rule, and its
+runs pass with it. On the patched copy, sign-off's function group (``--only
+lock,design,bench,mutants,coverage``) passed with the same mutant verdicts as
+before (26 of 30, survivors 13, 16, 21 and 30; 20 of 20 in control logic).
+
 The change
 ----------
 
