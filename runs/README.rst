@@ -52,6 +52,8 @@ release_1_1.rst (extra rules)      GDS         not run    not run    not run    
 release_1_2.rst (mux at each reg)  ECO routed  -0.880     not read   0.050      not read  not read  not read
 release_1_2.rst (1.1 cells held)   ECO routed  -0.540     not read   0.050      not read  not read  not read
 release_1_2.rst (whole run 10)     GDS         0.116      0.000      0.059      not read  0 / 0     2,350,330 um2
+release_1_2.rst (whole run 11)     GDS         0.116      0.000      0.059      not read  0 / 0     2,354,170 um2
+release_1_2.rst (whole run 12)     GDS         0.116      0.000      0.059      not read  0 / 0     2,354,170 um2
 =================================  ==========  =========  =========  =========  ========  ========  ===========================
 
 ``first_route.rst`` records the first routed block and the fixes from its
@@ -81,7 +83,8 @@ joining the pieces of the VDD bus.
 views and pins, and the comparison with release 1.0. ``release_1_2.rst``
 records the ECO of release 1.2 on release 1.1's routed database: the graft,
 the attempts that failed (the first two rows give the layout tool's timer on
-extracted wires), whole run 10 and its failed clock check, with
+extracted wires), whole run 10 and its failed clock check, whole runs 11
+and 12 that passed, the release run and the views of release 1.2, with
 ``eco_graft.png``.
 ``column_inputs.rst`` records the column ports' pin registers brought under
 their pins and the port buffers kept out of hold repair, with sign-off's slack

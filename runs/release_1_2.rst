@@ -2,10 +2,13 @@ Release 1.2
 ===========
 
 Release 1.2 adds the column bus disable (registers COL_DISABLE and COL_OPEN) as
-a functional ECO on release 1.1's routed database (commit ``5457dce``). It is
-not released yet: whole run 10 passed sign-off for both configurations but
-failed the project's clock check of the ECO, and the fix (commit ``85d605f``)
-has not had its own whole run. The
+a functional ECO on release 1.1's routed database (commit ``5457dce``).
+Release 1.2 is commit ``499f00d``: whole run 12 on a clean checkout of it
+passed sign-off and every project check for both configurations, and the
+release run and the views followed on that checkout (section Release run and
+views). Whole run 10 had failed the project's clock check of the ECO, fixed in
+commit ``85d605f``; whole run 11 (commit ``bedfd25``) passed, and test
+``silent_two`` came after it. The
 RTL and testbench of 1.1 stay as they are; the change is ``eco/rtl.patch`` and
 ``eco/tb.patch`` on copies under ``build/eco``, and ``make eco-final`` builds
 the ECO's database from ``make final``'s. This record holds the stall before
@@ -108,25 +111,31 @@ close register. 80 inverters stand between the graft and the two registers of
 each bank that reset to 1 (the buffer-empty and initialization flags), which
 hold their complement, and 15 input buffers serve the write data ports that
 release 1.1 left unread. The new flip-flops go on leaves of their registers'
-clock trees with a sink to spare, beside the leaf's buffer.
+clock trees with a sink to spare, near the leaf's buffer and with an arrival
+near the median of the trees (attempt 6 below).
 
-Sign-off's [frozen] check of whole run 10 (commit ``59cb53b``) gives the size of
-the change on the routed block:
+Sign-off's [frozen] check gives the size of the change on the routed block,
+against the change synthesized alone (2,586 graft cells; the patched RTL
+synthesized whole has 155 cells and 79 flip-flops more than 1.1's):
 
-===================  =======
-Figure               Value
-===================  =======
-cells added          2,946
-cells removed        0
-cells resized        22
-cells moved          10
-nets rerouted        7,131
-===================  =======
+===================  ====================  ====================
+Figure               Whole run 10          Whole runs 11 and 12
+                     (``59cb53b``)         (``bedfd25``, ``499f00d``)
+===================  ====================  ====================
+cells added          2,946                 3,325
+cells removed        0                     0
+cells resized        22                    91
+cells moved          10                    32
+nets rerouted        7,131                 8,087
+===================  ====================  ====================
 
-The 10 moved cells are 1.1 cells that the timing repair sized up and that no
-longer fitted their place (``eco_moved_cells.txt``; up to 10 um; 32 in the
-build of commit ``85d605f``, whose new flip-flops stand elsewhere); every other
-1.1 cell was locked while the new ones were placed. [frozen] names them and
+Whole runs 11 and 12 built the same ECO (their final DEFs are equal byte for
+byte), since the leaf choice of commit ``85d605f`` is the last change to the
+ECO's inputs. The 32 moved cells are 1.1 cells that the timing repair sized up
+and that no longer fitted their place (``eco_moved_cells.txt``); every other
+1.1 cell was locked while the new ones were placed. The repair on sign-off's
+parasitics adds more buffers than in whole run 10, since the new flip-flops'
+leaves lie further from their logic. [frozen] names them and
 the 79 flip-flops that join the clock tree; ports, pins, pin order and outline
 are unchanged. Placed cells by class (``make cell-classes`` on the ECO of
 commit ``5142960``, an earlier build of the same graft):
@@ -146,7 +155,8 @@ placed standard cells   102,237  105,194
 
 .. image:: eco_graft.png
 
-The picture (``eco/graft_image.py`` on the DEF of the ECO of commit ``85d605f``) shows the grafted cells
+The picture (``eco/graft_image.py`` on the DEF of the ECO of commit ``85d605f``,
+equal byte for byte to whole run 12's) shows the grafted cells
 in red over 1.1's in grey, with the SRAMs in blue: beside the registers of
 each bank and in the control column at the west end.
 
@@ -253,6 +263,47 @@ The ``rdo_eco`` rows of ``runs/signoff.csv`` are this run's, so they describe
 the database of commit ``59cb53b``; the next whole run with ``--record``
 rewrites them.
 
+Whole runs 11 and 12
+--------------------
+
+``make signoff`` with ``SIGNOFF_ARGS=--record`` on a clean checkout of commit
+``bedfd25`` (whole run 11) and then of commit ``499f00d`` (whole run 12;
+about 85 minutes each, 8 threads; whole run 12 adds test ``silent_two`` and the reference
+model's change, section Two and three stuck buses). Both ended the same way::
+
+    SIGNOFF PASS rdo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  clock_tree_placed, clock_tree, electromigration, power_report, scan_shift,
+          xcheck, xcheck_final, equivalence, bist_final
+    SIGNOFF PASS rdo_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: bench_one_disabled_hits_per_kcycle=7500 bench_stall_refused_from_trigger=82 bench_stall_tags_in_use=64
+      synth_cells=70209 cell_area_um2=2.3542e+06 wire_length_um=8.6157e+06 power_mw=216.85
+      setup_slack_ns=0.11557 hold_slack_ns=0.058601
+    PASS  eco_clock_tree, eco_electromigration, eco_power_report, eco_scan_shift,
+          eco_xcheck, eco_xcheck_final, eco_equivalence, eco_bist_final
+    sign-off and own checks of both releases: nothing failed that signoff/pending doesn't list
+
+(lines of the log joined here). The ``rdo`` rows of ``runs/signoff.csv`` are
+unchanged and the 1.1 DEF has the checksum that the pin tables name
+(``b7c0bfb5cb13``), so ``make final`` still builds release 1.1. The
+``rdo_eco`` rows are whole run 12's (whole run 11 wrote the same). Other lines
+of whole run 12's ECO report: bench 16 of 16, gatesim 24 of 24, coverage
+99.8% of lines and 99.1% of branches, mutants 26 of 30 (1 proved equivalent)
+and 20 of 20 in control, [frozen] 7 of 7 with 32 moved cells and 79 flip-flops
+in its except list, DRC and LVS pass, IR 0.845% (VDD) and 0.889% (VSS) at
+216.8 mW. Own checks on the ECO's database:
+
+==========================================  ===================  =========
+Figure (whole run 12)                       Release 1.1 (run 9)  1.2
+==========================================  ===================  =========
+skew over all sinks, slow corner            0.459 ns             0.486 ns
+insertion delay, slow corner                2.624 ns             2.656 ns
+registers alone, slow corner                0.354 ns             0.379 ns
+skew over all sinks, fast corner            0.351 ns             0.367 ns
+worst supply segment (VSS Metal1 rail)      0.325                0.329
+IR drop at peak, 1.25 times (VSS)           0.88%, 1.10%         0.892%, 1.115%
+scan chains                                 16 of 1,454-1,455    16 of 1,459
+==========================================  ===================  =========
+
 Checks on the database of commit ``85d605f``
 --------------------------------------------
 
@@ -273,11 +324,41 @@ cells), and ``make clock-final`` on that run's SPEF passed::
 The other checks of sign-off (DRC, LVS, power, IR, routing, the function group)
 and the EM, power report and BIST checks were not run on this database.
 
+Release run and views
+---------------------
+
+On the checkout of whole run 12 (commit ``499f00d``), after it:
+
+- ``signoff run signoff/rdo_eco.toml --release -j 8``: ``SIGNOFF PASS rdo_eco: 31 passed; not
+  applicable: rebuilt, levels, faults`` (33 minutes), the record check
+  passing on the 22 figures that whole run 12 wrote and the goal
+  ``bench_one_disabled_hits_per_kcycle`` among the 5 goals.
+- ``make eco-views`` (224 s): ``VIEWS PASS: 14 files in build/eco/views``
+  (GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty at
+  the slow, typical and fast corners, each corner's model written in a
+  session of its own, and the SDC of the three modes).
+- ``make eco-views-check``: ``READBACK PASS`` at the three corners (731 pins
+  in netlist, LEF and Liberty), ``VIEWS COMPARE PASS: 24 figures within 0.01
+  ns, 741 pin shapes equal`` (the slow model against the routed block; the
+  largest difference 0.003 ns, at ``col_credit[0]`` and ``trg_refused``), and
+  ``SDC READ PASS`` for func, shift and capture. The fast model's
+  clock-to-output at ``col_credit[0]`` is 1.506 ns against 3.440 ns in the
+  slow one.
+- ``make eco-abstract-pins``: ``PIN COMPARE PASS: outline, every pin's
+  direction, use, layers and shapes equal`` to release 1.0's (733 pins,
+  outline 4028.64 x 1357.02 um).
+- ``make eco-pin-orders``: every pin table written from the ECO's DEF equals
+  the committed one but for its first line.
+
+The same views, readback and pin checks had passed on whole run 11's
+checkout, whose ECO DEF is the same.
+
 Not done for release 1.2
 ------------------------
 
-A whole run on the final commit, the release run of ``signoff/rdo_eco.toml``,
-``make eco-views``, ``make eco-views-check`` and ``make eco-abstract-pins`` on
-the ECO's database. The layout's setup slack on the flow's timer after the
-repair is +0.08 ns (+0.09 ns in whole run 10's build, which sign-off read as
-+0.116 ns).
+The kit's extra DRC rules (``signoff/rdo_extra.toml``) were not run on the
+ECO's layout (2 h 26 min on release 1.1's, with nothing beside it). The 8-bank
+bench of the patched copy (``make eco-bench8``, 20 runs) passed in a local
+build of commit ``499f00d``'s patched sources; CI runs it, whole runs don't.
+The layout's setup slack on the flow's timer after the repair is +0.08 ns
+(+0.09 ns in whole run 10's build, which sign-off read as +0.116 ns).
