@@ -131,6 +131,10 @@ Its own targets, from whole run 12 unless a row says so:
 | Model check of a lane whose disable changes any cycle | no error, under 5 minutes | 2 min 40 s, no error; its counterexample is test `disable_lag` | met |
 | Release run, views and readback of the ECO | pass | release run SIGNOFF PASS, 31 checks with the record; `make eco-views`, `make eco-views-check` pass (24 figures within 0.01 ns) | met |
 
+CI (`.ci/run` with an empty HOME) passed all 18 steps on a clean clone of
+commit `7a5bc60` in 26 minutes, the patched copy's function checks (bench,
+mutants, coverage) and its 8-bank bench (20 runs) included.
+
 ## Release 1.1
 
 Release 1.1 is commit `5457dce`. On a clean checkout of it, `make signoff`
