@@ -35,7 +35,9 @@ with the same ports, pins, outline and supply taps. Whole run 12 (`make
 signoff` with `--record` on a clean checkout of it) gave SIGNOFF PASS for
 release 1.1 and for the ECO with every project check passing, and the release
 run of the ECO and its views followed on that checkout. Release 1.1 (commit
-`5457dce`) still builds unchanged from `make final`. See section Release 1.2
+`5457dce`) still builds unchanged: `make final` on a clean checkout of it
+rebuilt the DEF with the checksum that the pin tables name (`b7c0bfb5cb13`),
+as the 1.1 part of whole run 12 did. See section Release 1.2
 and `runs/release_1_2.rst`.
 
 ## Targets and results
