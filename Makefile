@@ -15,13 +15,12 @@ include tools/scan.mk
 include tools/views.mk
 include tools/mutant_proof.mk
 include flow/kit.mk
-include eco/eco.mk
 
 FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks.tcl fastroute.tcl pins.tcl \
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
 
 .PHONY: all synth floorplan place cts clock clock-final correlation correlation-bad em em-cases power-report power-report-cases signoff grt route final \
-    timing check column-ports cell-classes abstract-pins abstract-pins-bad image early bench bench8 model ci clean pin-orders pin-orders-bad floorplan-image views views-check views-check-bad \
+    timing check column-ports cell-classes abstract-pins abstract-pins-bad image early bench bench8 xcheck-col-disable-bad model model-bad ci clean pin-orders pin-orders-bad floorplan-image views views-check views-check-bad \
     mutant-proofs mutant-proof-bad mutant-pdrs mutant-pdr-bad
 
 all: check timing
@@ -340,9 +339,28 @@ mutant-pdr-bad:
 	@cat $(PROOF_BUILD)/pdr-bad.log
 	@grep -q '^Networks are NOT EQUIVALENT' $(PROOF_BUILD)/pdr-BAD/dprove.log && echo 'mutant-pdr-bad: difference found'
 
-# Model check of the bank's list protocol, outside CI
+# With COL_DISABLE left out of the core reset, the X check must report it unknown
+xcheck-col-disable-bad:
+	rm -rf $(DFT_BUILD)/xcheck_col_disable && mkdir -p $(DFT_BUILD)/xcheck_col_disable/rtl
+	cp rtl/*.v $(DFT_BUILD)/xcheck_col_disable/rtl/
+	sed -i '/^ *col_disable <= 16.d0;$$/d' $(DFT_BUILD)/xcheck_col_disable/rtl/rdo_regs.v
+	@if grep -q "col_disable <= 16'd0" $(DFT_BUILD)/xcheck_col_disable/rtl/rdo_regs.v; then \
+	    echo 'xcheck-col-disable-bad: the reset of COL_DISABLE was not removed'; exit 1; fi
+	@$(MAKE) --no-print-directory xcheck XCHECK_WORK=$(DFT_BUILD)/xcheck_col_disable/work \
+	    XCHECK_RTL="$$(ls $(DFT_BUILD)/xcheck_col_disable/rtl/*.v | sort | tr '\n' ' ')" \
+	    > $(DFT_BUILD)/xcheck_col_disable/run.log 2>&1 && \
+	    { echo 'xcheck-col-disable-bad: the X check passed with COL_DISABLE out of reset'; exit 1; } || true
+	@grep -q 'ERROR.*COL_DISABLE reads' $(DFT_BUILD)/xcheck_col_disable/work/xcheck.log && \
+	    echo 'xcheck-col-disable-bad: COL_DISABLE unknown without its reset' || \
+	    { echo 'xcheck-col-disable-bad: no error on COL_DISABLE'; exit 1; }
+
+# Model checks of the bank's list protocol and of a lane under the column bus disable, outside CI (rumur)
 model:
 	$(MAKE) -C model model
+
+# Broken lanes of the disable model, each of which must fail
+model-bad:
+	$(MAKE) -C model model-bad
 
 # The whole sign-off from the sources, with the project's own checks
 signoff:

@@ -35,17 +35,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=roi +seed=2",
-      "+test=credits +seed=3",
+      "+test=roi,disable_all,disable_lag +seed=2",
+      "+test=credits,disable_sustained +seed=3",
       "+test=full +seed=4",
-      "+test=protocol +seed=5",
+      "+test=protocol,disable_traffic +seed=5",
       "+test=backpressure +seed=6",
-      "+test=refuse +seed=7",
-      "+test=apb +seed=8",
-      "+test=bist +seed=9",
+      "+test=refuse,silent +seed=7",
+      "+test=apb,silent_two +seed=8",
+      "+test=bist,disable_bist +seed=9",
       "+test=bist +bist_fault_mask=aaaaa +seed=10",
       "+test=bist +bist_fault_mask=55555 +seed=12",
-      "+test=reset +seed=11"
+      "+test=reset,disable_reset +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

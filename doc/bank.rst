@@ -314,14 +314,14 @@ stores and closes nothing on a word, that closes are in order and never
 overwrite a pending close, that no forced close falls in the cycle of a take's
 link read, that a close carries as many hits as the lane stored for its tag,
 and the port and chain assertions of ``bank_pipeline.m``. Its liveness
-property is that every tag can be closed and freed. ``make eco-model`` runs it
+property is that every tag can be closed and freed. ``make model`` runs it
 with liveness at one cell, a cap of one hit and two tags (74,472 states, 22 s),
 and for safety alone at two cells and a cap of two (1,714,926 states, 128 s),
-in 2 min 40 s with no error. ``make eco-model-bad`` runs four broken lanes
+in 2 min 40 s with no error. ``make model-bad`` runs four broken lanes
 (a forced close over a busy close register, a disabled lane that stores, a
 forced close during a take's link read, and the lane of release 1.1 behind a
 silent bus), and each fails on its own property. ``make model`` runs the
-models of release 1.1 as before.
+models above as well.
 
 The model found one case that the text had missed. A sender that lags a whole
 rotation of 64 tags behind the triggers while its bus is disabled can, after

@@ -197,10 +197,9 @@ The 15 write data flip-flops join chain 0 among its ``pclk`` flip-flops, ahead
 of its lockup latch, so the chain still passes from ``pclk`` to ``clk`` once.
 Chain 0 then hands its last 11 ``clk`` flip-flops to the other chains in
 blocks, and with the 64 new ``clk`` flip-flops each of chains 1 to 15 grows by
-5. One load takes 1,459 x 25 ns = 36.5 us at 40 MHz. The ECO's layout has
-these chains (``build/eco/scan_chains.txt``, written by ``make eco-route``),
-and ``make eco-scan-shift`` shifts through every one of them on the routed
-netlist (*Umbrine-RDO* run record ``runs/release_1_2.rst``).
+5. One load takes 1,459 x 25 ns = 36.5 us at 40 MHz. The stitch step
+writes the chains to ``build/rdo/scan_chains.txt``, and ``make scan-shift``
+shifts through every one of them on the routed netlist.
 
 Reset lengths
 -------------

@@ -26,8 +26,8 @@ layout finding is covered by the record of a run in ``runs/``, and
 A row is marked "passes" when its bench run or model check passes on the
 RTL as committed (all twelve bench runs, the 8-bank bench and ``make model``
 pass). A layout row is marked "passes" with the run that showed it. Rows R33
-onward are judged on the patched RTL of release 1.2, with the bench runs of
-``make eco-bench`` and ``make eco-bench8``. A row whose fix is a change of text alone is marked done.
+onward were judged on the patched RTL of release 1.2, whose tests are part of
+``make bench`` and ``make bench8`` from release 1.3 on. A row whose fix is a change of text alone is marked done.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        after the end-of-event close of the same take. The bank chapter says
        so, and ``bank_disable.m`` checks a lane whose disable can change at
        any edge.
-     - ``make eco-model``, test=disable_lag
+     - ``make model``, test=disable_lag
      - passes
    * - R35
      - A bit cleared while triggers come faster than one every two cycles
@@ -475,7 +475,7 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        and 7,500 hold for the 16-bank build. One bus disabled in the 8-bank
        build has no target. Coverage and mutants have the limits of release
        1.1. The names come with the testbench.
-     - test=disable_sustained, ``make eco-bench8``
+     - test=disable_sustained, ``make bench8``
      - passes
    * - R45
      - ``col_disable`` was said to cross up to 4 mm in one cycle, against the
@@ -496,7 +496,7 @@ onward are judged on the patched RTL of release 1.2, with the bench runs of
        and 1,455) and of release 1.2 (23,344, every chain 1,459, 36.5 us).
        The write data flip-flops join chain 0 ahead of its lockup latch, and
        chain 0 hands 11 ``clk`` flip-flops to the others.
-     - ``make eco-scan-shift`` (16 chains of 1,459)
+     - ``make scan-shift`` (16 chains of 1,459)
      - passes
    * - R47
      - Mutant 16's verdict relies on a free at most every other cycle, which

@@ -21,12 +21,13 @@ as a kit mux), the last change that the first routed runs called for. From
 there on an RTL change needs a reason from a report, a review or a failing
 test, and its commit message gives that reason.
 
-Release 1.2 adds the column bus disable (*Umbrine-RDO interface*, section
+Release 1.2 added the column bus disable (*Umbrine-RDO interface*, section
 Column bus disable) as an ECO of the routed database of release 1.1 (commit
-``5457dce``). The RTL of release 1.1 stays frozen at ``d93c921`` and rebuilds
-unchanged. The 1.2 change is kept as a patch, ``eco/rtl.patch``, which the
-build applies to a copy of the RTL in ``build/eco/rtl`` (``make eco-sources``),
-and the units below are given as that copy has them.
+``5457dce``), with the RTL and testbench changes kept as patches. From release
+1.3 on the change is part of the RTL and the testbench, which equal release
+1.2's patched copies file for file, and the block is laid out anew from them.
+Releases 1.1 and 1.2 still build from their own commits (``make final`` at
+``5457dce``, ``make eco-final`` at ``499f00d``).
 
 Sizes
 -----
@@ -381,14 +382,13 @@ whatever the rest of the block does.
 Release 1.2 runs
 ~~~~~~~~~~~~~~~~
 
-The runs of release 1.2 use the patched copy of the RTL, with the testbench and
-reference model as ``eco/tb.patch`` brings them to it (``make eco-bench``, and
-``make eco-bench8`` for the 8-bank build). The twelve runs above are repeated
-there and must pass. The 8-bank bench keeps the expectations of its build, so
+Release 1.2 added a test of the column bus disable to seven of the twelve runs
+above, in the testbench and reference model that the RTL now carries (``make
+bench``, and ``make bench8`` for the 8-bank build). The 8-bank bench keeps the expectations of its build, so
 its workload run asks for half the sustained ingest (4,000 hits per 1,000
 cycles), and the 8,000 of the specification's limits holds for the 16-bank
-build only. Coverage and the mutant check on the patched copy are held to the
-same limits as release 1.1 (26 of 30 mutants and 14 of 20 in control logic).
+build only. Coverage and the mutant check are held to the
+same limits as in release 1.1 (26 of 30 mutants and 14 of 20 in control logic).
 
 Further tests check the column bus disable against the reference model. Sign-off
 allows twelve runs, so each follows a test of release 1.1 in the same run, from
@@ -449,7 +449,7 @@ and while one bus holds a tag, and a clear is made with triggers stopped
        STATUS.IDLE with its sender still silent brings the stall back
        (COL_OPEN bus 11 again), and a new disable clears it. Bus 3 cleared
        at STATUS.IDLE, its sender whole again, is read out again
-   * - ``make eco-bench8``
+   * - ``make bench8``
      - the 8-bank build with the same tests, with bus 7 disabled beside
        bus 6 in one bank at the full rate of its build (3,750 hits per
        1,000 cycles for the other fifteen), and ``disable_lag`` and

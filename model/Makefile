@@ -7,9 +7,9 @@ THREADS ?= 2
 TIME_LIMIT ?= 240
 OUT ?= ../build/model
 
-MODELS := bank_messages bank_pipeline bank_pipeline_safety
+MODELS := bank_messages bank_pipeline bank_pipeline_safety bank_disable bank_disable_safety
 
-.PHONY: model model-eco model-eco-bad clean
+.PHONY: model model-bad clean
 .DELETE_ON_ERROR:
 
 model: $(MODELS:%=$(OUT)/%.pass)
@@ -37,11 +37,8 @@ $(OUT)/%.pass: $(OUT)/%.check
 	grep -q 'No error found' $(OUT)/$*.log
 	grep -A2 'State Space Explored' $(OUT)/$*.log | tail -n 1 | tee $@
 
-# Release 1.2 column bus disable, kept apart from the runs of release 1.1
-ECO_MODELS := bank_disable bank_disable_safety
-ECO_BAD := bank_disable_bad_busy bank_disable_bad_store bank_disable_bad_reading bank_disable_bad_no_force
-
-model-eco: $(ECO_MODELS:%=$(OUT)/%.pass)
+# Column bus disable: broken lanes of bank_disable.m
+DISABLE_BAD := bank_disable_bad_busy bank_disable_bad_store bank_disable_bad_reading bank_disable_bad_no_force
 
 # bank_disable.m at two cells and a cap of two, without the silent bus and liveness
 $(OUT)/bank_disable_safety.m: bank_disable.m | $(OUT)
@@ -86,7 +83,7 @@ $(OUT)/%.fails: $(OUT)/%.check
 	{ grep -m1 -A2 'error trace for' $(OUT)/$*.log | tail -n 1; grep -m1 'violated' $(OUT)/$*.log; \
 	    grep -A2 'State Space Explored' $(OUT)/$*.log | tail -n 1; } | tee $@
 
-model-eco-bad: $(ECO_BAD:%=$(OUT)/%.fails)
+model-bad: $(DISABLE_BAD:%=$(OUT)/%.fails)
 
 clean:
 	rm -rf $(OUT)

@@ -22,6 +22,8 @@ module rdo_bank #(
 
     // trigger and tag store
     input  wire [6:0]          issue_ptr,
+    input  wire [LANES-1:0]    col_disable,
+    output reg  [LANES-1:0]    col_open,
     output wire [LANES-1:0]    close_valid,
     input  wire [LANES-1:0]    close_ready,
     output wire [6*LANES-1:0]  close_tag,
@@ -76,6 +78,7 @@ module rdo_bank #(
 
     // input registers for signals from the control column
     reg  [6:0]         issue_q;
+    reg  [LANES-1:0]   disable_q;
     reg  [7*LANES-1:0] closed_q;
     reg                cmd_free_valid_q;
     reg                cmd_ro_valid_q;
@@ -94,6 +97,7 @@ module rdo_bank #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             issue_q <= 7'd0;
+            disable_q <= {LANES{1'b0}};
             closed_q <= {7*LANES{1'b0}};
             cmd_free_valid_q <= 1'b0;
             cmd_ro_valid_q <= 1'b0;
@@ -110,6 +114,7 @@ module rdo_bank #(
             bist_done_q <= 1'b0;
         end else begin
             issue_q <= issue_ptr;
+            disable_q <= col_disable;
             closed_q <= closed_ptr;
             cmd_free_valid_q <= cmd_free_valid;
             cmd_ro_valid_q <= cmd_ro_valid;
@@ -210,6 +215,16 @@ module rdo_bank #(
     wire [LANES-1:0]    splice_grant;
     wire [LANES-1:0]    token_want;
     wire [LANES-1:0]    token_grant;
+    wire [LANES-1:0]    open_any;
+
+    // outstanding tags of each lane, registered for the control column
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            col_open <= {LANES{1'b0}};
+        end else begin
+            col_open <= open_any;
+        end
+    end
 
     wire        a_men;
     wire        a_wen;
@@ -244,6 +259,7 @@ module rdo_bank #(
                 .rst_n             (rst_n),
                 .run               (run),
                 .init_start        (init_start),
+                .disabled          (disable_q[l]),
                 .word_valid        (word_valid[l]),
                 .word_eoe          (word_eoe[l]),
                 .word_tag          (word_tag[6*l +: 6]),
@@ -252,6 +268,7 @@ module rdo_bank #(
                 .fifo_empty        (fifo_empty[l]),
                 .issue_ptr         (issue_q),
                 .closed_ptr        (closed_q[7*l +: 7]),
+                .open_any          (open_any[l]),
                 .close_valid       (close_valid[l]),
                 .close_ready       (close_ready[l]),
                 .close_tag         (close_tag[6*l +: 6]),

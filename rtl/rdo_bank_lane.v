@@ -10,6 +10,7 @@ module rdo_bank_lane #(
     input  wire        rst_n,
     input  wire        run,
     input  wire        init_start,
+    input  wire        disabled,
 
     // column word and credit
     input  wire        word_valid,
@@ -22,6 +23,7 @@ module rdo_bank_lane #(
     // trigger and tag store
     input  wire [6:0]  issue_ptr,
     input  wire [6:0]  closed_ptr,
+    output wire        open_any,
     output reg         close_valid,
     input  wire        close_ready,
     output reg  [5:0]  close_tag,
@@ -117,7 +119,9 @@ module rdo_bank_lane #(
     // tag check at the buffer head
     wire [5:0]  distance = head_tag - open_ptr[5:0];
     wire [6:0]  open_span = issue_ptr - open_ptr;
-    wire        outstanding = {1'b0, distance} < open_span;
+    // A disabled bus stores nothing: each of its words is dropped (as a word
+    // for a closed tag) and each tag it has outstanding is closed empty.
+    wire        outstanding = {1'b0, distance} < open_span && !disabled;
     wire        is_empty = head_eoe && head_hit[13:6] == 8'd0;
     wire        at_cap = open_count == 8'hFF;
     wire        no_cell = free_count == 9'd0;
@@ -126,7 +130,7 @@ module rdo_bank_lane #(
     // event goes ahead while the close waits for the tag store. A word that
     // would load another close waits until the register is free.
     wire        would_close = head_eoe || distance != 6'd0;
-    wire        decide = fifo_nonempty && run && !reading && !(close_valid && would_close);
+    wire        decide = fifo_nonempty && run && (disabled || (!reading && !(close_valid && would_close)));
     wire        do_drop = decide && !outstanding;
     wire        do_skip = decide && outstanding && distance != 6'd0;
     wire        for_open = decide && outstanding && distance == 6'd0;
@@ -135,10 +139,12 @@ module rdo_bank_lane #(
     wire        do_over = do_hit && at_cap;
     wire        do_no_cell = do_hit && !at_cap && no_cell;
     wire        do_take = take_want && take_grant;
-    wire        close_now = do_skip || do_empty || ((do_over || do_no_cell) && head_eoe);
+    wire        force_close = disabled && run && !reading && !close_valid && open_span != 7'd0;
+    wire        close_now = do_skip || do_empty || ((do_over || do_no_cell) && head_eoe) || force_close;
     wire        close_read = reading && read_close;
 
     assign take_want = do_hit && !at_cap && !no_cell;
+    assign open_any = open_span != 7'd0;
     assign take_record = head_hit;
     assign pop = do_drop || do_empty || do_over || do_no_cell || do_take;
     assign read_addr = link_ready ? a_link : free_head;

@@ -14,6 +14,7 @@ module rdo_drain (
     input  wire [5:0]  pool_tag,
     input  wire [1:0]  pool_type,
     input  wire [15:0] pool_mask,
+    input  wire [15:0] col_disable,
     input  wire [7:0]  pool_row_lo,
     input  wire [7:0]  pool_row_hi,
 
@@ -99,11 +100,11 @@ module rdo_drain (
         .gated_clk (ro_clk)
     );
 
-    // an accept reads every bus and every row
+    // an accept reads every bus and every row, and no readout reads a disabled bus
     always @(posedge ro_clk) begin
         ro_tag <= pool_tag;
         ro_type <= pool_type;
-        ro_mask <= ro_accept ? 16'hFFFF : pool_mask;
+        ro_mask <= (ro_accept ? 16'hFFFF : pool_mask) & ~col_disable;
         ro_row_lo <= ro_accept ? 8'd0 : pool_row_lo;
         ro_row_hi <= ro_accept ? 8'd255 : pool_row_hi;
     end

@@ -138,7 +138,7 @@ module rdo_framer (
     wire        last_token = take_token & (tokens == 4'd15);
     wire        send_trailer = (state == TRAILER) & slice_ready;
     wire        push = send_header | send_hit | send_trailer;
-    wire [15:0] header_mask = (frame_kind == 2'd1) ? 16'hFFFF : mask;
+    wire [15:0] header_mask = mask;
 
     assign take = send_hit | take_token;
 

@@ -10,7 +10,7 @@ module rdo_regs (
     input  wire        xfer_req,
     input  wire [9:0]  xfer_addr,
     input  wire        xfer_write,
-    // only bit 0 of a write is ever used
+    // only bits 15..0 of a write are ever used
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0] xfer_wdata,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -21,6 +21,8 @@ module rdo_regs (
     // control and status
     output reg         enable,
     output reg         bist_start,
+    output reg  [15:0] col_disable,
+    input  wire [15:0] col_open,
     input  wire        bist_idle_ok,
     input  wire        bist_active,
     input  wire [19:0] bist_fail,
@@ -40,13 +42,16 @@ module rdo_regs (
     input  wire        ev_frame
 );
 
-    localparam [31:0] CHIP_ID = 32'h5244_4F10;
+    // the low byte is the revision: 8'h12 for release 1.2 (8'h10 before)
+    localparam [31:0] CHIP_ID = 32'h5244_4F12;
 
     localparam [9:0] ADDR_ID = 10'h000;
     localparam [9:0] ADDR_CTRL = 10'h001;
     localparam [9:0] ADDR_STATUS = 10'h002;
     localparam [9:0] ADDR_BIST_START = 10'h003;
     localparam [9:0] ADDR_BIST_FAIL = 10'h004;
+    localparam [9:0] ADDR_COL_DISABLE = 10'h005;
+    localparam [9:0] ADDR_COL_OPEN = 10'h006;
     localparam [9:0] ADDR_COUNTER = 10'h008;
 
     // request
@@ -88,7 +93,8 @@ module rdo_regs (
         end
     end
 
-    // arrival registers for status from the quads
+    // arrival registers for status from the quads and banks
+    reg [15:0] col_open_q;
     reg        init_busy_q;
     reg        idle_ok_q;
     reg [19:0] fail_q;
@@ -98,19 +104,22 @@ module rdo_regs (
             init_busy_q <= 1'b1;
             idle_ok_q <= 1'b0;
             fail_q <= 20'd0;
+            col_open_q <= 16'd0;
         end else begin
             init_busy_q <= init_busy;
             idle_ok_q <= bist_idle_ok;
             fail_q <= bist_fail;
+            col_open_q <= col_open;
         end
     end
 
     // address decode
     wire in_counters = (xfer_addr >= ADDR_COUNTER) & (xfer_addr < ADDR_COUNTER + 10'd10);
     wire [3:0] counter_index = xfer_addr[3:0] - 4'd8;
-    wire mapped = (xfer_addr <= ADDR_BIST_FAIL) | in_counters;
+    wire mapped = (xfer_addr <= ADDR_COL_OPEN) | in_counters;
     wire write_ctrl = access & xfer_write & (xfer_addr == ADDR_CTRL);
     wire write_start = access & xfer_write & (xfer_addr == ADDR_BIST_START) & xfer_wdata[0];
+    wire write_col_disable = access & xfer_write & (xfer_addr == ADDR_COL_DISABLE);
 
     // BIST run state
     // The run counts as busy from the start until the banks have initialized
@@ -185,6 +194,15 @@ module rdo_regs (
             enable <= 1'b0;
         end else begin
             enable <= xfer_wdata[0];
+        end
+    end
+
+    // column bus disable, one bit a bus, cleared by the core reset only
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            col_disable <= 16'd0;
+        end else if (write_col_disable) begin
+            col_disable <= xfer_wdata[15:0];
         end
     end
 
@@ -283,6 +301,8 @@ module rdo_regs (
             ADDR_CTRL: read_value = {31'd0, enable};
             ADDR_STATUS: read_value = {17'd0, tags_in_use, 2'd0, status_idle, |fail_q, bist_done, bist_busy, init_busy_q, enable};
             ADDR_BIST_FAIL: read_value = {12'd0, fail_q};
+            ADDR_COL_DISABLE: read_value = {16'd0, col_disable};
+            ADDR_COL_OPEN: read_value = {16'd0, col_open_q};
             default: read_value = in_counters ? counter_read : 32'd0;
         endcase
     end

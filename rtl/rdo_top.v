@@ -190,6 +190,10 @@ module rdo_top #(
     wire [127:0] close_head;
     wire [127:0] close_count;
     wire [111:0] closed_ptr;
+
+    // column bus disable from the register file, and the buses' outstanding tags back to it
+    wire [15:0]  col_disable;
+    wire [15:0]  col_open;
     wire [15:0]  field_req_valid;
     wire [15:0]  field_req_ready;
     wire [95:0]  field_req_tag;
@@ -221,6 +225,8 @@ module rdo_top #(
                 .init_busy       (bank_init_busy[b]),
                 .fifo_empty      (bus_fifo_empty[b*LANES +: LANES]),
                 .issue_ptr       (issue_ptr),
+                .col_disable     (col_disable[b*LANES +: LANES]),
+                .col_open        (col_open[b*LANES +: LANES]),
                 .close_valid     (close_valid[b*LANES +: LANES]),
                 .close_ready     (close_ready[b*LANES +: LANES]),
                 .close_tag       (close_tag[6*b*LANES +: 6*LANES]),
@@ -414,6 +420,7 @@ module rdo_top #(
         .pool_tag           (pool_tag),
         .pool_type          (pool_type),
         .pool_mask          (pool_mask),
+        .col_disable        (col_disable),
         .pool_row_lo        (pool_row_lo),
         .pool_row_hi        (pool_row_hi),
         .reject_map         (reject_map),
@@ -485,6 +492,8 @@ module rdo_top #(
         .xfer_err          (xfer_err),
         .enable            (enable),
         .bist_start        (bist_start),
+        .col_disable       (col_disable),
+        .col_open          (col_open),
         .bist_idle_ok      (bist_idle_ok),
         .bist_active       (bist_active),
         .bist_fail         (bist_fail),

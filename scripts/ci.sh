@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's function checks of releases 1.1 and 1.2 beside the full-size flow to GDS and its
-# layout checks
+# Landing checks: sign-off's function checks beside the full-size flow to GDS and its layout checks
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -26,12 +25,12 @@ step() {
     fi
 }
 
-# A project check whose miss signoff/pending lists, under its key, stands open and passes
+# A project check whose miss tb/pending lists, under its key, stands open and passes
 own_step() {
     local key=$1
     shift
-    if grep -q "^$key[[:space:]]" signoff/pending; then
-        step "$key" bash -c '"$@" || { echo "open: listed in signoff/pending"; true; }' own "$@"
+    if grep -q "^$key[[:space:]]" tb/pending; then
+        step "$key" bash -c '"$@" || { echo "open: listed in tb/pending"; true; }' own "$@"
     else
         step "$key" "$@"
     fi
@@ -46,17 +45,10 @@ signoff_step() {
     [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log/$name.verdict"
 }
 
-# The patched copy of release 1.2, read by its function checks
-step eco_sources make eco-sources
-
-# The function checks of both releases run beside the flow's eight cores in two lanes, sign-off's runs and
-# the 8-bank benches. Each 8-bank build takes four cores at first, then compiles one large file on one core,
-# which for the patched copy lasts about as long as its sign-off run on three cores. So that run goes first
-# on three cores, and release 1.1's run follows on six once only that one core is in use.
+# The function checks run beside the flow's eight cores in two lanes: sign-off's run and the 8-bank bench.
+# The 8-bank build takes four cores at first, then compiles one large file on one core.
 (
     passed=0 failed=0 failures=""
-    step eco_function signoff_step eco_function signoff/rdo_eco.toml --only lock,design,bench,mutants,coverage -j 3 \
-        --out build/signoff/rdo_eco.function
     step function signoff_step function signoff/rdo.toml --only lock,design,bench,mutants,coverage -j 6 \
         --out build/signoff/rdo.function
     echo "$passed $failed$failures" > "$log/function.summary"
@@ -65,7 +57,6 @@ function_job=$!
 (
     passed=0 failed=0 failures=""
     step bench8 bash tests/bench8/run.sh
-    step eco_bench8 make eco-bench8
     echo "$passed $failed$failures" > "$log/bench8.summary"
 ) &
 bench8_job=$!

@@ -174,11 +174,7 @@ module rdo_xcheck;
 
     logic [31:0] read_data;
 
-    // Release 1.2 answers with its own ID and adds COL_DISABLE and COL_OPEN
-    bit release_1_2 = 1'b0;
-
     initial begin
-        release_1_2 = $test$plusargs("release_1_2");
         // A negative run of the check: the resets stay high from the start, so registers keep x
         if ($test$plusargs("skip_reset")) begin
             rst_n = 1'b1;
@@ -194,16 +190,14 @@ module rdo_xcheck;
         // Registers
         phase = "in the APB accesses";
         apb_access(12'h000, 1'b0, 'x, read_data);
-        if (read_data !== (release_1_2 ? 32'h5244_4f12 : 32'h5244_4f10))
+        if (read_data !== 32'h5244_4f12)
             $error("ID reads %h", read_data);
-        if (release_1_2) begin
-            apb_access(12'h014, 1'b0, 'x, read_data);
-            if (read_data !== 32'h0)
-                $error("COL_DISABLE reads %h after reset", read_data);
-            apb_access(12'h018, 1'b0, 'x, read_data);
-            if (read_data !== 32'h0)
-                $error("COL_OPEN reads %h after reset", read_data);
-        end
+        apb_access(12'h014, 1'b0, 'x, read_data);
+        if (read_data !== 32'h0)
+            $error("COL_DISABLE reads %h after reset", read_data);
+        apb_access(12'h018, 1'b0, 'x, read_data);
+        if (read_data !== 32'h0)
+            $error("COL_OPEN reads %h after reset", read_data);
         apb_access(12'h004, 1'b1, 32'h1, read_data);
 
         // Credits after the stores initialize
@@ -243,17 +237,15 @@ module rdo_xcheck;
         if (read_data !== 32'd1)
             $error("CNT_FRAMES reads %h", read_data);
         apb_access(12'h008, 1'b0, 'x, read_data);
-        if (release_1_2) begin
-            apb_access(12'h018, 1'b0, 'x, read_data);
-            if (read_data !== 32'h0)
-                $error("COL_OPEN reads %h after the event", read_data);
-            apb_access(12'h014, 1'b1, 32'h0000_8001, read_data);
-            apb_access(12'h014, 1'b0, 'x, read_data);
-            if (read_data !== 32'h0000_8001)
-                $error("COL_DISABLE reads %h after a write of 8001", read_data);
-            apb_access(12'h014, 1'b1, 32'h0, read_data);
-            apb_access(12'h008, 1'b0, 'x, read_data);
-        end
+        apb_access(12'h018, 1'b0, 'x, read_data);
+        if (read_data !== 32'h0)
+            $error("COL_OPEN reads %h after the event", read_data);
+        apb_access(12'h014, 1'b1, 32'h0000_8001, read_data);
+        apb_access(12'h014, 1'b0, 'x, read_data);
+        if (read_data !== 32'h0000_8001)
+            $error("COL_DISABLE reads %h after a write of 8001", read_data);
+        apb_access(12'h014, 1'b1, 32'h0, read_data);
+        apb_access(12'h008, 1'b0, 'x, read_data);
         repeat (200) @(negedge clk);
         $display("XCHECK done: %0d tags, %0d frame words, STATUS %h", tags_seen, frame_words, read_data);
         $finish;
