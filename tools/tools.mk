@@ -35,11 +35,3 @@ CLOCK_CMD = env CLOCK_DB=$(1) CLOCK_SPEF_DIR=$(2) CLOCK_SDC=constraints/rdo_flow
 CORRELATION_CMD = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/flow_correlation.tcl
 # Column port inputs of a layout database $(1), as a table in $(2)
 COLUMN_PORTS_CMD = env RDO_ODB=$(1) RDO_OUT=$(2) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/column_ports.tcl
-
-# Graft modules of the ECO (eco/graft.v), each synthesized alone by tools/graft_synth.tcl
-GRAFT_SYNTH_CMD = env GRAFT_TOP=$(1) GRAFT_RTL=eco/graft.v GRAFT_OUT=$(2) gatesyn tools/graft_synth.tcl
-
-# Layout stages of the ECO: the flow's stages with the ECO's own build folder and results variant
-ECO_FLOW_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-    OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) NUM_BANKS=$(NUM_BANKS) PROJECT_DIR=$(CURDIR) RDO_BUILD=$(CURDIR)/$(ECO) \
-    FLOW_VARIANT=eco CTS_TREE_ARGS="$(CTS_TREE_ARGS)"
