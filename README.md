@@ -37,14 +37,14 @@ SRAM column (four bank stores and a tag store) at its east side.
 | Scan | 16 chains within one flop, shift through every chain | not yet run | 16 chains of 1,459, shift passes |
 | Four-state check after reset | no unknown control output | not yet run | passes on the RTL and the routed netlist |
 | Size | about 95,000 placed cells (locked bound 190,000) | not yet run | 105,562 placed (1.1's 102,237 and 3,325 added), 70,209 synthesized |
-| Placed standard cells (`make cell-classes`) | at most 96,000 (new in 1.3) | not yet run | not counted (105,194 on an earlier build of the same graft) |
+| Placed standard cells (`make cell-classes`) | at most 96,000 (new in 1.3) | not yet run | 105,562 (`make cell-classes` on whole run 12's DEF) |
 | Power at peak, sustained window | at most 208 mW (new in 1.3) | not yet run | 216.8 mW |
-| Clock network power at peak | at most 41 mW (new in 1.3) | not yet run | not read (43.6 mW in 1.1, whole run 9) |
+| Clock network power at peak | at most 41 mW (new in 1.3) | not yet run | 43.9 mW (sign-off's `clock_power_mw`, clock gates included) |
 
 ## Open items
 
 No locked limit names these, so they are listed here and not in
-`signoff/pending`.
+`tb/pending`.
 
 - The registers alone spread 0.379 ns at the slow corner against the aim of 0.25 ns (`runs/release_1_1.rst`, section The registers-alone target).
 - Mutant survivors 13 and 21 are unproved and no test kills them (*Umbrine-RDO specification*, section Verification).
@@ -93,7 +93,7 @@ gives what each release changed, its runs and its results.
 | `make em-cases`, `power-report-cases` | the EM check and the power report on their bad cases |
 | `make mutant-proofs`, `mutant-pdrs` | proofs of the surviving mutants against the RTL |
 | `make bench`, `bench8` | the testbench on the RTL, and on the 8-bank build |
-| `make model` | the bank protocol model check (needs rumur, outside CI) |
+| `make model`, `model-bad` | the bank protocol and column bus disable model checks, and the disable model's broken lanes (need rumur, outside CI) |
 | `make views`, `views-check`, `views-check-bad` | the views for the chip, their readback, and its bad cases |
 | `make ci` | all landing checks |
 
@@ -101,7 +101,7 @@ The test command, which CI runs through `.ci/run`, is `make ci`. It runs
 sign-off's function checks (`--only lock,design,bench,mutants,coverage`) and
 the 8-bank bench beside the flow to GDS at full size, then sign-off's layout,
 netlist and timing checks and the project's own checks on the routed block. A
-project check fails CI unless `signoff/pending` lists its key.
+project check fails CI unless `tb/pending` lists its key.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off (only its SIGNOFF PASS signs the block off), OpenROAD-flow-scripts,
