@@ -51,7 +51,7 @@ floorplan: synth
 # Global and detailed placement with repair
 place: floorplan
 	$(call staged,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/wire_rc.tcl flow/global_place.tcl \
-	    flow/lift_regions.tcl flow/scan_stitch.tcl flow/place_repair.tcl,\
+	    flow/lift_regions.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/tie_groups.tcl,\
 	    $(FLOW_CMD) do-place && \
 	    $(call DEF_CMD,$(RESULTS)/3_place.odb,$(RESULTS)/3_place.def),,$(RESULTS)/3_place.odb)
 
@@ -141,7 +141,7 @@ power-report-cases:
 
 # Global routing with SRAM-edge diodes, repair and antenna repair
 grt: cts
-	$(call staged,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/wire_rc.tcl flow/fastroute.tcl flow/macro_antennas.tcl \
+	$(call staged,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/wire_rc.tcl flow/fastroute.tcl \
 	    flow/grt_balance.tcl flow/clock_procs.tcl,\
 	    $(FLOW_CMD) do-grt,,$(RESULTS)/5_1_grt.odb)
 

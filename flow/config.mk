@@ -78,10 +78,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(RDO_FLOW)/global_place.tcl
 export POST_RESIZE_TCL = $(RDO_FLOW)/place_repair.tcl
 export RDO_SETUP_MARGIN = 0.05
+# Tie cells shared by up to eight constant pins within these spans (half perimeter, um), shorter at SRAM pins
+export RDO_TIE_SPAN = 100
+export RDO_TIE_MACRO_SPAN = 30
 
 # Clock tree and routing repair
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # Clock tree: the project's trunk and SRAM clocks around the tree builder (flow/cts.tcl). The tree
@@ -96,9 +99,8 @@ export CTS_MACRO_OFFSET = 0.45
 # The skew that the SRAM clocks may open below the latest register: the layout aims at 0.50 ns, inside the 0.6 ns limit
 export CTS_SKEW_LIMIT = 0.5
 
-# Routing: diodes at the SRAM edges before global routing, antenna repair and the taps balanced again after it,
-# fill without decap
-export PRE_GLOBAL_ROUTE_TCL = $(RDO_FLOW)/macro_antennas.tcl
+# Routing: antenna repair and the taps balanced again after global routing, fill without decap. The SRAM
+# abstracts carry antenna gate and diffusion areas, so the router's own check and repair cover their nets.
 export POST_GLOBAL_ROUTE_TCL = $(RDO_FLOW)/grt_balance.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

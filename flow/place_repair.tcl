@@ -1,4 +1,6 @@
-# Setup repair at placement, ahead of detailed placement
+# Tie cells shared by nearby constant pins, then setup repair at placement, ahead of detailed placement
+source $::env(RDO_FLOW)/tie_groups.tcl
+
 # Hold waits for the clock tree. The margin keeps in hand what global routing takes from the estimate.
 estimate_parasitics -placement
 
