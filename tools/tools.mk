@@ -15,8 +15,10 @@ FLOW_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
     OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) NUM_BANKS=$(NUM_BANKS) PROJECT_DIR=$(CURDIR) RDO_BUILD=$(CURDIR)/$(BUILD) \
     CTS_TREE_ARGS="$(CTS_TREE_ARGS)"
 
-# The tree builder's bound on skew, its own reserve for routing included, inside the 0.25 ns that the registers may spread
-CTS_TREE_ARGS = -max_skew 0.15
+# The tree builder's bound on skew, its own reserve for routing included, inside the 0.25 ns that the registers may spread.
+# Its slew aim at the register clock pins is the slow corner's 0.16 ns, about 0.11 ns at the typical corner, where
+# sign-off allows 0.15 ns: its own aim from the libraries (92.5 ps) drove the leaves with sg13g2_buf_16.
+CTS_TREE_ARGS = -max_skew 0.15 -max_slew 0.16
 
 # A database written out as DEF for the open tools, which can't read laypnr's database
 DEF_CMD = env RDO_ODB=$(1) RDO_DEF=$(2) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/write_def.tcl
