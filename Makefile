@@ -21,7 +21,7 @@ FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
 
 .PHONY: all synth floorplan place cts clock clock-final correlation correlation-bad em em-cases power-report power-report-cases signoff grt route final \
-    timing check column-ports cell-classes abstract-pins abstract-pins-bad image early bench bench8 model ci clean pin-orders pin-orders-bad floorplan-image views views-check views-check-bad \
+    timing check column-ports cell-classes causes causes-bad abstract-pins abstract-pins-bad image early bench bench8 model ci clean pin-orders pin-orders-bad floorplan-image views views-check views-check-bad \
     mutant-proofs mutant-proof-bad mutant-pdrs mutant-pdr-bad
 
 all: check timing
@@ -269,6 +269,34 @@ check: place
 CELL_DEFS ?= current=$(RESULTS)/6_final.def
 cell-classes:
 	python3 scripts/cell_classes.py $(CELL_DEFS)
+
+# Cause tables of the cells and power that layout repair adds (runs/causes_1_2.rst): a routed layout, its netlist
+# and SDC, and sign-off's power table and pin activity of it (the current build's by default). CAUSE_BASE, when
+# given, is a second layout's six words (label, DEF, netlist, SDC, power table, activity) for a column beside.
+CAUSE_LABEL ?= current
+CAUSE_DEF ?= $(RESULTS)/6_final.def
+CAUSE_NETLIST ?= $(RESULTS)/6_final.v
+CAUSE_SDC ?= $(RESULTS)/6_final.sdc
+CAUSE_POWER ?= build/signoff/rdo/power/instances.tsv
+CAUSE_ACTIVITY ?= build/signoff/rdo/activity/activity.tcl
+CAUSE_BASE ?=
+CAUSE_LEFS = $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS))
+CAUSE_CMD = python3 scripts/cause_table.py $(CAUSE_LEFS)
+causes:
+	$(CAUSE_CMD) --label $(CAUSE_LABEL) --def $(CAUSE_DEF) --netlist $(CAUSE_NETLIST) --sdc $(CAUSE_SDC) \
+	    --power $(CAUSE_POWER) --activity $(CAUSE_ACTIVITY) $(if $(strip $(CAUSE_BASE)),--base $(CAUSE_BASE))
+
+# The cause tables of a small whole layout must pass, and of the same DEF cut inside its nets must fail
+CAUSE_CASE := tests/cases/causes_small
+CAUSE_CASE_ARGS = --netlist $(CAUSE_CASE)/small.v --sdc $(CAUSE_CASE)/small.sdc --power $(CAUSE_CASE)/instances.tsv \
+    --activity $(CAUSE_CASE)/activity.tcl
+causes-bad:
+	@mkdir -p build/causes-bad
+	@$(CAUSE_CMD) --def $(CAUSE_CASE)/small.def $(CAUSE_CASE_ARGS) > build/causes-bad/small.log 2>&1 || \
+	    { cat build/causes-bad/small.log; echo 'causes-bad: the whole small layout failed'; exit 1; }
+	@if $(CAUSE_CMD) --def $(CAUSE_CASE)/truncated.def $(CAUSE_CASE_ARGS) > build/causes-bad/truncated.log 2>&1; \
+	then cat build/causes-bad/truncated.log; echo 'causes-bad: the truncated DEF passed'; exit 1; fi
+	@grep -F "$$(cat $(CAUSE_CASE)/expected.txt)" build/causes-bad/truncated.log && echo 'causes-bad: failed as expected'
 
 # Pin order tables of the routed block for its neighbours, included by the integration notes
 PIN_DEF ?= $(RESULTS)/6_final.def

@@ -1165,10 +1165,11 @@ def print_holds(designs):
           "column-bus input paths. 'via logic' counts the cells that reach their endpoints through a logic gate; "
           "endpoint pins are the distinct pins reached.")
     print(f"* {design.label}, paths from other input ports: " +
-          ", ".join(f"{port} {count}" for port, count in sorted(design.hold_ports.items(), key=lambda item: -item[1])))
+          (", ".join(f"{port} {count}" for port, count in sorted(design.hold_ports.items(), key=lambda item: -item[1]))
+           or "none"))
     print(f"* {design.label}, endpoints of several groups: " +
-          ", ".join(f"{kinds} {count}" for kinds, count in sorted(design.hold_mixed.items(),
-                                                                   key=lambda item: (-item[1], item[0]))))
+          (", ".join(f"{kinds} {count}" for kinds, count in sorted(design.hold_mixed.items(),
+                                                                    key=lambda item: (-item[1], item[0]))) or "none"))
     print()
 
 

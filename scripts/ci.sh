@@ -84,7 +84,7 @@ own_step xcheck_final make xcheck-final XCHECK_NETLIST=$final
 own_step bist_final make bist-final
 step em_cases make em-cases
 step power_report_cases make power-report-cases
-step pin_and_correlation_cases bash -c 'make abstract-pins-bad && make correlation-bad'
+step pin_and_correlation_cases bash -c 'make abstract-pins-bad && make correlation-bad && make causes-bad'
 own_step xcheck make xcheck
 
 wait "$function_job" "$bench8_job"
