@@ -763,6 +763,21 @@ class Design:
         return groups
 
     def driven_unit(self, inst):
+        if not hasattr(self, "_driven"):
+            self._driven = {}
+        if inst not in self._driven:
+            self._driven[inst] = self.find_driven_unit(inst)
+        return self._driven[inst]
+
+    def clock_unit(self, inst):
+        """The unit of most register and SRAM clock pins below a clock buffer, through buffers and gates."""
+        ends, _ = self.forward(inst, lambda name: self.roles[name] in ("buffer", "inverter", "gate"))
+        units = Counter(unit_of(load) for load, _ in ends if load != "PIN" and self.roles[load] in ("register", "sram"))
+        if not units:
+            return "no sink"
+        return sorted(units.items(), key=lambda item: (-item[1], item[0]))[0][0]
+
+    def find_driven_unit(self, inst):
         """The unit of the cells that a cell drives: its end loads are reached through repair cells and through the
         combinational cells whose names carry no unit; the unit with most end pins, 'ports' for output ports."""
         def through(name):
@@ -775,7 +790,7 @@ class Design:
         ends, _ = self.forward(inst, through)
         units = Counter("ports" if load == "PIN" else unit_of(load) for load, _ in ends)
         if not units:
-            return "no load", False
+            return "no load but diodes", False
         best = sorted(units.items(), key=lambda item: (-item[1], item[0]))[0][0]
         return best, len(units) > 1
 
@@ -862,6 +877,8 @@ class Design:
                         kind = "macro_antenna_*: SRAM input pin"
                     elif driver and driver[0] != "PIN" and self.roles[driver[0]] == "sram":
                         kind = "macro_antenna_*: gate driven by an SRAM output"
+                    elif not self.loads.get(net_name):
+                        kind = "macro_antenna_*: net with diodes as its only loads"
                     else:
                         if net_name not in sram_inputs_beyond:
                             sram_inputs_beyond[net_name] = self.reaches_sram(net_name)
@@ -921,11 +938,12 @@ class Design:
         for clock in ("clk", "pclk"):
             buffers, gates, sinks, strays = {}, {}, Counter(), Counter()
             registers = {}
+            groups = Counter()      # the loads of each clock gate's tree, and of the port's (None)
             if clock not in port_net:
                 raise CauseError(f"{self.files['def']}: no net on the clock port {clock}")
-            stack = [(port_net[clock], 0, 0)]
+            stack = [(port_net[clock], 0, 0, None)]
             while stack:
-                net, stage, gated = stack.pop()
+                net, stage, gated, above = stack.pop()
                 for load, pin in self.loads.get(net, ()):
                     if load == "PIN":
                         strays["output port"] += 1
@@ -936,20 +954,23 @@ class Design:
                             raise CauseError(f"{load} is reached twice in the clock network of {clock}")
                         buffers[load] = (stage + 1, gated)
                         for out in self.out_nets.get(load, ()):
-                            stack.append((out, stage + 1, gated))
+                            stack.append((out, stage + 1, gated, above))
                     elif role == "gate" and pin == "CLK":
                         gates[load] = (stage, gated)
+                        groups[above] += 1
                         for out in self.out_nets.get(load, ()):
-                            stack.append((out, stage, gated + 1))
+                            stack.append((out, stage, gated + 1, load))
                     elif role == "register" and pin in REGISTER_PINS:
                         sinks[(stage, "register")] += 1
                         registers[load] = gated
+                        groups[above] += 1
                     elif role == "sram" and pin.endswith("CLK"):
                         sinks[(stage, "SRAM")] += 1
+                        groups[above] += 1
                     else:
                         strays[f"{role} {pin}"] += 1
             tree[clock] = {"buffers": buffers, "gates": gates, "sinks": sinks, "strays": strays,
-                           "registers": registers}
+                           "registers": registers, "groups": groups}
         return tree
 
     def fanout(self, inst):
@@ -1019,7 +1040,8 @@ def print_census(designs):
     order = ["sram", "register", "gate", "clock network", "tie", "synthesis"] + \
         ["repair: " + step for step, _, _ in STEPS]
     keys = order + sorted({key for count in counts for key in count if key not in order and key != "fill"})
-    rows = [[key] + [number(count.get(key, 0)) for count in counts] for key in keys]
+    names = {"sram": "SRAMs", "register": "registers (flip-flops, latches)", "gate": "clock gates", "tie": "ties"}
+    rows = [[names.get(key, key)] + [number(count.get(key, 0)) for count in counts] for key in keys]
     rows.append(["placed cells, fill excluded"] +
                 [number(sum(value for key, value in count.items() if key != "fill")) for count in counts])
     table("0. Placed cells by cause", ["cause"] + [f"cells {design.label}" for design in designs], rows,
@@ -1119,7 +1141,7 @@ def print_repairs(designs):
             unit, several = design.driven_unit(name)
             matrix[unit][step] += 1
             mixed[unit] += several
-    units = sorted(matrix, key=lambda unit: (unit in ("ports", "no load", "top"), unit))
+    units = sorted(matrix, key=lambda unit: (unit in ("ports", "no load but diodes", "top"), unit))
     rows = [[unit] + [number(matrix[unit][step]) for step in steps] + [number(sum(matrix[unit].values())),
                                                                           number(mixed[unit])] for unit in units]
     rows.append(["all"] + [number(sum(matrix[unit][step] for unit in units)) for step in steps] +
@@ -1202,8 +1224,20 @@ def print_diodes(designs):
           [f"{layer} um" for layer in LAYERS] + ["total um"] + heads(designs, "diodes"), rows,
           "Routed length from the DEF's NETS section (wire segments, vias and patches not counted), mean per net of "
           "the row, binned by the net's total. macro_antenna_* diodes sit on the net of an SRAM input pin, on a net "
-          "driven by an SRAM output, or, where repair later split the net, on a net that reaches an SRAM input "
-          "through buffers alone.")
+          "driven by an SRAM output, where repair later split the net, on a net that reaches an SRAM input "
+          "through buffers alone, or on a net whose only loads are diodes. Metal1 carries vias and patches here but "
+          "no wire.")
+
+
+def least_tree(loads, fanout=8):
+    """Buffers (all, leaf) that a driver of the given fanout needs to reach this many loads through a tree of
+    buffers of the same fanout."""
+    total, leaves, level = 0, 0, loads
+    while level > fanout:
+        level = math.ceil(level / fanout)
+        total += level
+        leaves = leaves or level
+    return total, leaves
 
 
 FANOUT_BINS = [("1", 1, 1), ("2-4", 2, 4), ("5-7", 5, 7), ("8", 8, 8), (">8", 9, 10 ** 9)]
@@ -1226,7 +1260,8 @@ def print_clock(designs):
                 base = trees[1][clock]
                 other = [number(sum(1 for value in base["buffers"].values() if value[0] == stage)),
                          number(base["sinks"].get((stage, "register"), 0) + base["sinks"].get((stage, "SRAM"), 0))]
-            rows.append([f"{clock} {stage}", number(plain), number(gated), number(gates),
+            watts = design.watts([name for name, value in tree["buffers"].items() if value[0] == stage])
+            rows.append([f"{clock} {stage}", number(plain), number(gated), mw(watts), number(gates),
                          number(tree["sinks"].get((stage, "register"), 0)), number(tree["sinks"].get((stage, "SRAM"), 0))]
                         + other)
         other = []
@@ -1234,15 +1269,17 @@ def print_clock(designs):
             base = trees[1][clock]
             other = [number(len(base["buffers"])), number(sum(base["sinks"].values()))]
         rows.append([f"{clock} all", number(sum(1 for value in tree["buffers"].values() if not value[1])),
-                     number(sum(1 for value in tree["buffers"].values() if value[1])), number(len(tree["gates"])),
+                     number(sum(1 for value in tree["buffers"].values() if value[1])),
+                     mw(design.watts(tree["buffers"])), number(len(tree["gates"])),
                      number(sum(value for (stage, kind), value in tree["sinks"].items() if kind == "register")),
                      number(sum(value for (stage, kind), value in tree["sinks"].items() if kind == "SRAM"))] + other)
-    table("5. Clock network by level", ["clock, stage", "buffers", "behind gate", "clock gates", "register sinks",
+    table("5. Clock network by level", ["clock, stage", "buffers", "behind gate", "mW", "clock gates", "register sinks",
                                         "SRAM clock pins"] + heads(designs, "buffers") + heads(designs, "sinks"),
           rows,
           "Stage: buffers and inverters from the clock port to the cell, itself included (a gate adds none); a clock "
           "gate counts at the stage of the buffer that drives it, a sink at the stage of its driver. 'behind gate' "
-          "counts the buffers below a clock gate (sg13g2_slgcp_1, sg13g2_lgcp_1). Register sinks are the CLK or "
+          "counts the buffers below a clock gate (sg13g2_slgcp_1, sg13g2_lgcp_1), mW the power of the stage's "
+          "buffers and inverters. Register sinks are the CLK or "
           "GATE pins of flip-flops and latches, SRAM clock pins every *CLK pin of a macro (A_CLK, B_CLK and the "
           "BIST clocks).")
 
@@ -1275,6 +1312,7 @@ def print_clock(designs):
         while level > 1:
             level = math.ceil(level / 8)
             least += level
+        kept = [least_tree(loads) for loads in tree["groups"].values()]
         strays = ", ".join(f"{key} {value}" for key, value in sorted(tree["strays"].items())) or "none"
         not_named = sum(1 for name in tree["buffers"] if not CLOCK_NAMES.match(name))
         reached = set(tree["buffers"]) | set(tree_set["pclk"]["buffers"])
@@ -1283,6 +1321,9 @@ def print_clock(designs):
         print(f"* {label}: clk has {number(sinks)} sinks; a fanout-8 tree needs at least {number(math.ceil(sinks / 8))} "
               f"leaf buffers and {number(least)} buffers in all; it has {number(leaves)} buffers that drive sinks "
               f"and {number(len(tree['buffers']))} buffers in all ({number(len(tree['gates']))} clock gates apart). "
+              f"With its clock gates kept, each driving its own registers and the port driving the rest and the "
+              f"gates, a fanout-8 tree needs at least {number(sum(leaf for _, leaf in kept))} leaf buffers and "
+              f"{number(sum(total for total, _ in kept))} in all. "
               f"Other loads on the clock network: {strays}. Buffers in it without a clock name: {number(not_named)}; "
               f"clock-named buffers outside both networks: {number(unreached)}.")
     print()
@@ -1335,6 +1376,30 @@ def print_power(designs):
           rows, "Unit as in table 1, by the cell's own name: the repair, clock and diode cells, whose names carry "
           "no unit, count under top.")
 
+    # the cells named at top by the unit that they serve
+    charged = defaultdict(Counter)
+    for name, role in design.roles.items():
+        key = power_class(name, role)
+        if key not in ("clock tree", "repair buffers", "hold cells") or unit_of(name) != "top":
+            continue
+        unit = design.clock_unit(name) if key == "clock tree" else design.driven_unit(name)[0]
+        charged[unit][key] += design.power[name][4]
+        charged[unit]["cells"] += 1
+    keys = ["clock tree", "repair buffers", "hold cells"]
+    inside = sum(1 for name, role in design.roles.items()
+                 if power_class(name, role) in keys and unit_of(name) != "top")
+    order = sorted(charged, key=lambda unit: (unit in ("ports", "no load but diodes", "no sink", "top"), unit))
+    rows = [[unit, number(charged[unit]["cells"])] + [mw(charged[unit][key]) for key in keys] +
+            [mw(sum(charged[unit][key] for key in keys))] for unit in order]
+    rows.append(["all", number(sum(charged[unit]["cells"] for unit in order))] +
+                [mw(sum(charged[unit][key] for unit in order)) for key in keys] +
+                [mw(sum(charged[unit][key] for unit in order for key in keys))])
+    table(f"6c. Power of {design.label}'s top-named clock, repair and hold cells by the unit that they serve, mW",
+          ["unit served", "cells", "clock tree", "repair buffers", "hold cells", "all"], rows,
+          "Clock buffers and inverters count under the unit of most register and SRAM clock pins below them "
+          "(through buffers and gates); repair and hold cells under the unit that they drive, by table 2b's rule "
+          f"(the class's {inside} buffers named inside a unit stay under that unit in 6b and are not counted here).")
+
     # registers by their clock
     full = 2.0 / (design.periods["clk"] * 1e-9)
     tree = design.clock_tree()
@@ -1381,7 +1446,7 @@ def print_power(designs):
     headers = ["unit"]
     for key in keys:
         headers += [key, "mW"]
-    table(f"6c. Registers of {design.label} by the rate of their clock pin", headers, rows,
+    table(f"6d. Registers of {design.label} by the rate of their clock pin", headers, rows,
           f"Full rate: the clock pin's activity within 2% of two transitions a period of clk "
           f"({full:.4g} a second, from the SDC's {design.periods['clk']} ns). Lower rates are split by the clock "
           f"network's walk (table 5): behind a clock gate, or on pclk. Registers whose rate and place in the "
