@@ -1280,7 +1280,8 @@ def print_clock(designs):
           "gate counts at the stage of the buffer that drives it, a sink at the stage of its driver. 'behind gate' "
           "counts the buffers below a clock gate (sg13g2_slgcp_1, sg13g2_lgcp_1), mW the power of the stage's "
           "buffers and inverters. Register sinks are the CLK or "
-          "GATE pins of flip-flops and latches, SRAM clock pins every *CLK pin of a macro (A_CLK, B_CLK and the "
+          "GATE pins of flip-flops and latches, SRAM clock pins the macro pins whose names end in CLK (A_CLK, "
+          "B_CLK and the "
           "BIST clocks).")
 
     rows = []
