@@ -89,3 +89,7 @@ and 12 that passed, the release run and the views of release 1.2, with
 ``column_inputs.rst`` records the column ports' pin registers brought under
 their pins and the port buffers kept out of hold repair, with sign-off's slack
 check alone on three runs.
+``causes_1_2.rst`` holds the cause tables of release 1.2 (``make causes``,
+with release 1.1 beside): the ties, repair cells, hold cells, antenna diodes
+and clock buffers that layout repair added, and sign-off's peak power by class
+and unit, with a reading of the largest causes a new layout could remove.

@@ -238,7 +238,7 @@ netlist and timing checks on the routed block (`--only structure,equiv,
 crossings,placement,macros,grid,routing,antenna,parasitics,corners,slack,
 clocks,electrical,sdc,constrained,exceptions`), the equivalence check of the
 routed netlist, the scan shift, the X check and the BIST runs on it, the EM
-check and the power report on their bad cases, and the X check on the RTL. Beside them it runs the function checks of the release 1.2
+check, the power report and the cause tables on their bad cases, and the X check on the RTL. Beside them it runs the function checks of the release 1.2
 patched copy (`signoff/rdo_eco.toml --only lock,design,bench,mutants,coverage`)
 and its 8-bank bench. The ECO's layout stage and every check on the ECO's
 database run only in `make signoff` (CI would take about 42 minutes with
@@ -252,6 +252,7 @@ them). A project check fails CI unless `signoff/pending` lists its key.
 | `make clock`, `make clock-final` | skew and insertion delay after the tree, and on the routed block |
 | `make correlation`, `make correlation-bad` | the flow's extraction and wire estimates of a routed block against sign-off's parasitics, and its bad case |
 | `make column-ports`, `make cell-classes` | the column port inputs at each stage, and placed cells by class of routed layouts |
+| `make causes`, `make causes-bad` | the cells and power that layout repair adds, by cause (ties, repair steps, hold endpoints, diodes, clock levels, power by class and unit; `runs/causes_1_2.rst`), and its bad case |
 | `make abstract-pins`, `make abstract-pins-bad` | the abstract's pins and outline against release 1.0's (`doc/pins/abstract_pins_1.0.txt`), and its bad case |
 | `make early` | the sign-off command's early run on the placed DEF |
 | `make signoff` | the whole sign-off run and the project's own checks of release 1.1, then of the ECO (80 minutes) |
