@@ -84,6 +84,7 @@ gives what each release changed, its runs and its results.
 | `make clock`, `clock-final` | skew and insertion delay after the tree, and on the routed block |
 | `make correlation`, `correlation-bad` | the flow's parasitics against sign-off's, and its bad case |
 | `make column-ports`, `cell-classes` | the column port inputs at each stage, and placed cells by class |
+| `make causes`, `causes-bad` | added cells and peak power by cause (ties, repair steps, hold endpoints, diodes, clock levels, power classes), and its bad case |
 | `make abstract-pins`, `abstract-pins-bad` | the abstract's pins and outline against release 1.0's, and its bad case |
 | `make early` | sign-off's early run on the placed DEF |
 | `make signoff` | the whole sign-off run from the sources, with the project's own checks |
