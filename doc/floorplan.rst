@@ -140,6 +140,18 @@ blockage over the north band of quad 3, between its top store and the core's
 corner, and ``flow/regions.tcl`` takes it out, since the pin registers of
 columns 13 to 15 stand there (run record *Column port inputs*).
 
+Tie cells
+---------
+
+The kit has no flip-flop without a reset pin, so each of the 12,384
+registers without a reset has its RESET_B tied high, and about 2,700 SRAM
+pins are constant as well. Repair after placement leaves about one tie cell
+for every three of these pins. ``flow/tie_groups.tcl`` then splits the pins
+of each tie kind by place into groups of at most eight (the kit's fanout
+limit) within 100 um, or 30 um at the SRAM pins, and gives each group one
+tie cell at its centre, held so that later repair keeps the group: about
+2,700 ties in place of 4,400 (run record *Release 1.3*).
+
 Pins
 ----
 
@@ -283,7 +295,11 @@ Tap trees
   A quad has about 1,500 ungated registers and 180 gates, the control column
   929 and 32. The builder splits its loads in two at each level, so a quad's
   210 leaf clusters take eight levels, and a gated register sits eight to ten
-  buffers below its tap (six in the control column). Zones of up to eight
+  buffers below its tap (six in the control column). From release 1.3 the
+  builder aims at a slew of 0.16 ns at the register clock pins at the slow
+  corner (about 0.11 ns at the typical corner, where sign-off allows
+  0.15 ns). Its own aim from the libraries, 92.5 ps, drove most leaves with
+  ``sg13g2_buf_16``, whose clock power the register pins did not need. Zones of up to eight
   buffers above smaller trees gave no shorter path, because the trees below
   them differed by more than a zone level saved (``runs/clock_tree.rst``).
 
@@ -326,10 +342,11 @@ Routing
 Signals use Metal2 to Metal5 on tracks at the cells' grid (0.48 um across,
 0.42 um up). Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of
 Metal4 and Metal5 out of its capacity, which leaves room for the pins and
-for the detailed router. Before it, a diode is placed beside every SRAM input
-and every gate that an SRAM output drives, because the SRAM abstracts carry
-no antenna values. Antennas are repaired after global and after detailed
-routing. After detailed routing ``flow/eco.tcl`` extracts the wires as
+for the detailed router. Antennas are repaired after global and after
+detailed routing. The SRAM abstracts give each input's gate area and each
+output's diffusion area, so the router's check covers the nets at the SRAMs
+as well (release 1.0 to 1.2 placed a diode by every SRAM pin as well, about
+4,650 in all, which the check did not need). After detailed routing ``flow/eco.tcl`` extracts the wires as
 sign-off does, repairs capacitance and slew to their limits and setup and hold
 to +0.10 and +0.05 ns on them, and routes again only the nets it touched. Fill is ``sg13g2_fill_1`` and
 ``sg13g2_fill_2`` alone, since decap cells under the wiring break Metal1
