@@ -6,6 +6,25 @@ Each release is a commit, and each was signed off by a whole sign-off run
 followed by the release run of the sign-off command on the same checkout.
 The records under ``runs/`` hold the reports of these runs.
 
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's function in a new layout from the RTL. The
+column bus disable is part of ``rtl/`` and ``tb/``, which equal release 1.2's
+patched copies file for file, and the ECO's own files, configuration and make
+targets left the main line with it. Ports, pins, pin order, layers, outline
+and supply taps are release 1.0's, so chip integration only swaps the views.
+
+The layout removes what the first closure and the ECO left behind. The flow
+no longer places a diode beside every SRAM pin, since the SRAM abstracts give
+the router's antenna check their gate and diffusion areas. Constant pins
+share tie cells in groups of up to eight. The clock tree aims at a slew of
+0.16 ns at the register clock pins instead of the libraries' 92.5 ps, and hold
+is padded to 0.05 ns before routing, as the ECO on extracted wires holds it.
+``runs/release_1_3.rst`` gives the causes, each change, every trial and the
+sign-off runs, and ``runs/causes_1_3.rst`` the cause tables of the first and
+the final layout.
+
 Release 1.2
 -----------
 

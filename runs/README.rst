@@ -54,6 +54,12 @@ release_1_2.rst (1.1 cells held)   ECO routed  -0.540     not read   0.050      
 release_1_2.rst (whole run 10)     GDS         0.116      0.000      0.059      not read  0 / 0     2,350,330 um2
 release_1_2.rst (whole run 11)     GDS         0.116      0.000      0.059      not read  0 / 0     2,354,170 um2
 release_1_2.rst (whole run 12)     GDS         0.116      0.000      0.059      not read  0 / 0     2,354,170 um2
+release_1_3.rst (first layout)     GDS         not run    not run    not run    405       0 / none  not read
+release_1_3.rst (trial 1)          GDS         0.157      0.000      0.094      151       0 / none  not read
+release_1_3.rst (trial 2)          GDS         0.126      0.000      0.084      434       0 / none  not read
+release_1_3.rst (trial 3)          GDS         not run    not run    not run    434       0 / none  not read
+release_1_3.rst (trial 8)          GDS         0.108      0.000      0.035      124       0 / none  not read
+release_1_3.rst (trial 9)          GDS         0.164      0.000      0.072      123       0 / none  not read
 =================================  ==========  =========  =========  =========  ========  ========  ===========================
 
 ``first_route.rst`` records the first routed block and the fixes from its
@@ -93,3 +99,8 @@ check alone on three runs.
 with release 1.1 beside): the ties, repair cells, hold cells, antenna diodes
 and clock buffers that layout repair added, and sign-off's peak power by class
 and unit, with a reading of the largest causes a new layout could remove.
+``release_1_3.rst`` records release 1.3, the new layout of the folded RTL:
+the causes read on the first layout, the changes that removed them, every
+trial (trials 4 to 7 were judged by their cells, power or the tree alone),
+and the sign-off runs; ``causes_1_3.rst`` holds the cause tables of the first
+and the final layout.
