@@ -68,22 +68,22 @@ modes.
 
 Inside the block the insertion delay of ``clk`` is limited to 3.0 ns and its
 skew to 0.6 ns over all sinks, macros included. On the routed block of
-release 1.1 (commit ``5457dce``, whole sign-off run 9) with sign-off's
+release 1.3 (commit ``765779c``, whole sign-off run 13) with sign-off's
 parasitics (``make clock-final``):
 
 ======  ==============  ====================  ==============  ==============
 Corner  Insertion (ns)  Skew, all sinks (ns)  Registers (ns)  SRAM pins (ns)
 ======  ==============  ====================  ==============  ==============
-slow    2.624           0.459                 2.270 to 2.624  2.165 to 2.340
-fast    1.278           0.351                 0.995 to 1.278  0.927 to 1.064
+slow    2.510           0.476                 2.149 to 2.510  2.034 to 2.154
+fast    1.201           0.291                 0.933 to 1.201  0.910 to 1.019
 ======  ==============  ====================  ==============  ==============
 
-The mean arrival over all sinks is 2.380 ns at the slow corner and 1.084 ns at
-the fast one, and ``pclk`` arrives at 0.95 ns and 0.41 ns with under 0.03 ns of
-skew. The chip balances the insertion delay against the matrix, and the
-Liberty view of each corner gives it. Release 1.0 (commit ``8cdb1ea``) read
-2.916 ns of insertion and 0.555 ns of skew at the slow corner, and 1.458 ns
-and 0.390 ns at the fast one.
+The mean arrival over all sinks is 2.279 ns at the slow corner and 1.041 ns at
+the fast one, and ``pclk`` arrives at 0.80 ns and 0.34 ns with under 0.04 ns of
+skew. The chip balances the insertion delay against the matrix, and
+the Liberty view of each corner gives it. Release 1.2 (commit ``499f00d``)
+read 2.656 ns of insertion and 0.486 ns of skew at the slow corner, release
+1.1 2.624 ns and 0.459 ns, and release 1.0 2.916 ns and 0.555 ns.
 
 Every I/O budget counts from the clock at the block's own registers (the mean
 arrival at its port registers), not from the clock pin, so the neighbours'
@@ -314,19 +314,19 @@ gives their positions from the routed DEF.
 Peak power is that of the sustained workload on the final netlist. It sets the
 static drop on both rails and the current that each tap carries.
 
-Whole sign-off run 9 of release 1.1 (commit ``5457dce``, ``make
+Whole sign-off run 13 of release 1.3 (commit ``765779c``, ``make
 power-report``) gives, over the sustained window of the workload run:
 
 ======================  ==========================================================
 Figure                  Value
 ======================  ==========================================================
-Peak power              215.1 mW (179.2 mA at 1.2 V), 81.5 mW of it in the SRAMs
-                        and 43.6 mW in the clock network
-Static drop at peak     VDD 10.10 mV (0.84%), VSS 10.60 mV (0.88%)
-At 1.25 times peak      VDD 12.62 mV (1.05%), VSS 13.25 mV (1.10%)
-VDD tap currents        27.0, 35.7, 37.2, 37.8 and 41.6 mA, west to east
-VSS tap currents        40.8, 37.6, 36.4, 35.0 and 29.5 mA, west to east
-Worst supply segment    0.325 of the LEF's DC limit (a VSS Metal1 rail), against
+Peak power              208.7 mW (173.9 mA at 1.2 V), 81.4 mW of it in the SRAMs
+                        and 37.8 mW in the clock network
+Static drop at peak     VDD 10.00 mV (0.83%), VSS 10.10 mV (0.84%)
+At 1.25 times peak      VDD 12.50 mV (1.04%), VSS 12.62 mV (1.05%)
+VDD tap currents        26.6, 34.1, 35.9, 36.7 and 40.6 mA, west to east
+VSS tap currents        39.4, 36.4, 35.3, 34.1 and 28.7 mA, west to east
+Worst supply segment    0.346 of the LEF's DC limit (a VDD Metal1 rail), against
                         0.42
 ======================  ==========================================================
 
