@@ -54,6 +54,7 @@ release_1_2.rst (1.1 cells held)   ECO routed  -0.540     not read   0.050      
 release_1_2.rst (whole run 10)     GDS         0.116      0.000      0.059      not read  0 / 0     2,350,330 um2
 release_1_2.rst (whole run 11)     GDS         0.116      0.000      0.059      not read  0 / 0     2,354,170 um2
 release_1_2.rst (whole run 12)     GDS         0.116      0.000      0.059      not read  0 / 0     2,354,170 um2
+release_1_3.rst (whole run 13)     GDS         0.126      0.000      0.084      434       0 / 0     2,275,709 um2, 74.6%
 release_1_3.rst (first layout)     GDS         not run    not run    not run    405       0 / none  not read
 release_1_3.rst (trial 1)          GDS         0.157      0.000      0.094      151       0 / none  not read
 release_1_3.rst (trial 2)          GDS         0.126      0.000      0.084      434       0 / none  not read
@@ -67,7 +68,7 @@ whole sign-off run, failed runs included. ``signoff_run.rst`` records the
 whole sign-off runs of ``make signoff`` and the runs between them, with the
 failing items and the report's lines. ``views_readback.rst`` records the views for the chip and
 their readback. ``layout_final.png`` shows the routed
-block of release 1.1 (whole run 9's DEF, drawn by ``flow/layout_image.tcl``
+block of release 1.3 (whole run 13's DEF, drawn by ``flow/layout_image.tcl``
 with ``RDO_WIRES=1``), ``floorplan_small.png`` its floorplan at the README's size (``make
 floorplan-image``), ``layout_place.png`` an earlier placement, and ``signoff.csv`` holds
 the main figures that sign-off's record check compares against.

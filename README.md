@@ -32,7 +32,7 @@ SRAM column (four bank stores and a tag store) at its east side.
 | Utilization | 62% at the start | 2,275,709 um2 of cells after routing (74.6%) | 2,354,170 um2 of cells after routing |
 | Static IR drop | 1.6% at peak, 2% at 1.25 times peak | 0.842% (VSS), 1.052% at 1.25 times | 0.89% (VSS), 1.115% at 1.25 times |
 | Supply electromigration, rails included | 0.42 of the LEF's DC limit, 0.38 since 1.1 | 0.346 (a VDD Metal1 rail) | 0.329 (a VSS Metal1 rail) |
-| Router, DRC, LVS, antennas, the kit's extra DRC rules | clean | router 0, DRC (main rules), LVS and antennas pass; extra rules running | clean; of the extra rules, the well, front-end and back-end decks found no marker, and the rest was stopped by a full disk after 2.5 h |
+| Router, DRC, LVS, antennas, the kit's extra DRC rules | clean | router 0, DRC (main rules), LVS and antennas pass; of the extra rules, the well, front-end and back-end decks found no marker, and the last was killed for memory | clean; of the extra rules, the well, front-end and back-end decks found no marker, and the rest was stopped by a full disk after 2.5 h |
 | Equivalence of the final netlist with the RTL | proved | proved (sign-off's equiv and rtl, `make equivalence`) | proved |
 | Scan | 16 chains within one flop, shift through every chain | 16 chains of 1,459, shift passes | 16 chains of 1,459, shift passes |
 | Four-state check after reset | no unknown control output | passes on the RTL and the routed netlist | passes on the RTL and the routed netlist |
@@ -63,10 +63,22 @@ No locked limit names these, so they are listed here and not in
 
 | Release | Commit | Build |
 |---|---|---|
-| 1.3 | this commit line, not yet released | `make final` |
+| 1.3 | `765779c` | `make final` |
 | 1.2 | `499f00d` | `make eco-final` on a checkout of that commit |
 | 1.1 | `5457dce` | `make final` on a checkout of that commit |
 | 1.0 | `8cdb1ea` | `make final` on a checkout of that commit |
+
+Release 1.3 is commit `765779c`: release 1.2's function in a new layout
+with release 1.0's ports, pins, pin order, layers, outline and supply taps,
+95,690 placed cells and 208.7 mW at peak (105,562 and 216.8 mW in release
+1.2). Whole run 13 (`make signoff` with `--record` on a clean checkout of
+it) ends SIGNOFF OPEN with only the power goal open and every project check
+passing, and the release run on the same checkout passes every check but that
+goal (`SIGNOFF FAIL rdo: 29 passed; failed: goals`). Every locked limit and
+release 1.1's bars hold, and it has fewer cells and less power than release
+1.2, so it is the release; the power goal of 208 mW and the kit's extra DRC
+rules, whose last deck did not finish, stay open. `runs/release_1_3.rst`
+records the runs.
 
 Release 1.2 added the column bus disable as a functional ECO on release
 1.1's routed database. From release 1.3 on, the column bus disable is part of
