@@ -43,8 +43,8 @@ SRAM column (four bank stores and a tag store) at its east side.
 
 ## Open items
 
-No locked limit names these, so they are listed here and not in
-`tb/pending`.
+The power goal of release 1.3 is open in `tb/pending`. No locked limit names
+the others, so they are listed here only.
 
 - Release 1.3's peak power is 208.7 mW against its goal of 208 mW, after nine trials of the layout; the rest lies in the SRAM accesses and register clock pins that the RTL sets (`runs/release_1_3.rst`, section The power goal). It is open in `tb/pending`, so whole run 13 ends SIGNOFF OPEN.
 - The registers alone spread 0.361 ns at the slow corner in release 1.3 (0.379 ns in 1.2) against the aim of 0.25 ns (`runs/release_1_1.rst`, section The registers-alone target).
@@ -84,7 +84,11 @@ Release 1.2 added the column bus disable as a functional ECO on release
 1.1's routed database. From release 1.3 on, the column bus disable is part of
 `rtl/` and `tb/`. The ECO's patches, its `eco/` folder, its sign-off
 configuration and its make targets are no longer on the main line, and
-releases 1.1 and 1.2 build from their own commits. `doc/release_notes.rst`
+releases 1.1 and 1.2 build from their own commits: on empty build folders,
+`make final` at `5457dce` rebuilt release 1.1's DEF with the checksum that its
+pin tables name (SHA-256 `b7c0bfb5cb13`), and `make eco-final` at `499f00d`
+rebuilt release 1.2's ECO DEF equal byte for byte to whole run 12's (MD5
+`23fd0c0f0384`). `doc/release_notes.rst`
 gives what each release changed, its runs and its results.
 
 ## Use
