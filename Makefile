@@ -14,6 +14,7 @@ include tools/tools.mk
 include tools/scan.mk
 include tools/views.mk
 include tools/mutant_proof.mk
+include tools/port_compare.mk
 include flow/kit.mk
 
 FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks.tcl fastroute.tcl pins.tcl \
