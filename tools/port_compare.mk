@@ -14,3 +14,16 @@ port-compare:
 	git archive $(PORT_BASE_COMMIT) rtl | tar -x -C $(PORT_WORK)/base
 	python3 scripts/port_compare.py --design design.json --base-rtl $$(ls $(PORT_WORK)/base/rtl/*.v | sort) \
 	    --rtl $(PORT_RTL) --common $(PORT_COMMON) --simulator '$(PORT_SIM)' --work $(PORT_WORK) --jobs 6
+
+# A close register gate enabled one cycle late must show at the ports
+PORT_BAD_PATCH = tests/cases/port_compare_late_enable.patch
+
+port-compare-bad:
+	rm -rf $(PORT_WORK)_bad && mkdir -p $(PORT_WORK)_bad/rtl
+	cp rtl/*.v $(PORT_WORK)_bad/rtl/
+	patch -s -d $(PORT_WORK)_bad -p1 < $(PORT_BAD_PATCH)
+	@if $(MAKE) --no-print-directory port-compare PORT_WORK=$(PORT_WORK)_bad/work \
+	    PORT_RTL="$$(ls $(PORT_WORK)_bad/rtl/*.v | sort | tr '\n' ' ')" > $(PORT_WORK)_bad/run.log 2>&1; \
+	then cat $(PORT_WORK)_bad/run.log; echo 'port-compare-bad: the late enable passed'; exit 1; fi
+	@grep 'DIFFERENT' $(PORT_WORK)_bad/run.log | head -3
+	@grep -q '^PORT COMPARE FAIL' $(PORT_WORK)_bad/run.log && echo 'port-compare-bad: failed as expected'
