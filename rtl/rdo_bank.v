@@ -96,13 +96,52 @@ module rdo_bank #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            issue_q <= 7'd0;
             disable_q <= {LANES{1'b0}};
-            closed_q <= {7*LANES{1'b0}};
             cmd_free_valid_q <= 1'b0;
             cmd_ro_valid_q <= 1'b0;
             bist_en_q <= 1'b0;
             bist_en_d <= 1'b0;
+            bist_done_q <= 1'b0;
+        end else begin
+            disable_q <= col_disable;
+            cmd_free_valid_q <= cmd_free_valid;
+            cmd_ro_valid_q <= cmd_ro_valid;
+            bist_en_q <= bist_en;
+            bist_en_d <= bist_en_q;
+            bist_done_q <= bist_done;
+        end
+    end
+
+    // tag pointers, loaded when they move
+    wire pointer_clk;
+
+    rdo_clock_gate u_pointer_gate (
+        .clk       (clk),
+        .enable    (issue_ptr != issue_q || closed_ptr != closed_q),
+        .gated_clk (pointer_clk)
+    );
+
+    always @(posedge pointer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_q <= 7'd0;
+            closed_q <= {7*LANES{1'b0}};
+        end else begin
+            issue_q <= issue_ptr;
+            closed_q <= closed_ptr;
+        end
+    end
+
+    // BIST bus, which moves only while bist_en is high
+    wire bist_bus_clk;
+
+    rdo_clock_gate u_bist_bus_gate (
+        .clk       (clk),
+        .enable    (bist_en),
+        .gated_clk (bist_bus_clk)
+    );
+
+    always @(posedge bist_bus_clk or negedge rst_n) begin
+        if (!rst_n) begin
             bist_men_q <= 1'b0;
             bist_wen_q <= 1'b0;
             bist_ren_q <= 1'b0;
@@ -111,15 +150,7 @@ module rdo_bank #(
             bist_wdata_q <= 1'b0;
             bist_check_q <= 1'b0;
             bist_expect_q <= 1'b0;
-            bist_done_q <= 1'b0;
         end else begin
-            issue_q <= issue_ptr;
-            disable_q <= col_disable;
-            closed_q <= closed_ptr;
-            cmd_free_valid_q <= cmd_free_valid;
-            cmd_ro_valid_q <= cmd_ro_valid;
-            bist_en_q <= bist_en;
-            bist_en_d <= bist_en_q;
             bist_men_q <= bist_men;
             bist_wen_q <= bist_wen;
             bist_ren_q <= bist_ren;
@@ -128,7 +159,6 @@ module rdo_bank #(
             bist_wdata_q <= bist_wdata;
             bist_check_q <= bist_check;
             bist_expect_q <= bist_expect;
-            bist_done_q <= bist_done;
         end
     end
 
@@ -178,19 +208,32 @@ module rdo_bank #(
             init_active <= 1'b1;
             init_wait <= 1'b0;
             init_done_q <= 1'b0;
-            init_addr <= 8'd0;
         end else begin
             init_wait <= bist_done_q;
             if (init_start) begin
                 init_active <= 1'b1;
-                init_addr <= 8'd0;
-            end else if (init_active) begin
-                init_addr <= init_addr + 8'd1;
-                if (init_addr == 8'd255) begin
-                    init_active <= 1'b0;
-                    init_done_q <= 1'b1;
-                end
+            end else if (init_active && init_addr == 8'd255) begin
+                init_active <= 1'b0;
+                init_done_q <= 1'b1;
             end
+        end
+    end
+
+    wire init_clk;
+
+    rdo_clock_gate u_init_gate (
+        .clk       (clk),
+        .enable    (init_start || init_active),
+        .gated_clk (init_clk)
+    );
+
+    always @(posedge init_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            init_addr <= 8'd0;
+        end else if (init_start) begin
+            init_addr <= 8'd0;
+        end else begin
+            init_addr <= init_addr + 8'd1;
         end
     end
 
@@ -389,12 +432,24 @@ module rdo_bank #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             a_write <= 1'b0;
-            a_write_addr <= 8'd0;
         end else begin
             a_write <= a_read;
-            if (a_read) begin
-                a_write_addr <= a_read_addr;
-            end
+        end
+    end
+
+    wire write_addr_clk;
+
+    rdo_clock_gate u_write_addr_gate (
+        .clk       (clk),
+        .enable    (a_read),
+        .gated_clk (write_addr_clk)
+    );
+
+    always @(posedge write_addr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_write_addr <= 8'd0;
+        end else begin
+            a_write_addr <= a_read_addr;
         end
     end
 
@@ -582,7 +637,15 @@ module rdo_bank #(
     wire [31:0] bist_data = port_b_d2 ? b_q : a_q;
     wire       bist_mismatch = bist_data != {32{expect_d2}};
 
-    always @(posedge clk or negedge rst_n) begin
+    wire       compare_clk;
+
+    rdo_clock_gate u_compare_gate (
+        .clk       (clk),
+        .enable    (bist_en_q || bist_en_d),
+        .gated_clk (compare_clk)
+    );
+
+    always @(posedge compare_clk or negedge rst_n) begin
         if (!rst_n) begin
             check_d1 <= 1'b0;
             check_d2 <= 1'b0;

@@ -304,8 +304,6 @@ module rdo_bank_lane #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            free_head <= BASE;
-            free_tail <= BASE + CELLS[7:0] - 8'd1;
             free_count <= CELLS;
             capture_pending <= 1'b0;
             link_ready <= 1'b0;
@@ -314,8 +312,6 @@ module rdo_bank_lane #(
             read_first <= 1'b0;
             read_close <= 1'b0;
         end else if (init_start) begin
-            free_head <= BASE;
-            free_tail <= BASE + CELLS[7:0] - 8'd1;
             free_count <= CELLS;
             capture_pending <= 1'b0;
             link_ready <= 1'b0;
@@ -325,6 +321,24 @@ module rdo_bank_lane #(
             read_close <= 1'b0;
         end else begin
             free_count <= count_after;
+            capture_pending <= reading && !discard;
+            link_ready <= capture_pending;
+            reading <= do_take;
+            discard <= do_take && count_after == 9'd0;
+            read_first <= do_take && open_count == 8'd0;
+            read_close <= do_take && head_eoe;
+        end
+    end
+
+    // free list ends
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            free_head <= BASE;
+            free_tail <= BASE + CELLS[7:0] - 8'd1;
+        end else if (init_start) begin
+            free_head <= BASE;
+            free_tail <= BASE + CELLS[7:0] - 8'd1;
+        end else begin
             if (splice_grant) begin
                 free_tail <= splice_tail_sel;
             end
@@ -336,42 +350,28 @@ module rdo_bank_lane #(
             end else if (link_ready && !reading) begin
                 free_head <= a_link;
             end
-
-            capture_pending <= reading && !discard;
-            link_ready <= capture_pending;
-            reading <= do_take;
-            discard <= do_take && count_after == 9'd0;
-            read_first <= do_take && open_count == 8'd0;
-            read_close <= do_take && head_eoe;
         end
     end
 
     // open event, close register and tag check state
+    wire        close_load = close_now || close_read;
+    wire        close_clk;
+    wire        first_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            open_ptr <= 7'd0;
             open_count <= 8'd0;
-            open_head <= 8'd0;
             skip_seen <= 1'b0;
             close_valid <= 1'b0;
-            close_tag <= 6'd0;
-            close_head <= 8'd0;
-            close_count <= 8'd0;
         end else begin
-            if (do_take) begin
+            if (close_load) begin
+                open_count <= 8'd0;
+            end else if (do_take) begin
                 open_count <= open_count + 8'd1;
             end
-            if (reading && read_first) begin
-                open_head <= read_addr;
-            end
 
-            if (close_now || close_read) begin
+            if (close_load) begin
                 close_valid <= 1'b1;
-                close_tag <= open_ptr[5:0];
-                close_head <= (close_read && read_first) ? read_addr : open_head;
-                close_count <= open_count;
-                open_count <= 8'd0;
-                open_ptr <= open_ptr + 7'd1;
             end else if (close_valid && close_ready) begin
                 close_valid <= 1'b0;
             end
@@ -381,6 +381,40 @@ module rdo_bank_lane #(
             end else if (do_skip) begin
                 skip_seen <= 1'b1;
             end
+        end
+    end
+
+    rdo_clock_gate u_first_gate (
+        .clk       (clk),
+        .enable    (reading && read_first),
+        .gated_clk (first_clk)
+    );
+
+    always @(posedge first_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            open_head <= 8'd0;
+        end else begin
+            open_head <= read_addr;
+        end
+    end
+
+    rdo_clock_gate u_close_gate (
+        .clk       (clk),
+        .enable    (close_load),
+        .gated_clk (close_clk)
+    );
+
+    always @(posedge close_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            open_ptr <= 7'd0;
+            close_tag <= 6'd0;
+            close_head <= 8'd0;
+            close_count <= 8'd0;
+        end else begin
+            close_tag <= open_ptr[5:0];
+            close_head <= (close_read && read_first) ? read_addr : open_head;
+            close_count <= open_count;
+            open_ptr <= open_ptr + 7'd1;
         end
     end
 
@@ -401,9 +435,26 @@ module rdo_bank_lane #(
     assign field_resp[1] = field_resp_valid && resp_head == 2'd1;
     assign field_resp[2] = field_resp_valid && resp_head == 2'd2;
 
+    wire        field_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             field_req_valid <= 1'b0;
+        end else if (field_load) begin
+            field_req_valid <= 1'b1;
+        end else if (field_req_ready) begin
+            field_req_valid <= 1'b0;
+        end
+    end
+
+    rdo_clock_gate u_field_gate (
+        .clk       (clk),
+        .enable    ((|want_field) || field_req_valid || field_resp_valid),
+        .gated_clk (field_clk)
+    );
+
+    always @(posedge field_clk or negedge rst_n) begin
+        if (!rst_n) begin
             field_req_tag <= 6'd0;
             field_req_walk <= 2'd0;
             resp_walk[0] <= 2'd0;
@@ -412,11 +463,8 @@ module rdo_bank_lane #(
             resp_fill <= 2'd0;
         end else begin
             if (field_load) begin
-                field_req_valid <= 1'b1;
                 field_req_tag <= want_field_tag[6*field_pick +: 6];
                 field_req_walk <= field_pick;
-            end else if (field_req_ready) begin
-                field_req_valid <= 1'b0;
             end
 
             // response order queue, shifted on each response
@@ -452,7 +500,6 @@ module rdo_bank_lane #(
             credit_return <= 1'b0;
             free_retire <= 1'b0;
             lost_valid <= 1'b0;
-            lost_tag <= 6'd0;
             ev_word_skip <= 1'b0;
             ev_word_drop <= 1'b0;
             ev_hit_no_cell <= 1'b0;
@@ -462,12 +509,29 @@ module rdo_bank_lane #(
             credit_return <= pop;
             free_retire <= finish_grant[1] || finish_grant[2];
             lost_valid <= do_skip || do_over || do_no_cell;
-            lost_tag <= open_ptr[5:0];
             ev_word_skip <= do_skip && !skip_seen;
             ev_word_drop <= do_drop;
             ev_hit_no_cell <= do_no_cell;
             ev_hit_over_count <= do_over;
             ev_hit_stored <= do_take;
+        end
+    end
+
+    // tag of a lost hit: open_ptr of the cycle before, which moves only
+    // right after a close is loaded
+    wire        lost_clk;
+
+    rdo_clock_gate u_lost_gate (
+        .clk       (clk),
+        .enable    (close_valid),
+        .gated_clk (lost_clk)
+    );
+
+    always @(posedge lost_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lost_tag <= 6'd0;
+        end else begin
+            lost_tag <= open_ptr[5:0];
         end
     end
 

@@ -99,11 +99,35 @@ module rdo_bank_walk (
     assign read_addr = fresh ? capture_link : cur;
     assign read_records = records;
 
+    // chase position, loaded from the field and on each read
+    wire       chase_clk;
+
+    rdo_clock_gate u_chase_gate (
+        .clk       (clk),
+        .enable    ((state == FETCH && field_resp) || read_want || fresh),
+        .gated_clk (chase_clk)
+    );
+
+    always @(posedge chase_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cur <= 8'd0;
+            left <= 8'd0;
+        end else if (state == FETCH && field_resp) begin
+            cur <= field_head;
+            left <= field_count;
+        end else if (state == CHASE) begin
+            if (read_grant) begin
+                cur <= read_addr;
+                left <= left - 8'd1;
+            end else if (!inflight && fresh && left != 8'd0) begin
+                cur <= capture_link;
+            end
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
-            cur <= 8'd0;
-            left <= 8'd0;
             inflight <= 1'b0;
             fresh <= 1'b0;
         end else begin
@@ -128,8 +152,6 @@ module rdo_bank_walk (
 
                 FETCH: begin
                     if (field_resp) begin
-                        cur <= field_head;
-                        left <= field_count;
                         inflight <= 1'b0;
                         fresh <= 1'b0;
                         if (field_empty) begin
@@ -146,8 +168,6 @@ module rdo_bank_walk (
                 // so the link is either used as the next address or copied
                 CHASE: begin
                     if (read_grant) begin
-                        cur <= read_addr;
-                        left <= left - 8'd1;
                         inflight <= 1'b1;
                         fresh <= 1'b0;
                     end else if (inflight) begin
@@ -158,9 +178,6 @@ module rdo_bank_walk (
                         end
                     end else if (fresh) begin
                         fresh <= 1'b0;
-                        if (left != 8'd0) begin
-                            cur <= capture_link;
-                        end
                         if (!records && left == 8'd1) begin
                             state <= SPLICE;
                         end

@@ -70,18 +70,35 @@ module rdo_col_port (
     wire [3:0] held_next = held + {3'd0, pay} - {3'd0, use_credit};
     wire [3:0] owed_next = owed - {3'd0, pay} + {3'd0, return_in} + {first_grant, 3'd0};
 
-    always @(posedge clk or negedge rst_n) begin
+    // The gate opens when only one of pay and use_credit is high, or on the first grant, because
+    // a payment and a used credit in the same cycle leave held unchanged.
+    wire       held_change = (pay ^ use_credit) | first_grant;
+    wire       held_clk;
+
+    rdo_clock_gate u_held_gate (
+        .clk       (clk),
+        .enable    (held_change),
+        .gated_clk (held_clk)
+    );
+
+    always @(posedge held_clk or negedge rst_n) begin
         if (!rst_n) begin
             held <= 4'd0;
-            owed <= 4'd0;
             granted <= 1'b0;
+        end else begin
+            held <= held_next;
+            granted <= granted | init_done_in;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            owed <= 4'd0;
             col_credit <= 1'b0;
             credits_home <= 1'b0;
             ev_no_credit <= 1'b0;
         end else begin
-            held <= held_next;
             owed <= owed_next;
-            granted <= granted | init_done_in;
             col_credit <= pay;
             credits_home <= (held_next == 4'd8) & (owed_next == 4'd0);
             ev_no_credit <= port_valid & ~use_credit;

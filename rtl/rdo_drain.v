@@ -184,13 +184,31 @@ module rdo_drain (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             search_valid <= 1'b0;
+        end else begin
+            search_valid <= ~dispatch;
+        end
+    end
+
+    // search registers
+    // With the reject map empty every next value here is zero, and with
+    // group_any clear every current one is zero too. search_group follows
+    // last_tag, which only moves at the edge that raises reject_clear_valid.
+    wire search_clk;
+
+    rdo_clock_gate u_search_gate (
+        .clk       (clk),
+        .enable    ((|reject_map) | (|group_any) | reject_clear_valid),
+        .gated_clk (search_clk)
+    );
+
+    always @(posedge search_clk or negedge rst_n) begin
+        if (!rst_n) begin
             group_any <= 8'd0;
             group_first <= 24'd0;
             rest_any <= 1'b0;
             rest_first <= 3'd0;
             search_group <= 3'd0;
         end else begin
-            search_valid <= ~dispatch;
             group_any <= group_any_next;
             group_first <= group_first_next;
             rest_any <= |start_rest;
@@ -199,21 +217,46 @@ module rdo_drain (
         end
     end
 
-    reg [5:0] free_tag;
+    // sent map and dispatch
+    reg  [5:0] free_tag;
+    wire       sent_clk;
+    wire       dispatch_clk;
+
+    rdo_clock_gate u_sent_gate (
+        .clk       (clk),
+        .enable    (dispatch | (|sent)),
+        .gated_clk (sent_clk)
+    );
+
+    rdo_clock_gate u_dispatch_gate (
+        .clk       (clk),
+        .enable    (dispatch),
+        .gated_clk (dispatch_clk)
+    );
+
+    always @(posedge sent_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sent <= 64'd0;
+        end else begin
+            sent <= (sent & reject_map) | dispatch_mask;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sent <= 64'd0;
-            last_tag <= 6'd63;
             reject_clear_valid <= 1'b0;
+        end else begin
+            reject_clear_valid <= dispatch;
+        end
+    end
+
+    always @(posedge dispatch_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_tag <= 6'd63;
             free_tag <= 6'd0;
         end else begin
-            sent <= (sent & reject_map) | dispatch_mask;
-            reject_clear_valid <= dispatch;
-            if (dispatch) begin
-                last_tag <= found_tag;
-                free_tag <= found_tag;
-            end
+            last_tag <= found_tag;
+            free_tag <= found_tag;
         end
     end
 
@@ -259,10 +302,17 @@ module rdo_drain (
     endgenerate
 
     wire release_head = (queue_count != 4'd0) & (&retired_any);
+    wire retired_clk;
+
+    rdo_clock_gate u_retired_gate (
+        .clk       (clk),
+        .enable    ((|retire_q) | release_head),
+        .gated_clk (retired_clk)
+    );
 
     generate
         for (k = 0; k < 16; k = k + 1) begin : g_lane
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge retired_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     retired[4*k +: 4] <= 4'd0;
                 end else begin
@@ -272,21 +322,36 @@ module rdo_drain (
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
+    // queue pointers and release
+    wire queue_clk;
+
+    rdo_clock_gate u_queue_gate (
+        .clk       (clk),
+        .enable    (dispatch | release_head),
+        .gated_clk (queue_clk)
+    );
+
+    always @(posedge queue_clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_count <= 4'd0;
             queue_write <= 3'd0;
             queue_read <= 3'd0;
-            release_free_valid <= 1'b0;
             release_free_tag <= 6'd0;
         end else begin
             queue_count <= queue_count + {3'd0, dispatch} - {3'd0, release_head};
             queue_write <= queue_write + {2'd0, dispatch};
             queue_read <= queue_read + {2'd0, release_head};
-            release_free_valid <= release_head;
             if (release_head) begin
                 release_free_tag <= queue_entry[queue_read];
             end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            release_free_valid <= 1'b0;
+        end else begin
+            release_free_valid <= release_head;
         end
     end
 

@@ -36,13 +36,28 @@ module rdo_framer (
     reg [15:0] mask;
     reg [63:0] lost_in;
     wire       request_clk;
+    wire       lost_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             start_in <= 1'b0;
-            lost_in <= 64'd0;
         end else begin
             start_in <= frame_start;
+        end
+    end
+
+    // The lost map's load condition lives in the trigger unit, so the copy
+    // is clocked whenever the two differ.
+    rdo_clock_gate u_lost_gate (
+        .clk       (clk),
+        .enable    (lost_map != lost_in),
+        .gated_clk (lost_clk)
+    );
+
+    always @(posedge lost_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lost_in <= 64'd0;
+        end else begin
             lost_in <= lost_map;
         end
     end
@@ -152,18 +167,31 @@ module rdo_framer (
         endcase
     end
 
+    // token count
+    wire token_clk;
+
+    rdo_clock_gate u_token_gate (
+        .clk       (clk),
+        .enable    (send_header | take_token),
+        .gated_clk (token_clk)
+    );
+
+    always @(posedge token_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tokens <= 4'd0;
+        end else if (send_header) begin
+            tokens <= 4'd0;
+        end else if (take_token) begin
+            tokens <= tokens + 4'd1;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
-            tokens <= 4'd0;
             frame_done <= 1'b0;
         end else begin
             frame_done <= send_trailer;
-            if (send_header) begin
-                tokens <= 4'd0;
-            end else if (take_token) begin
-                tokens <= tokens + 4'd1;
-            end
             case (state)
                 IDLE: begin
                     if (start_in) begin

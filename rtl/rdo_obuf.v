@@ -53,8 +53,15 @@ module rdo_obuf (
     wire       load_out = out_free & (~fifo_empty | arrive_valid);
     wire       pop = load_out & ~fifo_empty;
     wire       push = arrive_valid & ~(load_out & fifo_empty);
+    wire       fifo_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    rdo_clock_gate u_fifo_gate (
+        .clk       (clk),
+        .enable    (push | pop),
+        .gated_clk (fifo_clk)
+    );
+
+    always @(posedge fifo_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_ptr <= 3'd0;
             read_ptr <= 3'd0;

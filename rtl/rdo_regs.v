@@ -179,7 +179,7 @@ module rdo_regs (
     end
 
     // control register
-    // This gate and the counters' gates also open during reset, so that a
+    // The gates of registers with a reset also open during reset, so that a
     // simulation that starts with the reset already low still clears them.
     wire ctrl_clk;
 
@@ -198,7 +198,15 @@ module rdo_regs (
     end
 
     // column bus disable, one bit a bus, cleared by the core reset only
-    always @(posedge clk or negedge rst_n) begin
+    wire col_disable_clk;
+
+    rdo_clock_gate u_col_disable_gate (
+        .clk       (clk),
+        .enable    (write_col_disable | ~rst_n),
+        .gated_clk (col_disable_clk)
+    );
+
+    always @(posedge col_disable_clk or negedge rst_n) begin
         if (!rst_n) begin
             col_disable <= 16'd0;
         end else if (write_col_disable) begin
@@ -238,13 +246,32 @@ module rdo_regs (
             if ((c >= 3) && (c <= 8)) begin : g_lanes
                 reg [15:0] lane_events;
                 reg [4:0]  lane_sum;
+                wire       sum_clk;
 
                 always @(posedge clk or negedge rst_n) begin
                     if (!rst_n) begin
                         lane_events <= 16'd0;
-                        lane_sum <= 5'd0;
                     end else begin
                         lane_events <= lane_inputs[16*(c-3) +: 16];
+                    end
+                end
+
+                // Stored hits come in most cycles under load, so their sum
+                // stays on the free-running clock.
+                if (c == 8) begin : g_sum_clock
+                    assign sum_clk = clk;
+                end else begin : g_sum_gate
+                    rdo_clock_gate u_gate (
+                        .clk       (clk),
+                        .enable    ((|lane_events) | (lane_sum != 5'd0) | ~rst_n),
+                        .gated_clk (sum_clk)
+                    );
+                end
+
+                always @(posedge sum_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        lane_sum <= 5'd0;
+                    end else begin
                         lane_sum <= ones_of_sixteen(lane_events);
                     end
                 end

@@ -204,10 +204,18 @@ module rdo_tag_store (
             end
 
             // closed pointer
-            always @(posedge clk or negedge rst_n) begin
+            wire pointer_clk;
+
+            rdo_clock_gate u_pointer_gate (
+                .clk       (clk),
+                .enable    (write_done[f]),
+                .gated_clk (pointer_clk)
+            );
+
+            always @(posedge pointer_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     pointer <= 7'd0;
-                end else if (write_done[f]) begin
+                end else begin
                     pointer <= pointer + 7'd1;
                 end
             end
@@ -263,10 +271,19 @@ module rdo_tag_store (
     assign close_grant = (grant & ~is_read) ? (4'b0001 << lane) : 4'b0000;
     assign read_grant = (grant & is_read) ? (4'b0001 << lane) : 4'b0000;
 
-    always @(posedge clk or negedge rst_n) begin
+    // grant gate, shared with the pin registers
+    wire pin_clk;
+
+    rdo_clock_gate u_pin_gate (
+        .clk       (clk),
+        .enable    (grant),
+        .gated_clk (pin_clk)
+    );
+
+    always @(posedge pin_clk or negedge rst_n) begin
         if (!rst_n) begin
             last <= 3'd7;
-        end else if (grant) begin
+        end else begin
             last <= winner;
         end
     end
@@ -278,7 +295,6 @@ module rdo_tag_store (
     reg [5:0]  pin_addr;
     reg [15:0] pin_field;
     reg [1:0]  pin_lane;
-    wire       pin_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -291,12 +307,6 @@ module rdo_tag_store (
             pin_ren <= grant & is_read;
         end
     end
-
-    rdo_clock_gate u_pin_gate (
-        .clk       (clk),
-        .enable    (grant),
-        .gated_clk (pin_clk)
-    );
 
     always @(posedge pin_clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -141,19 +141,53 @@ module rdo_trigger (
     wire        release_free_hit = release_free_valid & in_use[release_free_tag] & ~release_same;
 
     // tag maps
-    always @(posedge clk or negedge rst_n) begin
+    wire use_clk;
+    wire decided_clk;
+    wire reject_clk;
+
+    rdo_clock_gate u_use_gate (
+        .clk       (clk),
+        .enable    (l1_q | release_ro_valid | release_free_valid),
+        .gated_clk (use_clk)
+    );
+
+    rdo_clock_gate u_decided_gate (
+        .clk       (clk),
+        .enable    (l1_q | l2_valid_q),
+        .gated_clk (decided_clk)
+    );
+
+    rdo_clock_gate u_reject_gate (
+        .clk       (clk),
+        .enable    (l1_q | l2_valid_q | reject_clear_valid),
+        .gated_clk (reject_clk)
+    );
+
+    always @(posedge use_clk or negedge rst_n) begin
         if (!rst_n) begin
             in_use <= 64'd0;
-            decided <= 64'd0;
-            reject_map <= 64'd0;
             issue_ptr <= 7'd0;
             tags_in_use <= 7'd0;
         end else begin
             in_use <= (in_use & ~release_ro_mask & ~release_free_mask) | issue_mask;
-            decided <= (decided & ~issue_mask) | decide_mask;
-            reject_map <= (reject_map & ~reject_clear_mask & ~issue_mask) | reject_set_mask;
             issue_ptr <= issue_ptr + {6'd0, accept};
             tags_in_use <= tags_in_use + {6'd0, accept} - {6'd0, release_ro_hit} - {6'd0, release_free_hit};
+        end
+    end
+
+    always @(posedge decided_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            decided <= 64'd0;
+        end else begin
+            decided <= (decided & ~issue_mask) | decide_mask;
+        end
+    end
+
+    always @(posedge reject_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reject_map <= 64'd0;
+        end else begin
+            reject_map <= (reject_map & ~reject_clear_mask & ~issue_mask) | reject_set_mask;
         end
     end
 
@@ -172,29 +206,47 @@ module rdo_trigger (
         if (!rst_n) begin
             decision_valid <= 1'b0;
             decision_refused <= 1'b0;
-            decision_tag <= 6'd0;
             stage2_valid <= 1'b0;
             stage2_refused <= 1'b0;
-            stage2_tag <= 6'd0;
             stage3_valid <= 1'b0;
             stage3_refused <= 1'b0;
-            stage3_tag <= 6'd0;
             tag_valid <= 1'b0;
-            tag_id <= 6'd0;
             trg_refused <= 1'b0;
         end else begin
             decision_valid <= accept;
             decision_refused <= refuse;
-            decision_tag <= issue_ptr[5:0];
             stage2_valid <= decision_valid;
             stage2_refused <= decision_refused;
-            stage2_tag <= decision_tag;
             stage3_valid <= stage2_valid;
             stage3_refused <= stage2_refused;
-            stage3_tag <= stage2_tag;
             tag_valid <= stage3_valid;
-            tag_id <= stage3_tag;
             trg_refused <= stage3_refused;
+        end
+    end
+
+    // broadcast tags
+    // Each tag register trails issue_ptr by its stage, and issue_ptr only steps
+    // on an accept, so a stage's tag can only change at an edge where that
+    // stage's own valid is high.
+    wire tag_clk;
+
+    rdo_clock_gate u_tag_gate (
+        .clk       (clk),
+        .enable    (decision_valid | stage2_valid | stage3_valid | tag_valid),
+        .gated_clk (tag_clk)
+    );
+
+    always @(posedge tag_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            decision_tag <= 6'd0;
+            stage2_tag <= 6'd0;
+            stage3_tag <= 6'd0;
+            tag_id <= 6'd0;
+        end else begin
+            decision_tag <= issue_ptr[5:0];
+            stage2_tag <= decision_tag;
+            stage3_tag <= stage2_tag;
+            tag_id <= stage3_tag;
         end
     end
 
@@ -226,7 +278,15 @@ module rdo_trigger (
     assign pool_room = ~filled[7] | pool_pop_now;
     assign pool_valid = filled[0];
 
-    always @(posedge clk or negedge rst_n) begin
+    wire filled_clk;
+
+    rdo_clock_gate u_filled_gate (
+        .clk       (clk),
+        .enable    (l2_valid_q | pool_pop),
+        .gated_clk (filled_clk)
+    );
+
+    always @(posedge filled_clk or negedge rst_n) begin
         if (!rst_n) begin
             filled <= 8'd0;
         end else if (pool_pop_now) begin
@@ -306,13 +366,33 @@ module rdo_trigger (
     // lost pulse can only concern a tag that is already in use.
     reg [63:0] lost_set;
     reg [63:0] lost_bits;
+    wire       lost_set_clk;
+    wire       lost_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    rdo_clock_gate u_lost_set_gate (
+        .clk       (clk),
+        .enable    ((|lane_valid) | (|lost_set)),
+        .gated_clk (lost_set_clk)
+    );
+
+    rdo_clock_gate u_lost_gate (
+        .clk       (clk),
+        .enable    (l1_q | (|lost_set)),
+        .gated_clk (lost_clk)
+    );
+
+    always @(posedge lost_set_clk or negedge rst_n) begin
         if (!rst_n) begin
             lost_set <= 64'd0;
-            lost_bits <= 64'd0;
         end else begin
             lost_set <= lost_set_next;
+        end
+    end
+
+    always @(posedge lost_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lost_bits <= 64'd0;
+        end else begin
             lost_bits <= (lost_bits | lost_set) & ~issue_mask;
         end
     end
