@@ -56,19 +56,21 @@ def read_trace(path):
 def first_difference(base, new):
     base_events, base_end = base
     new_events, new_end = new
-    for index in range(min(len(base_events), len(new_events))):
-        if base_events[index] != new_events[index]:
-            old = base_events[index]
-            now = new_events[index]
-            if old[:2] != now[:2]:
-                return f"{now[0]} change at {now[1]} ps, where the base has {old[0]} at {old[1]} ps"
-            old_ports = ports_of(old[0], old[2])
-            new_ports = ports_of(now[0], now[2])
+    base_at = {(time, clock): value for clock, time, value in base_events}
+    new_at = {(time, clock): value for clock, time, value in new_events}
+    base_now = {}
+    new_now = {}
+    for time, clock in sorted(set(base_at) | set(new_at)):
+        base_now[clock] = base_at.get((time, clock), base_now.get(clock))
+        new_now[clock] = new_at.get((time, clock), new_now.get(clock))
+        if base_now[clock] != new_now[clock]:
+            if base_now[clock] is None or new_now[clock] is None:
+                return f"{clock} edge at {time} ps: traced in one run only"
+            old_ports = ports_of(clock, base_now[clock])
+            new_ports = ports_of(clock, new_now[clock])
             names = [name for name in new_ports if new_ports[name] != old_ports[name]]
-            return f"{now[0]} edge at {now[1]} ps: " + ", ".join(
+            return f"{clock} edge at {time} ps: " + ", ".join(
                 f"{name} {old_ports[name]} -> {new_ports[name]}" for name in names)
-    if len(base_events) != len(new_events):
-        return f"{len(base_events)} changes in the base, {len(new_events)} here"
     if base_end != new_end:
         return f"the base ended at {base_end} ps, this run at {new_end} ps"
     return None
