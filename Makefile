@@ -21,7 +21,7 @@ FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks
     scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl supply_pins.tcl)
 
 .PHONY: all synth floorplan place cts clock clock-final correlation correlation-bad em em-cases power-report power-report-cases signoff grt route final \
-    timing check column-ports cell-classes causes causes-bad abstract-pins abstract-pins-bad image early bench bench8 xcheck-col-disable-bad model model-bad ci clean pin-orders pin-orders-bad floorplan-image views views-check views-check-bad \
+    timing check column-ports cell-classes causes causes-bad gating abstract-pins abstract-pins-bad image early bench bench8 xcheck-col-disable-bad model model-bad ci clean pin-orders pin-orders-bad floorplan-image views views-check views-check-bad \
     mutant-proofs mutant-proof-bad mutant-pdrs mutant-pdr-bad
 
 all: check timing
@@ -287,6 +287,14 @@ causes:
 	    --power $(CAUSE_POWER) --activity $(CAUSE_ACTIVITY) $(if $(strip $(CAUSE_BASE)),--base $(CAUSE_BASE))
 
 # The cause tables of a small whole layout must pass, and of the same DEF cut inside its nets must fail
+# Clock gating tables (runs/release_1_4.rst): full-rate registers by group, SRAM port enables and clock power by
+# gate of a routed layout, with the same five files as the cause tables; GATING_AFTER, when given, is a second
+# layout's six words, in columns beside
+GATING_AFTER ?=
+gating:
+	python3 scripts/gating_table.py $(CAUSE_LEFS) --label $(CAUSE_LABEL) --def $(CAUSE_DEF) --netlist $(CAUSE_NETLIST) \
+	    --sdc $(CAUSE_SDC) --power $(CAUSE_POWER) --activity $(CAUSE_ACTIVITY) $(if $(strip $(GATING_AFTER)),--after $(GATING_AFTER))
+
 CAUSE_CASE := tests/cases/causes_small
 CAUSE_CASE_ARGS = --netlist $(CAUSE_CASE)/small.v --sdc $(CAUSE_CASE)/small.sdc --power $(CAUSE_CASE)/instances.tsv \
     --activity $(CAUSE_CASE)/activity.tcl
