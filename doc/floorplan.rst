@@ -150,7 +150,10 @@ for every three of these pins. ``flow/tie_groups.tcl`` then splits the pins
 of each tie kind by place into groups of at most eight (the kit's fanout
 limit) within 100 um, or 30 um at the SRAM pins, and gives each group one
 tie cell at its centre, held so that later repair keeps the group: about
-2,700 ties in place of 4,400 (run record *Release 1.3*).
+2,700 ties in place of 4,400 (run record *Release 1.3*). The SRAM pins get
+the shorter span so that the long tie wires stay on register pins, whose
+gates the router's antenna check sees. Ties on held nets, on ports or with
+held loads are left as repair placed them.
 
 Pins
 ----

@@ -1,11 +1,4 @@
 # Tie cells shared by groups of nearby constant pins
-#
-# Repair keeps about one tie cell for every three constant pins, most of them the RESET_B pins of registers
-# without a reset. Here the loads of each tie kind are split by place into groups of at most eight pins, the
-# fanout limit of the library, and each group gets one tie cell at its centre. SRAM pins form groups of their
-# own with a shorter span, so that the long wires stay on the register pins, whose gates the router's antenna
-# check sees. The ties are held afterwards, since later repair splits them again by its own measure of
-# wire. Ties on held nets, on ports or with held loads are left as they are.
 
 # Loads as {x y iterm}, split along the longer side of their box until each group fits
 proc tie_split {points max_loads span} {

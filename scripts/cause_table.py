@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Cause tables of a routed block: the cells and power that layout repair adds, by what they serve.
-
-Reads the final DEF (components, ports, connections and routed wires), the final netlist (checked against the
-DEF), the SDC's clock periods, the kit's LEF files (pin directions and places), and sign-off's power table and
-per-pin activity. Prints reStructuredText tables on standard output. A second layout, when given, adds a column
-of its figures beside the main one's.
-"""
+"""Cause tables of a routed block: the cells and power that layout repair adds, by what they serve."""
 
 import argparse
 import math
