@@ -78,6 +78,57 @@ Synchronizers are ``rdo_sync`` (two flip-flops, reset to zero, ports ``clk``,
 ``rdo_sram_2p`` and ``rdo_sram_1p``, which tie ``A_DLY`` and ``B_DLY`` to 1 and
 drive the BIST clock pins from the macro clock.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.4 puts the register groups that release 1.3 clocked in every cycle
+behind gates wherever their value changes in few cycles. A gate's enable is high
+in every cycle in which the old code could load the group, so no register ever
+holds a different value than before, and no port changes in any cycle. Every
+enable comes from registers of the unit or of its neighbour through shallow
+logic, never from a primary input. The column port registers at the north edge
+stay on the free-running clock, because their inputs arrive 4.1 ns into the
+cycle and would leave the gate no time.
+
+=================== ============================================ ===============================================
+Unit                Registers                                    Enable
+=================== ============================================ ===============================================
+bank                BIST bus copies (``bist_men_q`` and the      ``bist_en`` from the BIST engine, high in every
+                    rest, 15 bits)                               cycle in which the bus can change
+bank                BIST comparator pipeline and ``bist_fail``   ``bist_en_q || bist_en_d``
+bank                ``init_addr``                                ``init_start || init_active``
+bank                ``issue_q``, ``closed_q``                    the incoming pointer differs from the copy
+bank                ``a_write_addr``                             ``a_read``
+lane                ``open_ptr``, ``close_tag``,                 ``close_now || close_read``
+                    ``close_head``, ``close_count``
+lane                ``open_head``                                ``reading && read_first``
+lane                field request tag and walk, response order   a walk in its field state, a request or a
+                                                                 response pending
+lane                ``lost_tag``                                 ``close_valid`` (``open_ptr`` moves only at the
+                                                                 edge that loads a close)
+walk                ``cur``, ``left``                            the field answer in the fetch state, a read
+                                                                 request or a fresh link in the chase
+trigger             ``in_use``, ``issue_ptr``, ``tags_in_use``   a first-level trigger or a release
+trigger             ``decided``; ``reject_map``                  a trigger or a decision; and a reject clear
+trigger             broadcast tags of the four stages            any stage's valid
+trigger             pool ``filled``; ``lost_set``,               a decision or a pop; a lost pulse or a set bit;
+                    ``lost_bits``                                a trigger or a set bit
+drain               search groups, ``sent``, ``retired``, queue  the map or group that they follow is not empty,
+                    and dispatch registers                       a dispatch or a release
+framer              ``lost_in``; ``tokens``                      the trigger's map differs from the copy; a
+                                                                 header or a token
+registers           ``col_disable``; counter sums 3 to 7         a write or reset; an event or a non-zero sum
+column port         ``held``, ``granted``                        a credit paid or used, but not both; the first
+                                                                 grant
+output buffer       ``count`` and the two pointers               a push or a pop
+tag store           closed-tag pointers; arbiter ``last``        the field write of that lane; a grant
+=================== ============================================ ===============================================
+
+The lane's free list ends (``free_head``, ``free_tail``) stay on the
+free-running clock. Behind a gate with a correct enable they gave wrong records
+in the sign-off simulator's workload and full runs, though not in the project's
+own simulator, and the cause was not found.
+
 Unit interfaces
 ---------------
 
