@@ -14,7 +14,10 @@ R32 from a review of the clock structure for release 1.1 against the
 requirements, in which the reviewer read only the requirements and the
 floorplan's clocking section. Rows R33 onward come from a review of the release
 1.2 specification change (the column bus disable), in which the reviewer read
-only the requirements and the changed sections.
+only the requirements and the changed sections. Rows R49 onward come from a
+review of release 1.4's clock gating (*Umbrine-RDO specification*, section
+Clock gating), in which the reviewer again read only the requirements and the
+changed sections, and each was then checked against the RTL.
 
 A high fault gives wrong events or stops the block in ordinary operation, a
 medium one does so after an error, in a corner case or in the 8-bank build, and
@@ -517,6 +520,103 @@ onward were judged on the patched RTL of release 1.2, whose tests are part of
        named where it is meant, the bank's running cycles are defined, and
        the request outcomes say when the readout starts.
      - *Umbrine-RDO interface*
+     - done
+   * - R49
+     - BIST bus copies: if ``bist_en`` fell at the edge at which the bus goes
+       idle, the copies would keep the last BIST operation and the macro
+       would stay in BIST mode.
+     - high
+     - No change. The BIST engine drops ``bist_en`` two cycles after its last
+       access, so the copies take the idle bus first. The section now says
+       so.
+     - ``bist`` runs, ``make port-compare``
+     - passes
+   * - R50
+     - Last read of a BIST run: if the comparator's gate closed before the
+       read data arrived, a fault at the last address read would pass.
+     - high
+     - No change. The comparator is two stages deep and its enable
+       ``bist_en_q || bist_en_d`` stays high two cycles after the last read.
+     - ``bist`` runs with faults (``bist_fault_mask``), ``make port-compare``
+     - passes
+   * - R51
+     - Broadcast tags: read as "the stage's own valid", a trigger after four
+       idle cycles would broadcast the previous tag.
+     - high
+     - No change. The tags load while any of the four stage valids is high,
+       and ``issue_ptr`` steps only after an accepted trigger. The section
+       gives the expression.
+     - ``tag_id`` in every run of ``make port-compare``
+     - passes
+   * - R52
+     - The free list ends behind a gate gave wrong records in the sign-off
+       simulator's workload and full runs, though every bench run matched
+       release 1.3 in the project's simulator. Until the cause is known, a
+       simulator-dependent result stands against the other gates too.
+     - medium
+     - The two registers stay ungated. Every other gate passes the sign-off
+       simulator's bench (16 items), the 8-bank bench (20 runs) and the port
+       comparison. The cause is not found.
+     - sign-off ``bench``, ``make bench8``, ``make port-compare``
+     - open
+   * - R53
+     - Copies compared with their source (``issue_q``, ``closed_q``,
+       ``lost_in``) and ``lost_tag`` could stay unknown after reset.
+     - medium
+     - No change. Each has an asynchronous reset to the value that its
+       source resets to.
+     - ``make xcheck``, ``make xcheck-final``
+     - passes on the RTL
+   * - R54
+     - No enable names a change of ``col_disable``, so a bus disabled or
+       enabled again with a close pending, a walk running or a field request
+       outstanding could miss a load.
+     - medium
+     - No change. The disable acts through the lane's close decision
+       (``force_close`` is part of ``close_now``) and its word drops, which
+       the enables contain.
+     - ``disable_*``, ``silent`` and ``silent_two`` runs in
+       ``make port-compare``
+     - passes
+   * - R55
+     - A mutant that forces an enable high changes no port and survives.
+     - low
+     - None. Sign-off's mutants are drawn from the RTL. A forced enable is
+       invisible by design, since every enable is a superset of its loads.
+     - sign-off ``mutants``
+     - see run record
+   * - R56
+     - ``fresh`` might be a pulse that ends before ``cur`` takes the link
+       when a readout stalls.
+     - low
+     - No change. ``cur`` loads in the cycle of ``fresh`` itself, as in
+       release 1.3, and a stall acts on ``read_want`` only.
+     - ``backpressure``, ``roi`` in ``make port-compare``
+     - passes
+   * - R57
+     - Counter sums: a pipelined event could reach a stage whose gate is
+       closed.
+     - low
+     - No change. Each sum's enable is its own events or its own non-zero
+       value.
+     - ``apb``, ``credits`` in ``make port-compare``
+     - passes
+   * - R58
+     - Enables near the ports were not named, the reset term of the register
+       file's gates comes from ``rst_n`` while ``test_mode`` bypasses the
+       synchronizer, and the reason for leaving the north port registers was
+       given as their data's arrival.
+     - low
+     - The section names every enable, the reset term and the real reason
+       (an enable from ``col_valid``). ``use_credit`` comes from the port
+       register ``port_valid``.
+     - sign-off ``slack`` in every mode
+     - done
+   * - R59
+     - Two rows of the table were too vague to check.
+     - low
+     - Every row now gives its enable as a signal expression.
+     - *Umbrine-RDO specification*, Clock gating
      - done
 
 Cases that were worked and found sound include the four-cycle broadcast

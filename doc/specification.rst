@@ -85,44 +85,60 @@ Release 1.4 puts the register groups that release 1.3 clocked in every cycle
 behind gates wherever their value changes in few cycles. A gate's enable is high
 in every cycle in which the old code could load the group, so no register ever
 holds a different value than before, and no port changes in any cycle. Every
-enable comes from registers of the unit or of its neighbour through shallow
+enable is built from registers of the unit or of its neighbour through shallow
 logic, never from a primary input. The column port registers at the north edge
-stay on the free-running clock, because their inputs arrive 4.1 ns into the
-cycle and would leave the gate no time.
+stay on the free-running clock: their enable would be the incoming
+``col_valid``, which arrives 4.1 ns into the cycle and would leave the gate no
+time.
 
-=================== ============================================ ===============================================
-Unit                Registers                                    Enable
-=================== ============================================ ===============================================
-bank                BIST bus copies (``bist_men_q`` and the      ``bist_en`` from the BIST engine, high in every
-                    rest, 15 bits)                               cycle in which the bus can change
-bank                BIST comparator pipeline and ``bist_fail``   ``bist_en_q || bist_en_d``
-bank                ``init_addr``                                ``init_start || init_active``
-bank                ``issue_q``, ``closed_q``                    the incoming pointer differs from the copy
-bank                ``a_write_addr``                             ``a_read``
-lane                ``open_ptr``, ``close_tag``,                 ``close_now || close_read``
-                    ``close_head``, ``close_count``
-lane                ``open_head``                                ``reading && read_first``
-lane                field request tag and walk, response order   a walk in its field state, a request or a
-                                                                 response pending
-lane                ``lost_tag``                                 ``close_valid`` (``open_ptr`` moves only at the
-                                                                 edge that loads a close)
-walk                ``cur``, ``left``                            the field answer in the fetch state, a read
-                                                                 request or a fresh link in the chase
-trigger             ``in_use``, ``issue_ptr``, ``tags_in_use``   a first-level trigger or a release
-trigger             ``decided``; ``reject_map``                  a trigger or a decision; and a reject clear
-trigger             broadcast tags of the four stages            any stage's valid
-trigger             pool ``filled``; ``lost_set``,               a decision or a pop; a lost pulse or a set bit;
-                    ``lost_bits``                                a trigger or a set bit
-drain               search groups, ``sent``, ``retired``, queue  the map or group that they follow is not empty,
-                    and dispatch registers                       a dispatch or a release
-framer              ``lost_in``; ``tokens``                      the trigger's map differs from the copy; a
-                                                                 header or a token
-registers           ``col_disable``; counter sums 3 to 7         a write or reset; an event or a non-zero sum
-column port         ``held``, ``granted``                        a credit paid or used, but not both; the first
-                                                                 grant
-output buffer       ``count`` and the two pointers               a push or a pop
-tag store           closed-tag pointers; arbiter ``last``        the field write of that lane; a grant
-=================== ============================================ ===============================================
+=========== ============================================ ====================================================
+Unit        Registers                                    Enable
+=========== ============================================ ====================================================
+bank        BIST bus copies (``bist_men_q`` to           ``bist_en``
+            ``bist_expect_q``, 15 bits)
+bank        comparator pipeline and ``bist_fail``        ``bist_en_q || bist_en_d``
+bank        ``init_addr``                                ``init_start || init_active``
+bank        ``issue_q``, ``closed_q``                    ``issue_ptr != issue_q || closed_ptr != closed_q``
+bank        ``a_write_addr``                             ``a_read``
+lane        ``open_ptr``, ``close_tag``,                 ``close_now || close_read``
+            ``close_head``, ``close_count``
+lane        ``open_head``                                ``reading && read_first``
+lane        ``field_req_tag``, ``field_req_walk``,       ``|want_field``, ``field_req_valid`` or
+            ``resp_walk``, ``resp_fill``                 ``field_resp_valid``
+lane        ``lost_tag``                                 ``close_valid``
+walk        ``cur``, ``left``                            ``state == FETCH && field_resp``, ``read_want``
+                                                         or ``fresh``
+trigger     ``in_use``, ``issue_ptr``, ``tags_in_use``   ``l1_q | release_ro_valid | release_free_valid``
+trigger     ``decided``                                  ``l1_q | l2_valid_q``
+trigger     ``reject_map``                               ``l1_q | l2_valid_q | reject_clear_valid``
+trigger     ``decision_tag`` to ``tag_id``               any of ``decision_valid``, ``stage2_valid``,
+                                                         ``stage3_valid`` and ``tag_valid``
+trigger     ``filled``                                   ``l2_valid_q | pool_pop``
+trigger     ``lost_set``; ``lost_bits``                  ``|lane_valid | |lost_set``; ``l1_q | |lost_set``
+drain       ``group_any``, ``group_first``,              ``|reject_map | |group_any | reject_clear_valid``
+            ``rest_any``, ``rest_first``,
+            ``search_group``
+drain       ``sent``; ``last_tag``, ``free_tag``         ``dispatch | |sent``; ``dispatch``
+drain       ``retired``                                  ``|retire_q | release_head``
+drain       queue count and pointers,                    ``dispatch | release_head``
+            ``release_free_tag``
+framer      ``lost_in``; ``tokens``                      ``lost_map != lost_in``; ``send_header | take_token``
+registers   ``col_disable``                              ``write_col_disable | ~rst_n``
+registers   ``lane_sum`` of counters 3 to 7              ``|lane_events | lane_sum != 0 | ~rst_n``
+column port ``held``, ``granted``                        ``(pay ^ use_credit) | first_grant``
+output buf. ``count``, ``write_ptr``, ``read_ptr``       ``push | pop``
+tag store   ``pointer`` of each lane; arbiter ``last``   ``write_done`` of that lane; ``grant``
+=========== ============================================ ====================================================
+
+Two enables rest on the timing of a neighbour. The decision tag trails
+``issue_ptr``, which steps only at the edge after an accepted trigger, so each
+stage's tag can change only in a cycle in which one of the four valids is
+high. The BIST engine raises ``bist_en`` two cycles before its first access
+and drops it two cycles after its last, so the bus copies take the idle bus
+before their gate closes, and the comparator, two stages deep, sees the last
+read while ``bist_en_q`` or ``bist_en_d`` is still high. In ``rdo_regs`` the
+reset terms are the register file's reset (``core_rst_n``, or ``rst_n``
+directly while ``test_mode`` bypasses the synchronizer).
 
 The lane's free list ends (``free_head``, ``free_tail``) stay on the
 free-running clock. Behind a gate with a correct enable they gave wrong records
