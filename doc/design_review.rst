@@ -549,14 +549,16 @@ onward were judged on the patched RTL of release 1.2, whose tests are part of
      - ``tag_id`` in every run of ``make port-compare``
      - passes
    * - R52
-     - The free list ends behind a gate gave wrong records in the sign-off
+     - The free list ends behind one gate gave wrong records in the sign-off
        simulator's workload and full runs, though every bench run matched
        release 1.3 in the project's simulator. Until the cause is known, a
        simulator-dependent result stands against the other gates too.
      - medium
-     - The two registers stay ungated. Every other gate passes the sign-off
-       simulator's bench (16 items), the 8-bank bench (20 runs) and the port
-       comparison. The cause is not found.
+     - ``free_tail`` stays ungated. Gated alone it fails in the sign-off
+       simulator, while ``free_head`` gated alone and ``free_tail`` behind a
+       gate held open pass, so ``free_head`` is gated. Every gate passes the
+       sign-off simulator's bench (16 items), the 8-bank bench (20 runs) and
+       the port comparison. The cause is not found.
      - sign-off ``bench``, ``make bench8``, ``make port-compare``
      - open
    * - R53
