@@ -76,7 +76,9 @@ by scan insertion, with the chains, so no unit carries a scan port.
 Synchronizers are ``rdo_sync`` (two flip-flops, reset to zero, ports ``clk``,
 ``rst_n``, ``d``, ``q`` and parameter ``WIDTH``). SRAMs are behind
 ``rdo_sram_2p`` and ``rdo_sram_1p``, which tie ``A_DLY`` and ``B_DLY`` to 1 and
-drive the BIST clock pins from the macro clock.
+drive the BIST clock pins from the macro clock. No SRAM port is written and
+read in one access, in function or in BIST (the macro would return the
+written word).
 
 Clock gating
 ~~~~~~~~~~~~

@@ -133,14 +133,15 @@ def main():
             difference = str(error)
             changes = 0
         if base_status != 0 or new_status != 0:
-            difference = difference or f"simulator exit {base_status} (base), {new_status} (new)"
+            difference = difference or (f"simulator exit {base_status} (base), {new_status} (new): an assertion "
+                                        f"or check failed, see sim.log")
         outcome = "same" if difference is None else "DIFFERENT: " + difference
         failed += difference is not None
         print(f"{name:<48} {base_verdict:<12} {new_verdict:<12} {changes:>8}  {outcome}")
     if failed:
-        print(f"PORT COMPARE FAIL: {failed} of {len(runs)} runs differ at an output port")
+        print(f"PORT COMPARE FAIL: {failed} of {len(runs)} runs differ at an output port or fail a check")
         return 1
-    print(f"PORT COMPARE PASS: {len(runs)} runs, every output port the same at every clock edge")
+    print(f"PORT COMPARE PASS: {len(runs)} runs, every output port the same at every clock edge, no check failed")
     return 0
 
 
