@@ -554,11 +554,12 @@ onward were judged on the patched RTL of release 1.2, whose tests are part of
        release 1.3 in the project's simulator. Until the cause is known, a
        simulator-dependent result stands against the other gates too.
      - medium
-     - ``free_tail`` stays ungated. Gated alone it fails in the sign-off
-       simulator, while ``free_head`` gated alone and ``free_tail`` behind a
-       gate held open pass, so ``free_head`` is gated. Every gate passes the
-       sign-off simulator's bench (16 items), the 8-bank bench (20 runs) and
-       the port comparison. The cause is not found.
+     - Both stay ungated. ``free_tail`` gated alone fails the sign-off
+       simulator's workload, ``free_head`` gated alone fails 15 of the 20
+       runs of the 8-bank bench, and ``free_tail`` behind a gate held open
+       passes. Every other gate passes the sign-off simulator's bench (16
+       items), the 8-bank bench (20 runs) and the port comparison. The cause
+       is not found.
      - sign-off ``bench``, ``make bench8``, ``make port-compare``
      - open
    * - R53

@@ -105,8 +105,6 @@ bank        ``a_write_addr``                             ``a_read``
 lane        ``open_ptr``, ``close_tag``,                 ``close_now || close_read``
             ``close_head``, ``close_count``
 lane        ``open_head``                                ``reading && read_first``
-lane        ``free_head``                                ``init_start``, a splice onto an empty list, or
-                                                         ``link_ready && !reading``
 lane        ``field_req_tag``, ``field_req_walk``,       ``|want_field``, ``field_req_valid`` or
             ``resp_walk``, ``resp_fill``                 ``field_resp_valid``
 lane        ``lost_tag``                                 ``close_valid``
@@ -144,11 +142,12 @@ read while ``bist_en_q`` or ``bist_en_d`` is still high. In ``rdo_regs`` the
 reset terms are the register file's reset (``core_rst_n``, or ``rst_n``
 directly while ``test_mode`` bypasses the synchronizer).
 
-The lane's ``free_tail`` stays on the free-running clock. Behind a gate with
-an enable that covers every splice it gave wrong records in the sign-off
-simulator's workload and full runs, though every run matched release 1.3 in the
-project's own simulator. ``free_head`` behind its own gate, and ``free_tail``
-behind a gate held open, passed in both, and the cause was not found.
+The lane's free list ends (``free_head``, ``free_tail``) stay on the
+free-running clock. Behind gates whose enables cover every load, ``free_tail``
+alone gave wrong records in the sign-off simulator's 16-bank workload and full
+runs, and ``free_head`` alone in 15 of the 20 runs of the 8-bank bench, though
+every run matched release 1.3 in the project's own simulator, with 16 and with
+8 banks. ``free_tail`` behind a gate held open passed. The cause was not found.
 
 Unit interfaces
 ---------------

@@ -330,35 +330,26 @@ module rdo_bank_lane #(
         end
     end
 
-    // free list tail
+    // free list ends
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            free_head <= BASE;
             free_tail <= BASE + CELLS[7:0] - 8'd1;
         end else if (init_start) begin
+            free_head <= BASE;
             free_tail <= BASE + CELLS[7:0] - 8'd1;
-        end else if (splice_grant) begin
-            free_tail <= splice_tail_sel;
-        end
-    end
+        end else begin
+            if (splice_grant) begin
+                free_tail <= splice_tail_sel;
+            end
 
-    // free list head, which moves when a chase breaks off or a splice refills an empty list
-    wire        head_clk;
-
-    rdo_clock_gate u_head_gate (
-        .clk       (clk),
-        .enable    (init_start || ((splice_ro || splice_free) && no_cell) || (link_ready && !reading)),
-        .gated_clk (head_clk)
-    );
-
-    always @(posedge head_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            free_head <= BASE;
-        end else if (init_start) begin
-            free_head <= BASE;
-        end else if (splice_grant && no_cell) begin
-            free_head <= splice_head;
-        end else if (link_ready && !reading) begin
-            free_head <= a_link;
+            // a splice onto an empty list hands its head straight to the
+            // allocator, whose last link read was discarded
+            if (splice_grant && no_cell) begin
+                free_head <= splice_head;
+            end else if (link_ready && !reading) begin
+                free_head <= a_link;
+            end
         end
     end
 
