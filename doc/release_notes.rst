@@ -25,6 +25,19 @@ is padded to 0.05 ns before routing, as the ECO on extracted wires holds it.
 sign-off runs, and ``runs/causes_1_3.rst`` the cause tables of the first and
 the final layout.
 
+Release 1.3 is commit ``765779c``, with 95,690 placed cells and 208.7 mW at
+peak (105,562 and 216.8 mW in release 1.2). Whole run 13 (``make signoff``
+with ``--record`` on a clean checkout of it) ends SIGNOFF OPEN with only the
+power goal open and every project check passing, and the release run on the
+same checkout passes every check but that goal (``SIGNOFF FAIL rdo: 29
+passed; failed: goals``). Every locked limit and release 1.1's bars hold, and
+it has fewer cells and less power than release 1.2, so it is the release. The
+power goal of 208 mW and the kit's extra DRC rules, whose last deck did not
+finish, stay open. On empty build folders, ``make final`` at ``5457dce``
+rebuilt release 1.1's DEF with the checksum that its pin tables name (SHA-256
+``b7c0bfb5cb13``), and ``make eco-final`` at ``499f00d`` rebuilt release
+1.2's ECO DEF equal byte for byte to whole run 12's (MD5 ``23fd0c0f0384``).
+
 Release 1.2
 -----------
 
@@ -158,6 +171,89 @@ run on the ECO's layout.
 
 ``runs/release_1_2.rst`` records the stall and the recovery, the graft, the
 attempts that failed, whole runs 10 to 12, the release run and the views.
+
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's figures against the block's targets, from whole run 12 unless
+a row says otherwise, as the README gave them until release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Target
+     - Limit
+     - Release 1.2
+   * - Sustained ingest
+     - 8,000 hits a kcycle or more
+     - 8,000, and 7,500 with one bus disabled
+   * - Testbench on RTL and netlists
+     - every run passes
+     - 12 of 12 runs, gate level 24 of 24, 8-bank bench 20 of 20 (local build)
+   * - BIST on the final netlist
+     - passes
+     - passes
+   * - Coverage
+     - 90% of lines and branches
+     - 99.8% of lines, 99.1% of branches
+   * - Mutants caught
+     - 85% of 30, 70% of the 20 in control
+     - 26 of 30, 20 of 20
+   * - Bank protocol model check
+     - no error, under 5 minutes
+     - no error, 2 min 40 s (outside the whole run)
+   * - Setup, core clock 6.25 ns, every mode, slow corner, 5% OCV
+     - no negative slack, +0.10 ns since 1.1
+     - +0.116 ns
+   * - Hold, fast corner
+     - no negative slack, +0.05 ns since 1.1
+     - +0.059 ns
+   * - Clock skew over all sinks
+     - 0.6 ns, 0.50 ns since 1.1
+     - 0.486 ns slow, 0.367 ns fast
+   * - Clock insertion delay
+     - 3.0 ns, 2.70 ns since 1.1
+     - 2.656 ns slow
+   * - Clock skew of the registers alone
+     - 0.25 ns (aim of 1.1)
+     - 0.379 ns slow, missed (1.1 missed it too)
+   * - Outline
+     - die at most 5,470,000 um2, aspect 2.9 to 3.1
+     - 4028.64 x 1357.02 um (5,466,945 um2), aspect 2.969
+   * - Utilization
+     - 62% at the start
+     - 2,354,170 um2 of cells after routing
+   * - Static IR drop
+     - 1.6% at peak, 2% at 1.25 times peak
+     - 0.89% (VSS), 1.115% at 1.25 times
+   * - Supply electromigration, rails included
+     - 0.42 of the LEF's DC limit, 0.38 since 1.1
+     - 0.329 (a VSS Metal1 rail)
+   * - Router, DRC, LVS, antennas, the kit's extra DRC rules
+     - clean
+     - clean; of the extra rules, the well, front-end and back-end decks found no marker, and the rest was stopped by a full disk after 2.5 h
+   * - Equivalence of the final netlist with the RTL
+     - proved
+     - proved
+   * - Scan
+     - 16 chains within one flop, shift through every chain
+     - 16 chains of 1,459, shift passes
+   * - Four-state check after reset
+     - no unknown control output
+     - passes on the RTL and the routed netlist
+   * - Size
+     - about 95,000 placed cells (locked bound 190,000)
+     - 105,562 placed (1.1's 102,237 and 3,325 added), 70,209 synthesized
+   * - Placed standard cells (``make cell-classes``)
+     - at most 96,000 (new in 1.3)
+     - 105,562 (``make cell-classes`` on whole run 12's DEF)
+   * - Power at peak, sustained window
+     - at most 208 mW (new in 1.3)
+     - 216.8 mW
+   * - Clock network power at peak
+     - at most 41 mW (new in 1.3)
+     - 43.9 mW (sign-off's ``clock_power_mw``, clock gates included)
 
 Release 1.1
 -----------
