@@ -557,9 +557,13 @@ onward were judged on the patched RTL of release 1.2, whose tests are part of
      - Both stay ungated. ``free_tail`` gated alone fails the sign-off
        simulator's workload, ``free_head`` gated alone fails 15 of the 20
        runs of the 8-bank bench, and ``free_tail`` behind a gate held open
-       passes. Every other gate passes the sign-off simulator's bench (16
-       items), the 8-bank bench (20 runs) and the port comparison. The cause
-       is not found.
+       passes. A monitor in the sign-off simulator found the gated
+       ``free_tail`` loaded in exactly the cycles and with the values that
+       its rule gives, so the difference lies in when its readers (the
+       splice address and the macro model behind its clock mux) see it.
+       Every other gate passes the sign-off simulator's bench (16 items),
+       the 8-bank bench (20 runs) and the port comparison. The cause is not
+       found.
      - sign-off ``bench``, ``make bench8``, ``make port-compare``
      - open
    * - R53

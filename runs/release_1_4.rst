@@ -44,7 +44,11 @@ single-bit valids and pulses, the arrival registers of signals from the
 quads, and the lane's free list ends. Gated with enables that cover every
 load, the free list tail gave wrong records in the sign-off simulator's
 16-bank workload and full runs, and the head in 15 of 20 runs of the 8-bank
-bench, while every run matched release 1.3 in the project's simulator; the
+bench, while every run matched release 1.3 in the project's simulator. A
+monitor built into the sign-off simulator's workload run saw the gated tail
+load in exactly the cycles and with the values of its rule, and the records
+still went wrong, so the difference lies in when the tail's readers (the
+splice address and the macro model, which clocks through a mux) see it. The
 cause was not found (review row R52).
 
 Synthesis gives 69,517 cells with 1,016 clock gates (70,229 cells and 754
