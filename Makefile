@@ -58,7 +58,7 @@ place: floorplan
 
 # Clock tree, SRAM clocks and timing repair with the tree built
 cts: place
-	$(call staged,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/wire_rc.tcl flow/cts.tcl flow/clock_procs.tcl flow/post_cts.tcl \
+	$(call staged,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/wire_rc.tcl flow/cts.tcl flow/clock_procs.tcl flow/post_cts.tcl flow/scan_reorder.tcl \
 	    flow/plan.tcl constraints/rdo_flow.sdc,\
 	    $(FLOW_CMD) do-cts,$(CTS_TREE_ARGS),$(RESULTS)/4_cts.odb)
 

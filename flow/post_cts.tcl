@@ -1,9 +1,11 @@
 # After the clock tree: SRAM clocks, port budgets from the built tree, then timing repair
 #
-# The SRAM clock pins are hung on the tree first (second half of flow/cts.tcl). The SDC is then read
+# The SRAM clock pins are hung on the tree first (second half of flow/cts.tcl), and the scan chains are
+# reordered by clock leaf (flow/scan_reorder.tcl). The SDC is then read
 # again with the tree marked as built, so that the port delays count from the registers' mean clock
 # arrival, and only then are setup and hold repaired at both corners.
 source $::env(RDO_FLOW)/cts.tcl
+source $::env(RDO_FLOW)/scan_reorder.tcl
 
 set ::clock_tree_built 1
 source $::env(RDO_SDC)
