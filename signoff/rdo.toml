@@ -9,7 +9,7 @@ extra_rules = false
 figure = "bench_one_disabled_hits_per_kcycle"
 min = 7500
 
-# Release 1.3's bounds on size and power: placed standard cells as sign-off counts them, and the sustained
+# Release 1.4's bounds on size and power: placed standard cells as sign-off counts them, and the sustained
 # window's peak power, all of it and the clock network's
 [[goal]]
 figure = "placed_cells"
@@ -17,7 +17,7 @@ max = 96000
 
 [[goal]]
 figure = "power_mw"
-max = 208
+max = 200
 
 [[goal]]
 figure = "clock_power_mw"
