@@ -85,3 +85,106 @@ check against the RTL and its run. None needed an RTL change. The text now
 gives every enable as an expression, the BIST engine's two-cycle margins and
 the real reason for the north port registers. Row R52, the free list ends,
 stays open.
+
+The first layout
+----------------
+
+Release 1.3's flow unchanged (``make final``) took the gated RTL to GDS in 7
+minutes. Sign-off's slack, clocks, electrical and power checks on it (``signoff
+run --only ...``) passed: setup +0.150 ns, hold +0.100 ns, skew 0.428 ns,
+insertion 2.393 ns, 188.48 mW at peak, 36.74 mW in the clock network. It
+missed one goal, 98,151 placed cells against 96,000 (95,690 in release 1.3).
+``make causes`` against release 1.3 showed where the cells came from:
+
+=======================================  ========  ========
+cause                                    1.3       first 1.4
+=======================================  ========  ========
+clock gates                              756       1,016
+clock network                            4,614     5,039
+synthesis                                42,030    41,034
+repair: load slew, fanout, capacitance   8,995     11,070
+repair: setup (rebuffer)                 6,766     6,285
+repair: hold                             5,485     6,508
+of which on scan shift paths             1,358     1,938
+=======================================  ========  ========
+
+Most of the design repair growth lies on the reset and scan enable trees
+(5,859 buffers against 4,516), which timing repair had thinned in release 1.3
+where setup was tighter. The hold cells on shift paths are the new gates'
+cause: a chain stitched by place crosses from one clock leaf to another at
+most of its 23,000 shifts, and behind 1,016 gates the leaves' arrivals spread
+by up to 0.43 ns.
+
+Scan chains reordered by clock leaf
+-----------------------------------
+
+``flow/scan_reorder.tcl`` runs after the tree is built, before timing
+repair. Each chain keeps its flops, its first and last flop, its lockup latch
+and its synchronizer stages; its other flops on ``clk`` are walked leaf by
+leaf (nearest leaf next, then nearest flop within it), the scan inputs are
+relinked, repeaters left without loads are removed, and the chain listing is
+written again in the new order. Shifts within one leaf went from 5,815 to
+18,686. On a trial build (``build/exp14a``) placed cells fell from 98,151 to
+94,763 (repair buffers 17,587 to 14,419, hold delay cells 1,971 to 1,814),
+power stayed at 188.56 mW, sign-off's slack, electrical and power checks
+passed, and ``make scan-shift`` passed on all 16 chains in the new order.
+
+The kit's extra DRC rules on release 1.3
+----------------------------------------
+
+``signoff run signoff/rdo_extra.toml --only drc`` started at the beginning of
+the session on whole run 13's layout (a checkout of ``765779c``) and ran alone
+for 2 h 36 min, beside simulations only. The layout of the gated RTL, a
+sign-off check and CI then ran beside it, each with the highest OOM score so
+that the kernel would stop them first.
+The well, front-end and back-end decks found no marker again. The last deck
+(the kit's ``sg13g2_maximal.drc``, flat, on one core) grew to 9.6 GB and held
+there, so memory was not the limit, and sign-off stopped it after 180
+minutes::
+
+    ERROR drc          2 of 3 items passed, 11135 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+
+Release 1.1's extra rules, run as six decks side by side, took 5.4 hours of
+one core in all, so the single deck needs about that long. ``rdo_extra.toml``
+now sets ``patience = 6`` (360 minutes). The item stays open with this cause
+for release 1.3: its next run needs six hours alone.
+
+Power by class and unit
+-----------------------
+
+From ``runs/causes_1_4.rst`` (tables 6 and 6b), in mW at peak over the
+sustained window:
+
+==============  ======  ======
+class              1.3     1.4
+==============  ======  ======
+clock tree       35.03   32.95
+clock gates       2.72    3.73
+registers        74.53   55.53
+SRAMs            81.44   81.42
+logic             6.40    6.78
+repair buffers    6.57    6.05
+hold cells        2.03    2.11
+total           208.71  188.56
+==============  ======  ======
+
+========================  ======  ======
+unit                         1.3     1.4
+========================  ======  ======
+banks                     133.09  121.28
+output buffers              3.08    2.37
+column ports               13.62   13.41
+quad merges                 1.81    1.83
+tag stores                  3.46    2.84
+trigger                     3.28    1.00
+drain                       1.51    0.32
+framer                      1.58    1.11
+register file               1.78    1.47
+root merge and the rest     1.79    1.69
+top (clock tree, repair)   43.70   41.23
+total                     208.71  188.56
+========================  ======  ======
+
+The register clock pins gave 19.0 mW and the free-running tree 4.2 mW; the
+gates' own trees take 2.1 mW more and the 260 new gates 1.0 mW.
