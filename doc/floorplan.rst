@@ -370,6 +370,14 @@ that changes clock does so once, through a lockup latch. With the bank RTL the
 column, with one lockup latch. The order is written to
 ``build/rdo/scan_chains.txt``.
 
+Once the clock tree is built, ``flow/scan_reorder.tcl`` walks each chain's
+flops on ``clk`` again, leaf net by leaf net, so that most shifts stay on one
+clock leaf. Behind the 1,016 clock gates of release 1.4, shifts between leaves
+cross up to 0.43 ns of skew, and the chains stitched by place took 1,938 hold
+cells. Each chain keeps its flops, its first and last flop, its lockup latch
+and its synchronizer stages, and the chain listing is written again in the
+new order (run record *Release 1.4*).
+
 ``scripts/check_floorplan.py`` holds the placed design to these rules: every
 flop a scan flop with its enable on ``scan_en``, 16 balanced chains that list
 each scan flop once, each ``scan_out`` driven by its chain, and further the
