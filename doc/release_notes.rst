@@ -6,6 +6,22 @@ Each release is a commit, and each was signed off by a whole sign-off run
 followed by the release run of the sign-off command on the same checkout.
 The records under ``runs/`` hold the reports of these runs.
 
+Release 1.4
+-----------
+
+Release 1.4 takes its power out of the RTL. The register groups that release
+1.3 clocked in every cycle are behind clock gates wherever they change in few
+cycles (*Umbrine-RDO specification*, section Clock gating): 262 new gates, 3,578
+of the 6,703 full-rate flip-flops. Every output port gives the same words in
+the same cycles as release 1.3's RTL in every bench run, so function, ports,
+pins, pin order, layers, outline and supply taps are unchanged, and chip
+integration only swaps the views. The layout is release 1.3's flow with one
+change: once the clock tree is built, the scan chains are walked again by
+clock leaf, which removed the hold cells that the new gates' skew would have
+put on the shift paths. ``runs/release_1_4.rst`` gives the causes, the change,
+its review and checks, and the runs, ``runs/gating_1_4.rst`` the gating
+tables and ``runs/causes_1_4.rst`` the cause tables.
+
 Release 1.3
 -----------
 
