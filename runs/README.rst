@@ -61,6 +61,8 @@ release_1_3.rst (trial 2)          GDS         0.126      0.000      0.084      
 release_1_3.rst (trial 3)          GDS         not run    not run    not run    434       0 / none  not read
 release_1_3.rst (trial 8)          GDS         0.108      0.000      0.035      124       0 / none  not read
 release_1_3.rst (trial 9)          GDS         0.164      0.000      0.072      123       0 / none  not read
+release_1_4.rst (first layout)     GDS         0.150      0.000      0.100      113       0 / none  not read
+release_1_4.rst (whole run 14)     GDS         0.157      0.000      0.091      76        0 / 0     2,313,284 um2
 =================================  ==========  =========  =========  =========  ========  ========  ===========================
 
 ``first_route.rst`` records the first routed block and the fixes from its
@@ -104,4 +106,8 @@ and unit, with a reading of the largest causes a new layout could remove.
 the causes read on the first layout, the changes that removed them, every
 trial (trials 4 to 7 were judged by their cells, power or the tree alone),
 and the sign-off runs; ``causes_1_3.rst`` holds the cause tables of the first
-and the final layout.
+and the final layout. ``release_1_4.rst`` records release 1.4, the clock gating of the RTL:
+the causes in release 1.3's gating tables, the change, its review and
+checks, the first layout, the scan reorder that removed its extra cells, and
+the sign-off runs; ``gating_1_4.rst`` holds the gating tables of both
+releases and ``causes_1_4.rst`` the cause tables of release 1.4 beside 1.3.

@@ -188,3 +188,65 @@ total                     208.71  188.56
 
 The register clock pins gave 19.0 mW and the free-running tree 4.2 mW; the
 gates' own trees take 2.1 mW more and the 260 new gates 1.0 mW.
+
+Whole run 14
+------------
+
+``make signoff`` with ``--record`` on a clean checkout of ``afbb68a`` (the
+flow with the scan reorder, the power goal at 200 mW, ``tb/pending`` empty),
+50 minutes beside CI. Its DEF equals the trial build's byte for byte::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS rdo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  clock_tree_placed
+    PASS  clock_tree
+    PASS  electromigration
+    PASS  power_report
+    PASS  scan_shift
+    PASS  xcheck
+    PASS  xcheck_final
+    PASS  equivalence
+    PASS  bist_final
+
+==================================  ============  ============  =============
+Figure                              1.3 (run 13)  1.4 (run 14)  bar
+==================================  ============  ============  =============
+setup, every mode, slow corner      +0.126 ns     +0.157 ns     +0.10 ns
+hold, fast corner                   +0.084 ns     +0.091 ns     +0.05 ns
+skew over all sinks, slow           0.476 ns      0.467 ns      0.50 ns
+skew over all sinks, fast           0.291 ns      0.276 ns      0.50 ns
+insertion delay, slow               2.510 ns      2.692 ns      2.70 ns
+registers alone, slow               0.361 ns      0.431 ns      0.25 ns (aim)
+worst supply segment                0.346         0.281         0.38
+static IR drop, at 1.25 times peak  1.052%        0.993%        2%
+placed standard cells               95,690        94,763        96,000
+peak power                          208.71 mW     188.56 mW     200 mW
+clock network power                 37.75 mW      36.68 mW      41 mW
+coverage, lines and branches        99.8%, 99.1%  99.8%, 99.0%  90%
+mutants, all and control            26/30, 20/20  28/30, 19/20  85%, 70%
+==================================  ============  ============  =============
+
+The insertion delay meets release 1.1's bar by 8 ps: the gated trees sit one
+gate and one buffer deeper than the free-running leaves they replace. The
+registers alone spread 0.431 ns, further from the aim of 0.25 ns than release
+1.3's 0.361; the latest are the trigger's gated maps in the control column
+(``u_trigger.lost_bits`` at 2.692 ns), the earliest the SRAM clock pins and
+the bank registers on the free-running tree. Sign-off's RTL check notes that
+16 of 76,163 compare points (bits of the register file's counter sums 3 to 7,
+whose gates open on a reset term) rest on 20,000 random cycles; the project's
+equivalence check (``make equivalence``) proves the whole netlist.
+
+Views, pins and outline
+-----------------------
+
+On the checkout of whole run 14, ``make views``, ``make views-check``,
+``make abstract-pins`` and ``make pin-orders`` ended::
+
+    VIEWS COMPARE PASS: 24 figures within 0.01 ns, 741 pin shapes equal
+    SDC READ PASS: build/rdo/views/sdc/rdo_top_func.sdc
+    PIN COMPARE PASS: outline, every pin's direction, use, layers and shapes equal
+    PIN ORDERS PASS
+
+Each corner's timing view is written in a session of its own. The pin tables
+under ``doc/pins`` differ from release 1.3's only in the DEF checksum line
+(SHA-256 ``8a9235d16a15``).

@@ -15,54 +15,56 @@ SRAM column (four bank stores and a tag store) at its east side.
 
 ## Targets and results
 
-| Target | Limit | Release 1.3 (whole run 13, `765779c`) |
-|---|---|---|
-| Sustained ingest | 8,000 hits a kcycle or more | 8,000, and 7,500 with one bus disabled |
-| Testbench on RTL and netlists | every run passes | 16 of 16 bench items, gate level 24 of 24 |
-| BIST on the final netlist | passes | passes |
-| Coverage | 90% of lines and branches | 99.8% and 99.1% |
-| Mutants caught | 85% of 30, 70% of the 20 in control | 26 of 30, 20 of 20 |
-| Bank protocol model check | no error, under 5 minutes | as in 1.2, no error |
-| Setup, 6.25 ns, every mode, slow corner, 5% OCV | no negative slack, +0.10 ns since 1.1 | +0.126 ns |
-| Hold, fast corner | no negative slack, +0.05 ns since 1.1 | +0.084 ns |
-| Clock skew over all sinks | 0.6 ns, 0.50 ns since 1.1 | 0.476 ns |
-| Clock insertion delay | 3.0 ns, 2.70 ns since 1.1 | 2.510 ns |
-| Clock skew of the registers alone | 0.25 ns (aim of 1.1) | 0.361 ns, missed |
-| Outline | at most 5,470,000 um2, aspect 2.9 to 3.1 | 4028.64 x 1357.02 um, as in 1.0 |
-| Static IR drop | 1.6% at peak, 2% at 1.25 times peak | 0.842%, 1.052% at 1.25 times |
-| Supply electromigration | 0.42 of the LEF's DC limit, 0.38 since 1.1 | 0.346 |
-| Router, DRC, LVS, antennas | clean, and the kit's extra DRC rules | clean; extra rules not finished |
-| Equivalence of the final netlist with the RTL | proved | proved |
-| Scan | 16 chains within one flop, shift through each | 16 chains of 1,459, shift passes |
-| Four-state check after reset | no unknown control output | passes on RTL and routed netlist |
-| Placed standard cells | at most 96,000 (goal), 190,000 locked | 95,690 |
-| Power at peak, sustained window | at most 208 mW (goal of 1.3) | 208.7 mW, missed (open in `tb/pending`) |
-| Clock network power at peak | at most 41 mW (goal) | 37.8 mW |
+| Target | Limit | Release 1.4 (whole run 14, `afbb68a`) | Release 1.3 (whole run 13, `765779c`) |
+|---|---|---|---|
+| Sustained ingest | 8,000 hits a kcycle or more | 8,000, and 7,500 with one bus disabled | 8,000, and 7,500 with one bus disabled |
+| Testbench on RTL and netlists | every run passes | 16 of 16 bench items, gate level 24 of 24 | 16 of 16 bench items, gate level 24 of 24 |
+| BIST on the final netlist | passes | passes | passes |
+| Coverage | 90% of lines and branches | 99.8% and 99.0% | 99.8% and 99.1% |
+| Mutants caught | 85% of 30, 70% of the 20 in control | 28 of 30, 19 of 20 | 26 of 30, 20 of 20 |
+| Bank protocol model check | no error, under 5 minutes | no error, 2 min at most | as in 1.2, no error |
+| Setup, 6.25 ns, every mode, slow corner, 5% OCV | no negative slack, +0.10 ns since 1.1 | +0.157 ns | +0.126 ns |
+| Hold, fast corner | no negative slack, +0.05 ns since 1.1 | +0.091 ns | +0.084 ns |
+| Clock skew over all sinks | 0.6 ns, 0.50 ns since 1.1 | 0.467 ns | 0.476 ns |
+| Clock insertion delay | 3.0 ns, 2.70 ns since 1.1 | 2.692 ns | 2.510 ns |
+| Clock skew of the registers alone | 0.25 ns (aim of 1.1) | 0.431 ns, missed | 0.361 ns, missed |
+| Outline | at most 5,470,000 um2, aspect 2.9 to 3.1 | as in 1.0 | 4028.64 x 1357.02 um, as in 1.0 |
+| Static IR drop | 1.6% at peak, 2% at 1.25 times peak | 0.794%, 0.993% at 1.25 times | 0.842%, 1.052% at 1.25 times |
+| Supply electromigration | 0.42 of the LEF's DC limit, 0.38 since 1.1 | 0.281 | 0.346 |
+| Router, DRC, LVS, antennas | clean, and the kit's extra DRC rules | clean; extra rules not yet run | clean; extra rules not finished |
+| Equivalence of the final netlist with the RTL | proved | proved | proved |
+| Scan | 16 chains within one flop, shift through each | 16 chains of 1,459, shift passes | 16 chains of 1,459, shift passes |
+| Four-state check after reset | no unknown control output | passes on RTL and routed netlist | passes on RTL and routed netlist |
+| Placed standard cells | at most 96,000 (goal), 190,000 locked | 94,763 | 95,690 |
+| Power at peak, sustained window | at most 200 mW (goal; 208 in 1.3) | 188.6 mW | 208.7 mW, missed (open in `tb/pending`) |
+| Clock network power at peak | at most 41 mW (goal) | 36.7 mW | 37.8 mW |
 
-## Release 1.4 in progress
+## Release 1.4
 
-Release 1.4 puts the register groups that release 1.3 clocked in every cycle
-behind clock gates (*Umbrine-RDO specification*, section Clock gating). The
-RTL change is on the main line: every bench run gives the same words at every
-output port in the same cycles as release 1.3's RTL (`make port-compare`),
-the sign-off simulator's bench, coverage and mutants pass, and so do the
-8-bank bench, the four-state check and the bank model check. It has not been
-laid out yet, so release 1.3 stays the release. `runs/release_1_4.rst` holds
-its causes, checks and review, and `runs/gating_1_4.rst` release 1.3's
-gating tables.
+Release 1.4 is commit `afbb68a`. It puts the register groups that release 1.3
+clocked in every cycle behind clock gates (*Umbrine-RDO specification*,
+section Clock gating), and every bench run gives the same words at every
+output port in the same cycles as release 1.3's RTL (`make port-compare`).
+Its layout is release 1.3's flow with the scan chains walked again by clock
+leaf after the tree. Whole run 14 (`make signoff` with `--record` on a clean
+checkout of it) ends SIGNOFF PASS with `tb/pending` empty and every project
+check passing. Every locked limit, release 1.1's bars and release 1.4's goals
+hold, with 94,763 placed cells and 188.6 mW at peak against 208.7 mW, so it is
+the release. `runs/release_1_4.rst` records the causes, the change, its
+review, every attempt, the release run and the views.
 
 ## Open items
 
-Only the power goal is open in `tb/pending`; no locked limit names the others.
+No locked limit or goal is open; these are listed here only.
 
-- Release 1.3's peak power, 208.7 mW against 208 mW (`runs/release_1_3.rst`).
-- The kit's extra DRC rules have not finished on releases 1.2 and 1.3 (`runs/release_1_3.rst`, `runs/release_1_4.rst`).
-- The registers alone spread 0.361 ns against the aim of 0.25 ns (`runs/release_1_1.rst`).
-- Mutant survivors 13 and 21 are unproved and no test kills them (*Umbrine-RDO specification*, section Verification).
+- The kit's extra DRC rules have not finished on releases 1.2, 1.3 and 1.4: the single deck needs about six hours of one core, and sign-off stopped it after 180 minutes on release 1.3 (`runs/release_1_4.rst`).
+- The registers alone spread 0.431 ns in release 1.4 (0.361 ns in 1.3) against the aim of 0.25 ns (`runs/release_1_1.rst`).
+- Mutant survivors 13 and 21 are unproved and no test of the bench kills them; survivor 93 is caught only by the port comparison's SRAM pin check (*Umbrine-RDO specification*, section Verification; `runs/release_1_4.rst`).
 - The lane's free list ends stay on the free-running clock: gated, they fail in the sign-off simulator though the project's simulator matches release 1.3 (*Umbrine-RDO design review*, row R52).
+- Sign-off's RTL check rests 16 of 76,163 compare points (counter sums of the register file) on random cycles; the project's equivalence check proves them.
 - Untested cases of the column bus disable, and the model's reach (*Umbrine-RDO specification*, section Release 1.2 runs; *Umbrine-RDO bank*, section Model check).
 - A sender that lags a whole rotation of tags relies on the integration rule for clearing a bit (*Umbrine-RDO integration notes*, section Column bus out of service).
-- Via current is judged per cut; read per um2 the worst via is at 0.466 (*Umbrine-RDO floorplan*, section Power grid).
+- Via current is judged per cut; read per um2 the worst via is at 0.473 (*Umbrine-RDO floorplan*, section Power grid).
 - The layout tool's timer reads 0.04 to 0.08 ns less slack than sign-off (`runs/parasitics.rst`).
 - Metal density is not checked, as the block carries no fill (*Umbrine-RDO integration notes*, section Metal fill).
 - The 8-bank build is tested but not laid out (`runs/real_bank.rst`).
@@ -71,6 +73,7 @@ Only the power goal is open in `tb/pending`; no locked limit names the others.
 
 | Release | Commit | Build |
 |---|---|---|
+| 1.4 | `afbb68a` | `make final` |
 | 1.3 | `765779c` | `make final` on a checkout of that commit |
 | 1.2 | `499f00d` | `make eco-final` on a checkout of that commit |
 | 1.1 | `5457dce` | `make final` on a checkout of that commit |
