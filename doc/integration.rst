@@ -68,22 +68,23 @@ modes.
 
 Inside the block the insertion delay of ``clk`` is limited to 3.0 ns and its
 skew to 0.6 ns over all sinks, macros included. On the routed block of
-release 1.3 (commit ``765779c``, whole sign-off run 13) with sign-off's
+release 1.4 (commit ``afbb68a``, whole sign-off run 14) with sign-off's
 parasitics (``make clock-final``):
 
 ======  ==============  ====================  ==============  ==============
 Corner  Insertion (ns)  Skew, all sinks (ns)  Registers (ns)  SRAM pins (ns)
 ======  ==============  ====================  ==============  ==============
-slow    2.510           0.476                 2.149 to 2.510  2.034 to 2.154
-fast    1.201           0.291                 0.933 to 1.201  0.910 to 1.019
+slow    2.692           0.467                 2.261 to 2.692  2.225 to 2.356
+fast    1.236           0.276                 0.994 to 1.236  0.960 to 1.097
 ======  ==============  ====================  ==============  ==============
 
-The mean arrival over all sinks is 2.279 ns at the slow corner and 1.041 ns at
-the fast one, and ``pclk`` arrives at 0.80 ns and 0.34 ns with under 0.04 ns of
+The mean arrival over all sinks is 2.511 ns at the slow corner and 1.141 ns at
+the fast one, and ``pclk`` arrives at 0.94 ns and 0.40 ns with about 0.05 ns of
 skew. The chip balances the insertion delay against the matrix, and
-the Liberty view of each corner gives it. Release 1.2 (commit ``499f00d``)
-read 2.656 ns of insertion and 0.486 ns of skew at the slow corner, release
-1.1 2.624 ns and 0.459 ns, and release 1.0 2.916 ns and 0.555 ns.
+the Liberty view of each corner gives it. Release 1.3 (commit ``765779c``)
+read 2.510 ns of insertion and 0.476 ns of skew at the slow corner, release
+1.2 2.656 ns and 0.486 ns, release 1.1 2.624 ns and 0.459 ns, and release 1.0
+2.916 ns and 0.555 ns.
 
 Every I/O budget counts from the clock at the block's own registers (the mean
 arrival at its port registers), not from the clock pin, so the neighbours'
@@ -314,19 +315,19 @@ gives their positions from the routed DEF.
 Peak power is that of the sustained workload on the final netlist. It sets the
 static drop on both rails and the current that each tap carries.
 
-Whole sign-off run 13 of release 1.3 (commit ``765779c``, ``make
+Whole sign-off run 14 of release 1.4 (commit ``afbb68a``, ``make
 power-report``) gives, over the sustained window of the workload run:
 
 ======================  ==========================================================
 Figure                  Value
 ======================  ==========================================================
-Peak power              208.7 mW (173.9 mA at 1.2 V), 81.4 mW of it in the SRAMs
-                        and 37.8 mW in the clock network
-Static drop at peak     VDD 10.00 mV (0.83%), VSS 10.10 mV (0.84%)
-At 1.25 times peak      VDD 12.50 mV (1.04%), VSS 12.62 mV (1.05%)
-VDD tap currents        26.6, 34.1, 35.9, 36.7 and 40.6 mA, west to east
-VSS tap currents        39.4, 36.4, 35.3, 34.1 and 28.7 mA, west to east
-Worst supply segment    0.346 of the LEF's DC limit (a VDD Metal1 rail), against
+Peak power              188.6 mW (157.1 mA at 1.2 V), 81.4 mW of it in the SRAMs
+                        and 36.7 mW in the clock network
+Static drop at peak     VDD 9.29 mV (0.77%), VSS 9.53 mV (0.79%)
+At 1.25 times peak      VDD 11.61 mV (0.97%), VSS 11.91 mV (0.99%)
+VDD tap currents        22.8, 30.6, 32.8, 33.8 and 37.2 mA, west to east
+VSS tap currents        34.6, 32.7, 32.2, 31.2 and 26.4 mA, west to east
+Worst supply segment    0.281 of the LEF's DC limit (a VDD Metal1 rail), against
                         0.42
 ======================  ==========================================================
 
