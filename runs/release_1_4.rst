@@ -250,3 +250,10 @@ On the checkout of whole run 14, ``make views``, ``make views-check``,
 Each corner's timing view is written in a session of its own. The pin tables
 under ``doc/pins`` differ from release 1.3's only in the DEF checksum line
 (SHA-256 ``8a9235d16a15``).
+
+Release 1.3 from its own commit
+-------------------------------
+
+``make final`` on a clean checkout of ``765779c`` with an empty build folder
+rebuilt release 1.3's DEF equal byte for byte to whole run 13's (MD5
+``efff835922fb``).
