@@ -257,3 +257,35 @@ Release 1.3 from its own commit
 ``make final`` on a clean checkout of ``765779c`` with an empty build folder
 rebuilt release 1.3's DEF equal byte for byte to whole run 13's (MD5
 ``efff835922fb``).
+
+Attempts
+--------
+
+======================================  =========================================================
+Attempt                                 Outcome
+======================================  =========================================================
+Free list ends gated (lane)             every run matched release 1.3 in the project's simulator;
+                                        the sign-off simulator's workload and full runs gave
+                                        wrong records; ungated
+Free list head alone gated              sign-off bench passed, 15 of 20 runs of the 8-bank bench
+                                        failed; ungated
+Free list tail alone gated, or behind   tail alone failed as the pair did; behind an open gate
+a gate held open                        it passed
+First layout, release 1.3's flow        SIGNOFF checks passed, 188.48 mW, but 98,151 placed cells
+Scan chains reordered by clock leaf     94,763 placed cells, 188.56 mW; released as whole run 14
+======================================  =========================================================
+
+The write address copy of port A (``a_write_addr``) is gated with ``a_read``,
+whose duty is 0.5. Its gate and leaf buffer cost 0.43 mW against the 0.03 mW
+that the flip-flops gave back (table 9 of ``runs/gating_1_4.rst``). This
+showed in the first layout's tables; the gate was left in, so that the RTL
+stayed the one that its checks and review had passed, and its removal is left
+for a later release.
+
+Not run
+-------
+
+- The kit's extra DRC rules on release 1.4's layout: the single deck needs
+  about six hours alone, more than was left once whole run 14 had ended.
+- The kit's extra DRC rules on release 1.3's layout did not finish (above).
+- The 8-bank build is simulated, not laid out, as before.
