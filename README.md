@@ -61,6 +61,7 @@ No locked limit or goal is open; these are listed here only.
 - The registers alone spread 0.431 ns in release 1.4 (0.361 ns in 1.3) against the aim of 0.25 ns (`runs/release_1_1.rst`).
 - Mutant survivors 13 and 21 are unproved and no test of the bench kills them; survivor 93 is caught only by the port comparison's SRAM pin check (*Umbrine-RDO specification*, section Verification; `runs/release_1_4.rst`).
 - The lane's free list ends stay on the free-running clock: gated, they fail in the sign-off simulator though the project's simulator matches release 1.3 (*Umbrine-RDO design review*, row R52).
+- The port A write address gate costs 0.4 mW more than its flip-flops give back (`runs/release_1_4.rst`, section Attempts).
 - Sign-off's RTL check rests 16 of 76,163 compare points (counter sums of the register file) on random cycles; the project's equivalence check proves them.
 - Untested cases of the column bus disable, and the model's reach (*Umbrine-RDO specification*, section Release 1.2 runs; *Umbrine-RDO bank*, section Model check).
 - A sender that lags a whole rotation of tags relies on the integration rule for clearing a bit (*Umbrine-RDO integration notes*, section Column bus out of service).
