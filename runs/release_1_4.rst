@@ -236,6 +236,20 @@ the bank registers on the free-running tree. Sign-off's RTL check notes that
 whose gates open on a reset term) rest on 20,000 random cycles; the project's
 equivalence check (``make equivalence``) proves the whole netlist.
 
+Release run
+-----------
+
+``signoff run signoff/rdo.toml --release -j 8 --out build/signoff/release`` on
+the same checkout at ``2f5be05`` (whole run 14's record committed), 36
+minutes::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS rdo: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal whole run 14's. Over 10,000 cells a release leaves the
+kit's extra DRC rules out, as its drc item notes.
+
 Views, pins and outline
 -----------------------
 

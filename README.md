@@ -48,10 +48,12 @@ output port in the same cycles as release 1.3's RTL (`make port-compare`).
 Its layout is release 1.3's flow with the scan chains walked again by clock
 leaf after the tree. Whole run 14 (`make signoff` with `--record` on a clean
 checkout of it) ends SIGNOFF PASS with `tb/pending` empty and every project
-check passing. Every locked limit, release 1.1's bars and release 1.4's goals
+check passing, and the release run on the same checkout ends SIGNOFF PASS
+with 30 checks. Every locked limit, release 1.1's bars and release 1.4's goals
 hold, with 94,763 placed cells and 188.6 mW at peak against 208.7 mW, so it is
-the release. `runs/release_1_4.rst` records the causes, the change, its
-review, every attempt, the release run and the views.
+the release. The views read back within 0.01 ns, the abstract's pins and outline equal
+release 1.0's, and the pin tables regenerate unchanged. `runs/release_1_4.rst`
+records the causes, the change, its review, every attempt and the runs.
 
 ## Open items
 
