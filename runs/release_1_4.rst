@@ -303,3 +303,10 @@ Not run
   about six hours alone, more than was left once whole run 14 had ended.
 - The kit's extra DRC rules on release 1.3's layout did not finish (above).
 - The 8-bank build is simulated, not laid out, as before.
+
+CI
+--
+
+``.ci/run`` with an empty HOME on clean clones passed all 16 steps: of
+``47d6acd`` (the scan reorder and the goals in place) in 29 minutes, and of
+``02ab8cf`` in 23 minutes. Later commits change documents only.
