@@ -106,6 +106,8 @@ module rdo_bank_lane #(
     reg  [7:0]  open_count;
     reg  [7:0]  open_head;
     reg         skip_seen;
+    reg         flush;
+    reg  [6:0]  flush_end;
 
     reg  [7:0]  free_head;
     reg  [7:0]  free_tail;
@@ -130,7 +132,8 @@ module rdo_bank_lane #(
     // event goes ahead while the close waits for the tag store. A word that
     // would load another close waits until the register is free.
     wire        would_close = head_eoe || distance != 6'd0;
-    wire        decide = fifo_nonempty && run && (disabled || (!reading && !(close_valid && would_close)));
+    wire        flushing = flush && open_ptr != flush_end;
+    wire        decide = fifo_nonempty && run && (disabled || (!flushing && !reading && !(close_valid && would_close)));
     wire        do_drop = decide && !outstanding;
     wire        do_skip = decide && outstanding && distance != 6'd0;
     wire        for_open = decide && outstanding && distance == 6'd0;
@@ -139,7 +142,7 @@ module rdo_bank_lane #(
     wire        do_over = do_hit && at_cap;
     wire        do_no_cell = do_hit && !at_cap && no_cell;
     wire        do_take = take_want && take_grant;
-    wire        force_close = disabled && run && !reading && !close_valid && open_span != 7'd0;
+    wire        force_close = run && !reading && !close_valid && ((disabled && open_span != 7'd0) || flushing);
     wire        close_now = do_skip || do_empty || ((do_over || do_no_cell) && head_eoe) || force_close;
     wire        close_read = reading && read_close;
 
@@ -381,6 +384,36 @@ module rdo_bank_lane #(
             end else if (do_skip) begin
                 skip_seen <= 1'b1;
             end
+        end
+    end
+
+    // close after a clear
+    // The disable may have dropped words of every tag issued while it was
+    // set, so after the clear the lane goes on closing up to the last issue
+    // pointer it saw disabled, and words wait until then.
+    wire        flush_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flush <= 1'b0;
+        end else if (disabled) begin
+            flush <= 1'b1;
+        end else if (!flushing) begin
+            flush <= 1'b0;
+        end
+    end
+
+    rdo_clock_gate u_flush_gate (
+        .clk       (clk),
+        .enable    (disabled),
+        .gated_clk (flush_clk)
+    );
+
+    always @(posedge flush_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flush_end <= 7'd0;
+        end else begin
+            flush_end <= issue_ptr;
         end
     end
 
