@@ -79,7 +79,7 @@ proc scan_next {net depth} {
             return [list latch $inst]
         }
     }
-    if {$depth >= 6} {
+    if {$depth >= 16} {
         return {}
     }
     foreach iterm [$net getITerms] {
