@@ -232,9 +232,7 @@ low), the lane loads the close register with ``open_ptr``, ``open_head`` and
 for the open tag would. The close then waits for the tag store like any other.
 Because the register must be seen empty first, forced closes come at most one
 every two cycles, so in a burst of triggers faster than that the lane falls
-behind and catches up after the burst. This backlog is not seen at the ports,
-which is why the interface leaves the first events after a clear in traffic
-unspecified. A forced close raises no ``lost_valid``, so it sets no bit of the
+behind and catches up after the burst. A forced close raises no ``lost_valid``, so it sets no bit of the
 lost map.
 
 A take granted in the cycle before the lane saw the bit completes. If its hit
@@ -246,9 +244,21 @@ granted the take, and for the first hit of an event ``open_head`` took the
 cell at the edge that ended the link read. The walks thus find the right count
 and head, and they keep their margin after the last record write.
 
-When ``disabled`` falls, the lane decides words again against ``open_ptr``,
-which then names the oldest tag that it has not closed, and a close still in
-the register completes.
+While ``disabled`` is high, ``flush`` is set and ``flush_end`` takes the
+registered issue pointer in every cycle. The lane may have dropped words of
+any tag up to ``flush_end``, so when ``disabled`` falls it must not wait for
+those tags' words. The lane goes on with forced closes while ``flush`` is set
+and ``open_ptr`` differs from ``flush_end`` (``flushing``), and decides no word
+meanwhile, so the words wait in the buffer and hold their credits. Once
+``open_ptr`` reaches ``flush_end``, ``flush`` clears and the lane decides words
+against ``open_ptr`` again, which then names the first tag issued after its
+last disabled cycle. Words of the tags closed before are then dropped as words
+for a closed tag. A close still in the register completes as loaded.
+
+For example, with bus 10 disabled through 57 triggers at one a cycle (tags 0
+to 56), the lane has closed only part of them when its bit clears, and
+``flush_end`` is 57. It force-closes the rest after the clear, and its words
+for tag 57 and later are decided as usual.
 
 The lane's ``open_any`` is high while the registered issue pointer differs from
 ``open_ptr``, that is, while the lane has an outstanding tag. The bank
@@ -259,9 +269,10 @@ Model check
 -----------
 
 The list protocol is checked with two Murphi models in ``model/``, run by
-``make model`` in that directory (rumur, then ``gcc -O2 -mcx16``, two threads,
+``make model`` in that directory (rumur, then ``gcc -O2 -mcx16``, four threads,
 240 s limit for each run). Deadlock detection is rumur's default (a state
-from which no rule changes anything fails).
+from which no rule changes anything fails), except in the runs of
+``bank_disable.m`` below.
 
 ``bank_messages.m`` is the message model. It holds the trigger, the column
 buses (including a bus that loses an end-of-event word), the lanes' tag
@@ -289,15 +300,15 @@ lane can always return to all cells free with no walk running.
 ================================ ===================================== =========== ============ ======
 Run                              Sizes                                 States      Rules fired  Time
 ================================ ===================================== =========== ============ ======
-bank_messages                    2 banks, 2 tags, 1 cell, cap 1,       3,444,710   16,852,189   108 s
+bank_messages                    2 banks, 2 tags, 1 cell, cap 1,       3,444,710   16,852,189   99 s
                                  buffer 1, queues 2
 bank_pipeline                    3 cells, cap 2, 2 events, latency 2   257,165     1,097,948    6 s
-bank_pipeline_safety             3 cells, cap 2, 3 events, latency 2,  5,175,191   27,192,188   76 s
+bank_pipeline_safety             3 cells, cap 2, 3 events, latency 2,  5,175,191   27,192,188   43 s
                                  no liveness
 ================================ ===================================== =========== ============ ======
 
-All three runs end with no error, and ``make model`` takes about 3.5 minutes
-with compilation (3 min 21 s on the last run). The liveness proof of the
+All runs end with no error, and ``make model`` runs these three and the two
+runs of ``bank_disable.m`` in 6 min 41 s with compilation. The liveness proof of the
 pipeline model at 3 events did not finish within 25 minutes, so the pipeline
 liveness is proved at 2 events only. Three events are needed for a free walk and a readout walk to
 run while a third event is open, and that case is covered for safety and for
@@ -306,22 +317,35 @@ the splice ignores port A fails with the assertion on the free tail within a
 few seconds.
 
 A third model, ``bank_disable.m``, is the cycle model of one lane with the
-column bus disable of release 1.2, from the column word to the tag release.
-Its tag check, close register and forced close follow the patched lane, and
-its ports and free list follow ``bank_pipeline.m``. The disable that the lane sees is a free input at
-every edge, and the column may stop for good. It asserts that a disabled lane
+column bus disable, from the column word to the tag release. Its tag check,
+close register, forced close and flush after a clear follow the lane RTL, and
+its ports and free list follow ``bank_pipeline.m``. The disable that the lane
+sees is a free input at every edge, and the column may stop for good.
+Triggers may also stop for good. From then on the sender sends only the words
+it still owes for tags in use, and the disable may fall but not rise again
+unless the column has already stopped. The model asserts that a disabled lane
 stores and closes nothing on a word, that closes are in order and never
-overwrite a pending close, that no forced close falls in the cycle of a take's
-link read, that a close carries as many hits as the lane stored for its tag,
-and the port and chain assertions of ``bank_pipeline.m``. Its liveness
-property is that every tag can be closed and freed. ``make model`` runs it
-with liveness at one cell, a cap of one hit and two tags (74,472 states, 22 s),
-and for safety alone at two cells and a cap of two (1,714,926 states, 128 s),
-in 2 min 40 s with no error. ``make model-bad`` runs four broken lanes
-(a forced close over a busy close register, a disabled lane that stores, a
-forced close during a take's link read, and the lane of release 1.1 behind a
-silent bus), and each fails on its own property. ``make model`` runs the
-models above as well.
+overwrite a pending close, that no forced close falls in the cycle of a
+take's link read, that a close carries as many hits as the lane stored for
+its tag, and the port and chain assertions of ``bank_pipeline.m``. An
+invariant keeps ``flush_end`` between ``open_ptr`` and the issue pointer while
+``flush`` is set. Its first liveness property is that every tag can be closed
+and freed. The second is that once triggers have stopped and the column has
+sent every word it owes, every tag can still be closed and freed. A run whose
+triggers have stopped ends in a state that no edge changes, so this model runs
+without rumur's deadlock check, and the second property judges such states.
+``make model`` runs it with liveness at one cell, a cap of one hit and two
+tags (251,628 states, 85 s), and for safety alone at two cells and a cap of
+two without the trigger stop (2,979,282 states, 145 s), with no error. At two
+threads the safety run does not finish within the limit.
+
+``make model-bad`` runs five broken lanes: a forced close over a busy close
+register, a disabled lane that stores, a forced close during a take's link
+read, the lane without forced closes behind a silent bus, and the lane
+without the flush. Each fails on its own property (3 min 17 s in all). In the
+last, the bus is disabled for one cycle while the close register holds the
+previous close, the only word of the newest tag is dropped in that cycle, and
+after the clear the lane waits for a word that never comes again.
 
 The model found one case that the text had missed. A sender that lags a whole
 rotation of 64 tags behind the triggers while its bus is disabled can, after

@@ -1,8 +1,10 @@
 -- One bank lane with its column bus disable, cycle by cycle, from the column
--- word to the tag release. The tag check, the close register and the forced
--- close follow rdo_bank_lane as patched for release 1.2, and port A, port B
+-- word to the tag release. The tag check, the close register, the forced
+-- close and the flush after a clear follow rdo_bank_lane, and port A, port B
 -- and the free list registers follow bank_pipeline.m. One "clock" rule is one
 -- rising edge, and the disable the lane sees is a free input at every edge.
+-- Triggers may stop for good, after which the disable may fall but not rise
+-- again unless the column has gone silent.
 
 const
   NC: 1;       -- cells (2 for the safety run, see model/Makefile)
@@ -11,6 +13,7 @@ const
   NS: 4;       -- sequence values of the issue, open and closed pointers (2 * NT)
   LOSE_EOE: false;  -- the column may lose an end-of-event word
   BUS_STOP: true;   -- the column may go silent for good (false for the safety run)
+  TRIGGER_STOP: true;  -- triggers may stop for good (false for the safety run)
 
 type
   cell_t: 0..NC-1;
@@ -22,6 +25,9 @@ type
   walk_id_t: 0..1;     -- 0 readout, 1 free
 
   kind_t: enum { K_HIT, K_HIT_EOE, K_EMPTY };
+
+  -- trigger at an edge: none, a new tag, or no trigger from now on
+  trigger_t: enum { T_NONE, T_ISSUE, T_STOP };
 
   -- what the column does at an edge
   column_t: enum { C_NONE, C_HIT, C_HIT_EOE, C_EMPTY, C_LOSE_EOE, C_STOP };
@@ -69,6 +75,7 @@ var
   in_use: array [tag_t] of boolean;
   decided: array [tag_t] of boolean;
   gen: array [tag_t] of boolean;
+  triggers_stopped: boolean;
 
   -- tag store
   field: array [tag_t] of field_t;
@@ -95,6 +102,11 @@ var
   close_head: cell_t;
   close_count: hits_t;
   close_gen: boolean;
+
+  -- flush after a clear; flush_end is left undefined while flush is low,
+  -- since the lane reads it only while flush is set
+  flush: boolean;
+  flush_end: seq_t;
 
   -- free list and port A
   free_head: cell_t;
@@ -290,6 +302,7 @@ begin
     undefine owner_gen[c];
   endfor;
   issue := 0;
+  triggers_stopped := false;
   for t: tag_t do
     in_use[t] := false;
     decided[t] := false;
@@ -316,6 +329,8 @@ begin
   undefine close_head;
   undefine close_count;
   undefine close_gen;
+  flush := false;
+  undefine flush_end;
   free_head := 0;
   free_tail := NC - 1;
   free_count := NC;
@@ -344,10 +359,12 @@ end;
 
 -- one rising edge
 
-ruleset dis: boolean; ready: boolean; trig: boolean; col: column_t; cmd: command_t; cmd_walk: walk_id_t; cmd_tag: tag_t do
+ruleset dis: boolean; ready: boolean; trig: trigger_t; col: column_t; cmd: command_t; cmd_walk: walk_id_t; cmd_tag: tag_t do
   rule "clock"
     (ready -> close_valid) &
-    (trig -> !in_use[seq_tag(issue)] & !(head_valid & head_tag = seq_tag(issue))) &
+    (trig != T_ISSUE | !triggers_stopped & !in_use[seq_tag(issue)] & !(head_valid & head_tag = seq_tag(issue))) &
+    (trig != T_STOP | TRIGGER_STOP & !triggers_stopped) &
+    (!dis | disabled | !triggers_stopped | col_stopped) &
     ((col = C_HIT | col = C_HIT_EOE | col = C_EMPTY) -> !head_valid) &
     (cmd = CMD_WALK | (cmd_walk = 0 & cmd_tag = 0)) &
     (cmd = CMD_NONE | (in_use[cmd_tag] & !decided[cmd_tag] & walk[cmd_walk].state = W_IDLE)) &
@@ -355,7 +372,7 @@ ruleset dis: boolean; ready: boolean; trig: boolean; col: column_t; cmd: command
     (col != C_HIT | col_sent + 1 < CAP) &
     (col != C_EMPTY | col_sent = 0) &
     (col != C_LOSE_EOE | LOSE_EOE & seq_inc(col_next) != issue) &
-    (col != C_STOP | BUS_STOP) &
+    (col != C_STOP | BUS_STOP & !triggers_stopped) &
     (col = C_NONE | col = C_STOP | column_current())
   ==>
   var ra: cell_t;
@@ -369,6 +386,7 @@ ruleset dis: boolean; ready: boolean; trig: boolean; col: column_t; cmd: command
   var open_span: seq_t;
   var is_outstanding: boolean;
   var would_close: boolean;
+  var flushing: boolean;
   var decide: boolean;
   var do_drop: boolean;
   var do_skip: boolean;
@@ -417,7 +435,8 @@ ruleset dis: boolean; ready: boolean; trig: boolean; col: column_t; cmd: command
       is_outstanding := false;
       would_close := false;
     endif;
-    decide := head_valid & (disabled | (!reading & !(close_valid & would_close)));
+    flushing := flush & open_ptr != flush_end;
+    decide := head_valid & (disabled | (!flushing & !reading & !(close_valid & would_close)));
     do_drop := decide & !is_outstanding;
     do_skip := decide & is_outstanding & distance != 0;
     for_open := decide & is_outstanding & distance = 0;
@@ -426,7 +445,7 @@ ruleset dis: boolean; ready: boolean; trig: boolean; col: column_t; cmd: command
     do_over := do_hit & open_count = CAP;
     do_no_cell := do_hit & open_count < CAP & free_count = 0;
     do_take := do_hit & open_count < CAP & free_count > 0;
-    force_close := disabled & !reading & !close_valid & open_span != 0;
+    force_close := !reading & !close_valid & ((disabled & open_span != 0) | flushing);
     close_now := do_skip | do_empty | ((do_over | do_no_cell) & head_kind = K_HIT_EOE) | force_close;
     close_read := reading & read_close;
     pop := do_drop | do_empty | do_over | do_no_cell | do_take;
@@ -578,6 +597,17 @@ ruleset dis: boolean; ready: boolean; trig: boolean; col: column_t; cmd: command
         close_head := open_head;
       endif;
       open_ptr := seq_inc(open_ptr);
+    endif;
+
+    -- flush: a disabled lane may have dropped words of any tag issued so far,
+    -- so after the clear it closes by force up to the last issue pointer it
+    -- saw disabled
+    if disabled then
+      flush := true;
+      flush_end := issue;
+    elsif !flushing then
+      flush := false;
+      undefine flush_end;
     endif;
 
     -- head of the open event, take pipeline and the open count
@@ -733,14 +763,18 @@ ruleset dis: boolean; ready: boolean; trig: boolean; col: column_t; cmd: command
     -- issued again, which takes a whole rotation of 64 tags in the design. The
     -- guard holds back such a trigger too, as the sender is assumed never to
     -- lag the trigger by a rotation.
-    if trig then
+    if trig = T_STOP then
+      triggers_stopped := true;
+    elsif trig = T_ISSUE then
       in_use[seq_tag(issue)] := true;
       gen[seq_tag(issue)] := !gen[seq_tag(issue)];
       issue := seq_inc(issue);
     endif;
 
     -- The sender never sends words of a use that has been released, so once
-    -- the column's tag has been freed it goes on to the next issued tag.
+    -- the column's tag has been freed it goes on to the next issued tag. After
+    -- the trigger stop it thus owes words only for tags still in use, and it
+    -- is quiet once col_next reaches issue.
     while col_next != issue & !column_current() do
       col_next := seq_inc(col_next);
       col_sent := 0;
@@ -761,7 +795,21 @@ invariant "every held cell belongs to the live use of a tag"
 invariant "pointers in order"
   seq_diff(issue, open_ptr) <= NT & seq_diff(open_ptr, closed) <= NT;
 
+invariant "flush ends between the open and issue pointers"
+  flush -> seq_diff(flush_end, open_ptr) <= seq_diff(issue, open_ptr);
+
 liveness "every tag can be closed and freed"
   forall t: tag_t do !in_use[t] endforall &
   free_count = NC & !reading & !close_valid &
   forall w: walk_id_t do walk[w].state = W_IDLE endforall;
+
+-- Once triggers have stopped and the column has sent every word it owes,
+-- only the lane itself can end the tags still in use. The lane of release 1.4
+-- fails here on a tag whose words it dropped under the disable. It also fails
+-- the first property now, which it passed while a later trigger's word could
+-- still close such a tag as a skip.
+liveness "once triggers stop and the column has sent its words, every tag can be closed and freed"
+  (triggers_stopped & col_next = issue) ->
+  (forall t: tag_t do !in_use[t] endforall &
+   free_count = NC & !reading & !close_valid &
+   forall w: walk_id_t do walk[w].state = W_IDLE endforall);
