@@ -15,6 +15,7 @@ include tools/scan.mk
 include tools/views.mk
 include tools/mutant_proof.mk
 include tools/port_compare.mk
+include tools/disable_clear.mk
 include flow/kit.mk
 
 FLOOR_SCRIPTS := $(addprefix flow/,config.mk kit.mk plan.tcl die_size.tcl tracks.tcl fastroute.tcl pins.tcl \

@@ -78,6 +78,7 @@ step power_report_cases make power-report-cases
 step pin_and_correlation_cases bash -c 'make abstract-pins-bad && make correlation-bad && make causes-bad'
 own_step xcheck make xcheck
 step port_compare bash -c 'make port-compare && make port-compare-bad'
+step bench_clear bash -c 'make bench-clear && make bench-clear-bad'
 
 wait "$function_job" "$bench8_job"
 for lane in function bench8; do

@@ -44,6 +44,7 @@ own_check xcheck make --no-print-directory xcheck
 own_check xcheck_final make --no-print-directory xcheck-final XCHECK_NETLIST=build/rdo/orfs/results/ihp-sg13g2/rdo/base/6_final.v
 own_check equivalence make --no-print-directory equivalence EQ_NETLIST=build/rdo/orfs/results/ihp-sg13g2/rdo/base/6_final.v
 own_check bist_final make --no-print-directory bist-final
+own_check bench_clear make --no-print-directory bench-clear
 
 [ -z "$failed" ] || { echo "failed:$failed"; exit 1; }
 echo "sign-off and own checks: nothing failed that tb/pending doesn't list"

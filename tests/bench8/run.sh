@@ -82,12 +82,16 @@ if grep -q '"disable_sustained"' "$out/rdo_tb.sv"; then
         "+test=disable_sustained +seed=26"
     )
 fi
-# tests that the patched bench gained later: the lag of a tag issued again, and two and three stuck buses
+# tests that the patched bench gained later: the lag of a tag issued again, two and three stuck buses, and
+# rejects after a clear in traffic
 if grep -q '"disable_lag"' "$out/rdo_tb.sv"; then
     runs+=("+test=disable_lag +seed=27")
 fi
 if grep -q '"silent_two"' "$out/rdo_tb.sv"; then
     runs+=("+test=silent_two +seed=28")
+fi
+if grep -q '"disable_clear"' "$out/rdo_tb.sv"; then
+    runs+=("+test=disable_clear +seed=29")
 fi
 passed=0
 failed=0
