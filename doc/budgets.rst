@@ -134,10 +134,14 @@ build. A disabled bus stores no hit, so it takes no port A cycle and leaves its
 walks no new cell to read. A single walk could serve only the sustained rate
 itself, which is why port B runs three. The block's own part of the credit
 loop, from a word at the pin register to its credit at the pin register when
-the buffer is empty, is about 5 cycles (pin register, forwarding register,
-buffer write, credit return and credit register). This is an estimate from the
-specification's stages, so the matrix may take up to about 11 cycles from a
-credit pulse at our pin to the next word at our pin. In the 8-bank build each
+the buffer is empty, is 7 cycles: pin register, forwarding register, buffer
+write, the lane's credit return, and in the column port the register where
+that return arrives, the owed count that pays it, and the credit register. The
+matrix may therefore take at most 9 cycles from a credit pulse at our pin to
+the next word at our pin. The sustained figure assumes
+accepts spread evenly. Accepts that come in runs wait for the output with
+their cells held, and a bank that runs out of cells drops hits
+(``CNT_HIT_NO_CELL``). In the 8-bank build each
 bank serves two buses at half the rate, so the loads of a bank stay as above
 and the block sustains half the ingest (4,000 hits per 1,000 cycles). With one
 bus disabled that build has no target of its own.

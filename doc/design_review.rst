@@ -376,10 +376,11 @@ onward were judged on the patched RTL of release 1.2, whose tests are part of
        which the ports do not show, so the bus's first events after the clear
        cannot be predicted.
      - medium
-     - An integration rule. A bit is cleared only while STATUS.IDLE is high.
-       A clear at any other time is safe for the block, and which of the
-       first events are complete is not specified. The mid-traffic clear is
-       checked for safety only.
+     - After the clear the lane first closes every tag issued before it saw
+       the clear (row R60), so the bus rejoins at the next tag and the
+       backlog no longer shows in the frames. The integration rule stays: a
+       bit is cleared only while STATUS.IDLE is high, because of a sender
+       that lags a whole rotation.
      - test=disable_traffic
      - passes
    * - R36
@@ -463,9 +464,10 @@ onward were judged on the patched RTL of release 1.2, whose tests are part of
        from a closing word at the pins depends on the buffer, the close
        register and port A, and a port-level bench could not check it.
      - low
-     - The interface gives COL_OPEN for quiet states. With no word on bus k
-       and no trigger for 16 cycles, bit k is 1 exactly when bus k has not
-       closed some broadcast tag, and the bench reads it only then.
+     - The interface gives COL_OPEN for quiet states. When every word that
+       has arrived on bus k has had its credit returned and no trigger has
+       come for 16 cycles, bit k of a bus in service is 1 exactly when bus k
+       has not closed some broadcast tag, and the bench reads it only then.
      - test=silent
      - passes
    * - R44
@@ -625,6 +627,21 @@ onward were judged on the patched RTL of release 1.2, whose tests are part of
      - Every row now gives its enable as a signal expression.
      - *Umbrine-RDO specification*, Clock gating
      - done
+   * - R60
+     - Bus 10 disabled, 57 triggers at one a cycle with its sender sending
+       every word it owes, the bit cleared just after its last word, every
+       tag rejected and no further trigger: the lane's forced closes lagged,
+       and after the clear it waited for words of tags whose words it had
+       dropped. 39 tags stayed in use, COL_OPEN kept bit 10 and STATUS.IDLE
+       never came, in both builds. A bit set and cleared within a few cycles
+       while the sender sends acts the same way.
+     - high
+     - The lane keeps the last issue pointer it saw disabled
+       (``flush_end``) and, after the clear, force-closes up to it before it
+       decides a word (*Umbrine-RDO bank*, A disabled lane).
+     - ``make bench-clear`` (test ``disable_clear``, both builds, and
+       ``make bench-clear-bad`` on release 1.4's RTL), ``make model``
+     - passes
 
 Cases that were worked and found sound include the four-cycle broadcast
 pipeline, the north-edge pin count (512 inputs and 23 outputs), 8 credits for

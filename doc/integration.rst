@@ -27,7 +27,7 @@ word with an all-zero hit map when it has no hit for that tag).
 The matrix's hit selection sees ``tag_valid`` and ``tag_id`` four cycles after
 the trigger was sampled. The credit loop keeps a bus at the sustained rate as
 long as the matrix turns a credit pulse at the block's pin into its next word
-at the block's pin within about 11 cycles (*Umbrine-RDO budgets*, Throughput).
+at the block's pin within 9 cycles (*Umbrine-RDO budgets*, Throughput).
 
 Command decoder
 ---------------
@@ -41,7 +41,7 @@ the block's rotation:
   refuses such a trigger,
 * it does not advance its count for a trigger that ``trg_refused`` answers,
   which comes in the cycle in which the broadcast would have come,
-* it sends a second-level request for a tag no earlier than two cycles after
+* it sends a second-level request for a tag no earlier than the cycle after
   that tag's trigger.
 
 A trigger may come in every cycle, and requests may come in every cycle and in
@@ -60,7 +60,8 @@ Clock      Frequency   Pin            Use
 
 In functional operation ``pclk`` is asynchronous to ``clk``. Every register
 lies in the core domain, so each APB transfer crosses to ``clk`` and back
-through a four-phase handshake and takes about six ``pclk`` cycles. The chip
+through a four-phase handshake, and at the rated clocks the access phase lasts
+at most six ``pclk`` cycles. The chip
 needs no phase or frequency relation between the two clocks in this mode. In
 scan shift and capture the tester drives ``clk`` and ``pclk`` from one 40 MHz
 source, in phase, and the block is timed with both clocks at 25 ns in those
@@ -120,8 +121,9 @@ Reset       Minimum low   Also resets, outside the block
 
 The minimum lengths hold for any start state and for both resets together
 (*Umbrine-RDO budgets*, Reset lengths). After ``rst_n`` rises the block
-initializes its stores for about 260 cycles (``STATUS.INIT_BUSY``), refuses
-every trigger meanwhile, and then returns 8 credits on each bus. The block
+initializes its stores (``STATUS.INIT_BUSY``), refuses every trigger
+meanwhile, and then returns 8 credits on each bus (*Umbrine-RDO interface*,
+section Column buses). The block
 starts with ``CTRL.ENABLE`` low, so software sets it once the stores are ready.
 While the core is in reset, and up to the second ``pclk`` edge after ``rst_n``
 rises, an APB access completes at once with ``apb_pslverr``.
@@ -239,7 +241,9 @@ Offset   Register          Type  Bits used here
 To find and disable the bus:
 
 #. Watch CNT_TRG_REFUSED and the tags in use of STATUS. A silent bus shows as
-   triggers that stay refused while the tags in use stay at 64.
+   triggers that stay refused while the tags in use stop changing (64, or
+   fewer when an accepted tag waits behind the readout that the silent bus
+   holds).
 #. Read COL_OPEN a few times, with triggers still arriving or not. A bit that
    stays set while the others read 0 names the bus that holds the block.
 #. If more than one bit stays set, write 0 to CTRL, wait a while and read
@@ -285,9 +289,11 @@ A bit is cleared (again by a read-modify-write) only while STATUS.IDLE is
 high, that is with CTRL.ENABLE low, every frame sent and every tag freed. No
 tag that the disable closed is then still in the pool, and the bus starts
 again with the next tag issued. A clear at any other time is safe for the
-block, but which of the bus's first events after it are complete is not
-specified (*Umbrine-RDO interface*, section Column bus disable). Clearing the
-bit of a sender that is still silent brings the stall back.
+block. The bus then closes every tag issued before it saw the clear, which
+holds only the hits stored before the disable, and stores its hits of later
+tags, unless its sender lags a whole rotation of tags (*Umbrine-RDO
+interface*, section Column bus disable). Clearing the bit of a sender that is
+still silent brings the stall back.
 
 A core reset clears COL_DISABLE. After ``rst_n`` the run control therefore
 writes COL_DISABLE again for every bus that is to stay out of service, and it

@@ -74,9 +74,10 @@ sends one word with ``col_eoe`` set and an all-zero hit map. That word closes
 the event and is not stored. Any other word is a hit and is stored.
 
 Credits. A bus may send a word only while it holds a credit, and each word
-uses one. After ``rst_n`` is released the block initializes its stores (about
-260 cycles) and then returns 8 credits on each bus as 8 single-cycle pulses of
-``col_credit[k]``. From then on one pulse is returned for every word that
+uses one. After ``rst_n`` is released the block initializes its stores and
+then returns 8 credits on each bus as 8 single-cycle pulses of
+``col_credit[k]``. The first credit pulse comes 260 cycles after the logic
+leaves reset. From then on one pulse is returned for every word that
 leaves the bus's 8-word input buffer. Credits are granted only after a reset,
 never after BIST, because the matrix keeps its credits through BIST. The
 matrix's column senders are reset by ``rst_n`` too. A word that arrives
@@ -94,9 +95,12 @@ disable).
 
 Storage limits. A bus stores at most 255 hits of one event. A further hit of
 that event is dropped and counted (``CNT_HIT_OVER_COUNT``). A hit that finds
-no free cell in its bank is dropped and counted (``CNT_HIT_NO_CELL``). In the
+no free cell in its bank is dropped and counted (``CNT_HIT_NO_CELL``). A hit
+beyond 255 counts in ``CNT_HIT_OVER_COUNT`` alone, even when the bank has no
+free cell. In the
 16-bank build a bank holds 256 hits of its bus, and in the 8-bank build 128
-hits of each of its two buses. The bus is never stalled for memory space.
+hits of each of its two buses. In the 8-bank build bank b serves buses 2b and
+2b+1. The bus is never stalled for memory space.
 
 Truncation. An event is marked truncated when any bus dropped one of its hits
 for lack of a cell or at the count of 255, or closed it by a skip because its
@@ -149,8 +153,9 @@ type 3                              freed unread, ``CNT_L2_TO_REJECT``
 
 The pool holds eight accepts and region-of-interest requests, and they are read
 out one at a time in arrival order. Rejects need no pool entry, so a reject is
-never lost. Frees run in rotation order from the last freed tag, two tags at a
-time in each bank, alongside the readout.
+never lost. Rejected tags are queued for freeing in rotation order from the last tag
+queued, and each is freed after every tag queued before it. The banks free two
+tags at a time, alongside the readout.
 
 In a region-of-interest readout a hit is sent when its bus is selected in the
 mask and in service when the readout starts, and its row lies in the window
@@ -198,7 +203,8 @@ APB
 The slave follows APB with wait states. A transfer has a setup cycle (``apb_psel``
 high, ``apb_penable`` low) and an access phase (``apb_penable`` high) that lasts
 until ``apb_pready`` is high. Every register lies in the core domain, so each
-transfer crosses to ``clk`` and back, and takes about six ``pclk`` cycles. The
+transfer crosses to ``clk`` and back. At the rated clocks the access phase
+lasts at most six ``pclk`` cycles. The
 address is a byte address, ``apb_paddr[1:0]`` is ignored and registers are 32
 bits wide. ``apb_pslverr`` is high with ``apb_pready`` for an address that no
 register holds, for a refused BIST start, and for any access while the core
@@ -214,11 +220,13 @@ Offset  Name               Type Contents
 ======= ================== ==== =====================================================
 0x000   ID                 RO   32'h5244_4F12. The low byte is the revision, 8'h12
                                 in release 1.2 and 8'h10 in releases 1.0 and 1.1
-0x004   CTRL               RW   bit 0 ENABLE, reset 0
+0x004   CTRL               RW   bit 0 ENABLE, reset 0. Bits 31..1 read 0
 0x008   STATUS             RO   bit 0 ENABLE, bit 1 INIT_BUSY, bit 2 BIST_BUSY,
                                 bit 3 BIST_DONE, bit 4 BIST_FAIL, bit 5 IDLE,
                                 bits 14..8 tags in use
-0x00C   BIST_START         WO   write bit 0 high to start BIST; reads 0
+0x00C   BIST_START         WO   write bit 0 high to start BIST. A write with
+                                bit 0 low does nothing and completes without
+                                an error. Reads 0
 0x010   BIST_FAIL          RO   bit m set when macro m failed (0 to 15 bank stores
                                 in bank order, 16 to 19 tag stores in quad order)
 0x014   COL_DISABLE        RW   bit k high takes column bus k out of service,
@@ -242,18 +250,20 @@ Offset  Name               Type Contents
 Counters (RC) are 32 bits wide, count every event of their kind on all buses,
 wrap at 2^32 and are cleared by a write of any value. They reset to zero.
 
-STATUS.IDLE is high when ``CTRL.ENABLE`` is low and the block is idle: no tag
+STATUS.INIT_BUSY is high while the stores initialize, after ``rst_n`` and
+at the end of a BIST run. STATUS.IDLE is high when ``CTRL.ENABLE`` is low and the block is idle: no tag
 in use, the pool and the reject map empty, every input buffer empty, every bus
 holding its 8 credits, no initialization and no BIST running. STATUS.BIST_DONE is set when a
 BIST run ends and cleared by the next start. STATUS.BIST_FAIL is the OR of the
 BIST_FAIL bits.
 
 BIST. A write of BIST_START with bit 0 high starts BIST only while STATUS.IDLE
-is high. Otherwise the write completes with ``apb_pslverr`` and nothing starts.
+is high. Such a write at any other time completes with ``apb_pslverr`` and
+nothing starts.
 BIST runs a March C- test over all 20 macros in parallel, sets a BIST_FAIL bit
 for every macro with a mismatch, and then initializes the bank stores again.
-BIST_BUSY is high from the start until that initialization ends, and the run
-takes about 3,000 cycles of ``clk``. BIST_FAIL bits are cleared at the start of a
+BIST_BUSY is high from the start until that initialization ends, and stays
+high for at most 3,100 cycles of ``clk``. BIST_FAIL bits are cleared at the start of a
 run. Triggers are refused throughout. No credit is granted at the end.
 
 Column bus disable
@@ -341,30 +351,39 @@ A write while the stores initialize or BIST runs also takes effect at once. No
 word is taken and no tag is outstanding then, so the bit acts from the first
 cycle in which the bank runs.
 
-COL_OPEN is given at the ports for quiet states. When no word has arrived on
-bus k and no trigger has come for 16 cycles, bit k reads 1 exactly when bus k
-has not closed some tag that has been broadcast. Between quiet states a bit
+COL_OPEN is given at the ports for quiet states. When every word that has
+arrived on bus k has had its credit returned and no trigger has come for 16
+cycles, bit k of a bus in service reads 1 exactly when bus k has not closed
+some tag that has been broadcast. Between quiet states a bit
 follows the bus with a delay that depends on the input buffer and the tag
 store, so the testbench reads COL_OPEN in quiet states only.
 
-Clearing a bit. From the cycle in which the bus sees its bit clear, it checks
-words against its open tag as usual. The open tag is then the oldest tag that
-the bus had not closed when it saw the clear. Which tag that is depends on the
-bus's backlog of closes, which the ports do not show. A disabled bus closes at
-most one tag every two cycles, each after a wait for the tag store, so its
-backlog grows while triggers come faster than one every two cycles. Words for
-a tag that the disable closed are dropped as words for a closed tag
-(``CNT_WORD_DROP``). A word for a later outstanding tag is taken as usual, and
-it may close the tags before it as skips (``CNT_WORD_SKIP``), which marks them
-truncated.
+Clearing a bit. A disabled bus closes at most one tag every two cycles, each
+after a wait for the tag store, so while triggers come faster than that it
+falls behind them, and it may already have dropped words of any tag issued
+while its bit was set. When the bus sees its bit clear, it therefore first
+closes every tag issued before that cycle, as a disabled bus does, and its
+words wait in the input buffer meanwhile. It then checks words against the
+next tag as usual. Words for a tag that the disable closed, before or after
+the clear, are dropped as words for a closed tag (``CNT_WORD_DROP``). The
+events of tags issued before the bus saw the clear hold only the hits that the
+bus stored before its disable, and the bus's hits of every later tag are
+stored as usual. The bus sees the clear two core cycles after the access, so
+a trigger sampled in those cycles may fall on either side. For example, with
+bus 10 disabled through 57 triggers at one a cycle and its sender sending
+every word it owes, a clear just after its last word leaves the bus a backlog
+of closes. The bus works through it after the clear, and once every tag is
+rejected no tag stays in use.
 
-A bit is therefore cleared only while STATUS.IDLE is high, with triggers
-stopped and every tag freed (*Umbrine-RDO integration notes*, section Column
-bus out of service). No tag that the disable closed is then still in the pool,
-and the bus starts again with the next tag issued. A clear at any other time
-is allowed and safe for the block, in that nothing hangs, no cell is lost, the
-lists stay intact and every later frame is well formed. Which of the bus's
-first events after such a clear are complete is not specified.
+A clear at any time is safe for the block, in that nothing hangs, no cell is
+lost, the lists stay intact and every later frame is well formed. A sender
+that lags a whole rotation of 64 tags behind the triggers can still, after
+the clear, send a word of a tag that has since been freed and issued again,
+and that word is stored as a hit of the new event (*Umbrine-RDO bank*,
+section Model check). A bit is therefore cleared only while STATUS.IDLE is
+high, with triggers stopped and every tag freed (*Umbrine-RDO integration
+notes*, section Column bus out of service), so that the bus starts again with
+the next tag issued.
 
 Outcome of requests that meet
 -----------------------------
@@ -428,12 +447,11 @@ Outcome of requests that meet
      - the readout takes the old value or the new one, and either is correct
    * - COL_DISABLE bit cleared while triggers run or the sender of that bus
        is inside an event
-     - the bus starts again at the oldest tag that it had not closed when it
-       saw the clear. Words for tags that the disable closed are dropped
-       (``CNT_WORD_DROP``), and a word for a later outstanding tag may close
-       the tags before it as skips, which marks them truncated. This is
-       safe for the block, but which of the bus's first events are complete
-       is not specified (section Column bus disable)
+     - the bus first closes every tag issued before it saw the clear, with
+       its words waiting, and takes words again from the next tag. Words for
+       tags that the disable closed are dropped (``CNT_WORD_DROP``), so those
+       events hold only the hits stored before the disable, and later events
+       of the bus are stored as usual (section Column bus disable)
    * - a disabled bus sends a word without a credit
      - the word is dropped at the column port and counted in
        ``CNT_WORD_NO_CREDIT``, not in ``CNT_WORD_DROP``
@@ -473,8 +491,9 @@ the registers directly.
 Reset       Minimum low   What it does alone
 =========== ============= =======================================================
 rst_n       2 clk cycles  Clears every tag, the pool, the reject map, the
-                          counters, CTRL and COL_DISABLE, so every column bus
-                          is in service again. The stores initialize again and
+                          counters, CTRL, BIST_DONE, the BIST_FAIL bits and
+                          COL_DISABLE, so every column bus is in service
+                          again. The stores initialize again and
                           the credits are granted again. While it is low, no
                           broadcast, refusal, credit or readout word is sent,
                           and ``ro_ready`` and the column buses are ignored. An

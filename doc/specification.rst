@@ -526,9 +526,20 @@ and while one bus holds a tag, and a clear is made with triggers stopped
        1,000 cycles for the other fifteen), and ``disable_lag`` and
        ``silent_two`` (buses 3, 5 and 11 lie in three banks). The 8-bank
        build with one bus disabled has no throughput target
+   * - ``make bench-clear``
+     - the test ``disable_clear``, which a patch adds to a copy of the
+       testbench, in both builds: bus 10 disabled through 57 triggers at one
+       a cycle with its sender sending every word it owes, the bit cleared
+       just after its last word and every tag rejected with no further
+       trigger. No tag may stay in use 3,000 cycles after the first reject,
+       STATUS.IDLE and COL_OPEN 0 follow once CTRL.ENABLE is low,
+       ``CNT_WORD_DROP`` counts the 57 words, and a later accept carries
+       bus 10's hit. A second phase sets and clears the bit inside a burst of
+       48 triggers. ``make bench-clear-bad`` runs it on release 1.4's RTL,
+       where both builds must fail with tags still in use
 
 No run has words sent without a credit on a disabled bus, a clear while
-triggers come, or a clear of a silent bus other than at STATUS.IDLE.
+triggers still come, or a clear of a silent bus other than at STATUS.IDLE.
 
 The free engine queues rejected tags in rotation order, whether their tags
 are closed or not, eight at most, and the lanes retire the queue in order
