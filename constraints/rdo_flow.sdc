@@ -72,6 +72,10 @@ set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# scan_en also reaches the pclk flip-flops' scan enables, where the crossing bound above would hold it to one
+# core period. It changes only between tester cycles, so it gets the tester period there, as its multicycle
+# path gives it at the clk flip-flops.
+set_max_delay 25.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
 
 # Test mode
 # test_mode is static through a whole test and selects the reset bypass, so its delay to the clear pins is bounded
