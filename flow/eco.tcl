@@ -137,6 +137,143 @@ proc eco_macro_clocks {} {
     }
 }
 
+# Capture registers of SRAM reads
+#
+# The SRAM clocks are held within ECO_CLOCK_WINDOW of the latest register, so a read whose capture register
+# sits early in its tree can miss setup, and the path from the macro's output to the register has no cell to
+# repair. On routed wires each such register group of a leaf net gets a buffer in front of its clock pins, the
+# strongest that brings the group to the margin, and up to three in a row, so that it captures just late
+# enough. On the run that needed it, every endpoint under 0.25 ns was such a register, so the paths that these
+# registers launch had the time to give.
+proc eco_capture_clocks {} {
+    set block [ord::get_db_block]
+    set masters [lmap name {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} { [ord::get_db] findMaster $name }]
+    set margin $::env(ECO_SETUP_MARGIN)
+    set_propagated_clock [all_clocks]
+    set groups [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+        set start [get_property $path_end startpoint]
+        if {[$start is_top_level_port]} {
+            continue
+        }
+        set start_inst [sta::sta_to_db_inst [$start instance]]
+        if {![[$start_inst getMaster] isBlock]} {
+            continue
+        }
+        set flop [sta::sta_to_db_inst [[$path_end pin] instance]]
+        set clock_pin [$flop findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        dict lappend groups [[$clock_pin getNet] getName] $clock_pin
+    }
+
+    set number 0
+    set buffers {}
+    dict for {leaf pins} $groups {
+        set pins [lsort -unique $pins]
+        set x 0
+        set y 0
+        foreach pin $pins {
+            lassign [[$pin getInst] getLocation] pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+        }
+        set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+        set names [lmap pin $pins { cts_name [$pin getInst] }]
+        set worst [eco_worst_setup $names]
+        set first $worst
+        set count 0
+        set feed [$block findNet $leaf]
+        while {$worst < $margin && $count < 3} {
+            set buffer [cts_buffer $block [lindex $masters 0] eco_capture_buffer_$number {*}$location]
+            set net [odb::dbNet_create $block eco_capture_clock_$number]
+            $net setSigType CLOCK
+            if {$count == 0} {
+                foreach pin $pins {
+                    $pin disconnect
+                    $pin connect $net
+                }
+            } else {
+                set previous [$block findInst eco_capture_buffer_[expr {$number - 1}]]
+                set input [$previous findITerm A]
+                $input disconnect
+                $input connect $net
+            }
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm X] connect $net
+            lappend buffers eco_capture_buffer_$number
+            foreach master $masters {
+                $buffer swapMaster $master
+                set worst [eco_worst_setup $names]
+                if {$worst >= $margin} {
+                    break
+                }
+            }
+            incr number
+            incr count
+        }
+        puts "eco capture: $leaf, [llength $pins] registers, worst setup [format %.3f $first] to [format %.3f $worst] ns with $count buffers ([[$buffer getMaster] getName] last)"
+    }
+    if {[llength $buffers]} {
+        set_dont_touch [get_cells $buffers]
+    }
+}
+
+# Column inputs short of hold
+#
+# The column inputs are held from port to pin register after their hold repair at the tree, since hold repair
+# on estimated wires stacked a second delay cell on half of them. A pin register whose leaf arrives late on
+# the routed wires can then miss hold against the port budget, with about 1 ns of setup to spare, so the
+# chains of the registers that miss hold are released to the ECO's hold repair. Those within the margin stay
+# held, since the repair would put a cell or two on each of them.
+proc eco_release_column_holds {} {
+    set block [ord::get_db_block]
+    set released 0
+    foreach port [$block getBTerms] {
+        if {![regexp {^col_(valid|eoe|tag|hit)} [$port getName]]} {
+            continue
+        }
+        set chain {}
+        set short 0
+        set net [$port getNet]
+        while {$net ne "NULL"} {
+            lappend chain $net
+            set next NULL
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                if {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
+                    lappend chain $inst
+                    set next [[$inst findITerm X] getNet]
+                } elseif {[get_property [get_pins [cts_name $inst]/[[$iterm getMTerm] getName]] slack_min] < 0.0} {
+                    set short 1
+                }
+            }
+            set net $next
+        }
+        if {$short} {
+            foreach object $chain {
+                $object setDoNotTouch 0
+            }
+            incr released
+        }
+    }
+    puts "eco: $released column inputs missing hold released to repair"
+}
+
+proc eco_worst_setup {names} {
+    set worst 1e3
+    foreach name $names {
+        foreach pin [get_pins -quiet $name/D] {
+            set worst [expr {min($worst, [get_property $pin slack_max])}]
+        }
+    }
+    return $worst
+}
+
 eco_extract 5_2_route_pre_eco
 set limits [eco_violations $reports/eco_before.txt]
 set setup [sta::worst_slack_cmd max]
@@ -162,6 +299,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     if {$round == 1} {
         eco_scan_input_buffers
         eco_macro_clocks
+        eco_release_column_holds
+    }
+    if {$round == 2} {
+        eco_capture_clocks
     }
     repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
     repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
