@@ -53,7 +53,7 @@ floorplan: synth
 # Global and detailed placement with repair
 place: floorplan
 	$(call staged,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/wire_rc.tcl flow/global_place.tcl \
-	    flow/lift_regions.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/tie_groups.tcl,\
+	    flow/lift_regions.tcl flow/scan_stitch.tcl flow/scan_en_tree.tcl flow/place_repair.tcl flow/tie_groups.tcl,\
 	    $(FLOW_CMD) do-place && \
 	    $(call DEF_CMD,$(RESULTS)/3_place.odb,$(RESULTS)/3_place.def),,$(RESULTS)/3_place.odb)
 
