@@ -187,23 +187,13 @@ netlist.
 Scan
 ----
 
-The routed block of release 1.1 holds 23,265 scan flip-flops in 16 chains,
-1,455 in chain 0 and 1,454 in each of the others (*Umbrine-RDO integration
-notes*, Scan test). At 40 MHz one load takes 1,455 x 25 ns = 36.4 us, and the
-unload of one pattern overlaps the load of the next.
-
-Release 1.2 adds 79 flip-flops, a count taken from the RTL change that no
-netlist has confirmed yet: 15 bits of the APB write data (on ``pclk``), which
-release 1.1 left unused, the 16 bits of COL_DISABLE, 16 arrival registers of
-COL_OPEN in the register file, and a disable and an open register for each of
-the 16 buses in the banks. That makes 23,344, or exactly 1,459 in every chain.
-The 15 write data flip-flops join chain 0 among its ``pclk`` flip-flops, ahead
-of its lockup latch, so the chain still passes from ``pclk`` to ``clk`` once.
-Chain 0 then hands its last 11 ``clk`` flip-flops to the other chains in
-blocks, and with the 64 new ``clk`` flip-flops each of chains 1 to 15 grows by
-5. One load takes 1,459 x 25 ns = 36.5 us at 40 MHz. The stitch step
-writes the chains to ``build/rdo/scan_chains.txt``, and ``make scan-shift``
-shifts through every one of them on the routed netlist.
+The routed block holds 23,472 scan flip-flops in 16 chains of 1,467
+(*Umbrine-RDO integration notes*, Scan test). At 40 MHz one load takes
+1,467 x 25 ns = 36.7 us, and the unload of one pattern overlaps the load of the
+next. Chain 0 starts with the 71 ``pclk`` flip-flops ahead of its lockup latch,
+so it passes from ``pclk`` to ``clk`` once. The stitch step writes the chains
+to ``build/rdo/scan_chains.txt``, and ``make scan-shift`` shifts through every
+one of them on the routed netlist.
 
 Reset lengths
 -------------

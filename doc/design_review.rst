@@ -497,11 +497,10 @@ onward were judged on the patched RTL of release 1.2, whose tests are part of
      - The scan budget still gave the plan's 12,600 flip-flops and 19.7 us,
        and did not say where the 15 new ``pclk`` flip-flops go.
      - low
-     - The budgets give the chains of release 1.1 (23,265 flip-flops, 1,454
-       and 1,455) and of release 1.2 (23,344, every chain 1,459, 36.5 us).
-       The write data flip-flops join chain 0 ahead of its lockup latch, and
-       chain 0 hands 11 ``clk`` flip-flops to the others.
-     - ``make scan-shift`` (16 chains of 1,459)
+     - The budgets give the chains of the routed block (23,472 flip-flops,
+       16 chains of 1,467, 36.7 us a load). The write data flip-flops join
+       chain 0 among its ``pclk`` flip-flops, ahead of its lockup latch.
+     - ``make scan-shift`` (16 chains of 1,467)
      - passes
    * - R47
      - Mutant 16's verdict relies on a free at most every other cycle, which

@@ -332,6 +332,11 @@ the tree built, so that the port budgets count from the mean arrival, and
 repairs setup and hold at both corners. After routing, ``flow/eco.tcl``
 extracts the wires as sign-off does, delays any SRAM clock that has come out
 more than 0.47 ns before the latest register, and then repairs setup and hold.
+A register that captures an SRAM read and still misses the setup margin on the
+routed wires has no cell on that path to repair, so the ECO's second round puts
+a buffer in front of its leaf group, the strongest that brings the group to the
+margin. A column input whose pin register misses hold on the routed wires is
+released from its hold at the tree and repaired with the rest.
 It moves no tap, since a trunk that the router has to lay again in the routed
 block comes out longer. ``scripts/clock_report.tcl`` measures the tree over
 all sinks, SRAM pins included (``make clock`` after the tree, ``make
@@ -365,10 +370,19 @@ Once global placement is done and the regions are lifted,
 ``flow/scan_stitch.tcl`` cuts the flops into 16 chains by location. Each quad
 gives its flops to its four chains in stripes from west to east, and the
 control column's flops are shared out at the heads of all chains. A chain
-that changes clock does so once, through a lockup latch. With the bank RTL the
-23,265 flops form chains of 1,454 and 1,455, 1,771 of them from the control
-column, with one lockup latch. The order is written to
+that changes clock does so once, through a lockup latch. The 23,472 flops form
+16 chains of 1,467, with one lockup latch. The order is written to
 ``build/rdo/scan_chains.txt``.
+
+Right after the stitch, ``flow/scan_en_tree.tcl`` gives ``scan_en`` a buffer
+tree of fanout eight: the 24,505 scan enables of the flops and clock gates
+are walked in serpentine bands about 42 um high, each eight in a row get a
+``sg13g2_buf_1`` at their centre, and the buffers are grouped the same way in
+bands of 120, 340 and 960 um under larger buffers, until eight or fewer are
+left on the port's net (3,501 buffers in four levels). Left to the repair of
+the design, the net became a string of slew buffers 30 levels deep with about
+1,100 buffers more, and the layout as a whole took about 2,000 cells more
+(run record *Release 1.5*).
 
 Once the clock tree is built, ``flow/scan_reorder.tcl`` walks each chain's
 flops on ``clk`` again, leaf net by leaf net, so that most shifts stay on one

@@ -69,23 +69,23 @@ modes.
 
 Inside the block the insertion delay of ``clk`` is limited to 3.0 ns and its
 skew to 0.6 ns over all sinks, macros included. On the routed block of
-release 1.4 (commit ``afbb68a``, whole sign-off run 14) with sign-off's
-parasitics (``make clock-final``):
+release 1.5 (whole sign-off run 15) with sign-off's parasitics (``make
+clock-final``):
 
 ======  ==============  ====================  ==============  ==============
 Corner  Insertion (ns)  Skew, all sinks (ns)  Registers (ns)  SRAM pins (ns)
 ======  ==============  ====================  ==============  ==============
-slow    2.692           0.467                 2.261 to 2.692  2.225 to 2.356
-fast    1.236           0.276                 0.994 to 1.236  0.960 to 1.097
+slow    2.471           0.464                 2.164 to 2.471  2.007 to 2.224
+fast    1.142           0.265                 0.927 to 1.142  0.877 to 1.069
 ======  ==============  ====================  ==============  ==============
 
-The mean arrival over all sinks is 2.511 ns at the slow corner and 1.141 ns at
-the fast one, and ``pclk`` arrives at 0.94 ns and 0.40 ns with about 0.05 ns of
+The mean arrival over all sinks is 2.310 ns at the slow corner and 1.063 ns at
+the fast one, and ``pclk`` arrives at 0.75 ns and 0.32 ns with under 0.03 ns of
 skew. The chip balances the insertion delay against the matrix, and
-the Liberty view of each corner gives it. Release 1.3 (commit ``765779c``)
-read 2.510 ns of insertion and 0.476 ns of skew at the slow corner, release
-1.2 2.656 ns and 0.486 ns, release 1.1 2.624 ns and 0.459 ns, and release 1.0
-2.916 ns and 0.555 ns.
+the Liberty view of each corner gives it. Release 1.4 (commit ``afbb68a``)
+read 2.692 ns of insertion and 0.467 ns of skew at the slow corner, release
+1.3 2.510 ns and 0.476 ns, release 1.2 2.656 ns and 0.486 ns, release 1.1
+2.624 ns and 0.459 ns, and release 1.0 2.916 ns and 0.555 ns.
 
 Every I/O budget counts from the clock at the block's own registers (the mean
 arrival at its port registers), not from the clock pin, so the neighbours'
@@ -157,16 +157,16 @@ capture    1               0             40 MHz, with ``clk`` and ``pclk`` pulse
 
 ``test_mode`` bypasses the reset synchronizers, so in shift and capture the
 resets reach the clear pins directly. The tester changes ``rst_n`` and
-``presetn`` only while the clocks are stopped. In the routed block the chains
-hold 1,455 flops (chain 0) and 1,454 flops (chains 1 to 15), 23,265 in all, so
-one load takes 1,455 shift cycles, or 36.4 us at 40 MHz, and the unload of one
-pattern overlaps the load of the next. Chain 0 starts with the 56 ``pclk``
-flops of the APB slave and passes to the ``clk`` flops through one lockup latch
+``presetn`` only while the clocks are stopped. In the routed block each of the
+16 chains holds 1,467 flops, 23,472 in all, so one load takes 1,467 shift
+cycles, or 36.7 us at 40 MHz, and the unload of one pattern overlaps the load
+of the next. Chain 0 starts with the 71 ``pclk`` flops of the APB slave and passes to the ``clk`` flops through one lockup latch
 (``scan_lockup_0``, open while ``pclk`` is low), which is why the two clocks
 must shift in phase. The chain order (chain, position from ``scan_in``, flop,
 clock) comes with the routed block. ``make scan-shift`` shifts a random pattern
 through all 16 chains of the routed netlist and reads every flop back in that
-order; it passes (16 chains, 23,265 flops, 28 s).
+order; it passes on release 1.5 (16 chains of 1,467, 23,472 flops, whole
+run 15).
 
 In functional operation ``test_mode`` and ``scan_en`` must be held low. Each
 ``scan_out`` is driven by the last flop of its chain through a buffer, so it
@@ -321,19 +321,19 @@ gives their positions from the routed DEF.
 Peak power is that of the sustained workload on the final netlist. It sets the
 static drop on both rails and the current that each tap carries.
 
-Whole sign-off run 14 of release 1.4 (commit ``afbb68a``, ``make
-power-report``) gives, over the sustained window of the workload run:
+Whole sign-off run 15 of release 1.5 (``make power-report``) gives, over the
+sustained window of the workload run:
 
 ======================  ==========================================================
 Figure                  Value
 ======================  ==========================================================
-Peak power              188.6 mW (157.1 mA at 1.2 V), 81.4 mW of it in the SRAMs
-                        and 36.7 mW in the clock network
-Static drop at peak     VDD 9.29 mV (0.77%), VSS 9.53 mV (0.79%)
-At 1.25 times peak      VDD 11.61 mV (0.97%), VSS 11.91 mV (0.99%)
-VDD tap currents        22.8, 30.6, 32.8, 33.8 and 37.2 mA, west to east
-VSS tap currents        34.6, 32.7, 32.2, 31.2 and 26.4 mA, west to east
-Worst supply segment    0.281 of the LEF's DC limit (a VDD Metal1 rail), against
+Peak power              187.7 mW (156.4 mA at 1.2 V), 81.4 mW of it in the SRAMs
+                        and 36.0 mW in the clock network
+Static drop at peak     VDD 9.03 mV (0.75%), VSS 9.34 mV (0.78%)
+At 1.25 times peak      VDD 11.29 mV (0.94%), VSS 11.67 mV (0.97%)
+VDD tap currents        22.7, 30.6, 32.5, 33.6 and 37.1 mA, west to east
+VSS tap currents        34.5, 32.6, 32.0, 31.1 and 26.3 mA, west to east
+Worst supply segment    0.311 of the LEF's DC limit (a VDD Metal1 rail), against
                         0.42
 ======================  ==========================================================
 

@@ -6,6 +6,31 @@ Each release is a commit, and each was signed off by a whole sign-off run
 followed by the release run of the sign-off command on the same checkout.
 The records under ``runs/`` hold the reports of these runs.
 
+Release 1.5
+-----------
+
+Release 1.5 mends a hang of the column bus disable. A disabled bus closes its
+tags by force behind the triggers, and a bus whose bit was cleared while it
+still had such a backlog waited for words that the disable had dropped, so
+its tags stayed in use until a later tag's word closed them as skips. After a
+clear the lane now closes every tag issued before it saw the clear and then
+takes words again (*Umbrine-RDO interface*, section Column bus disable;
+*Umbrine-RDO bank*, section A disabled lane). The new test ``disable_clear``,
+a patch on the locked testbench that ``make bench-clear`` runs in both builds,
+fails on release 1.4's RTL and passes on this one, and the lane model holds
+the flush with a second liveness property. Every other bench run gives the
+same words at every output port as before. Ports, pins, pin order, layers,
+outline and supply taps are unchanged. The layout gives ``scan_en`` a buffer
+tree at placement, which took about 2,000 cells out, and the routed ECO can
+delay the clock of SRAM read capture registers and repair the hold of column
+inputs. ``runs/release_1_5.rst`` gives the cause, the checks, the layout
+attempts and the runs, and ``runs/causes_1_5.rst`` the cause tables.
+
+Release 1.5 is commit ``d6476a4``, with 94,673 placed cells and 187.7 mW at
+peak. Whole run 15 (``make signoff`` with ``--record`` on a clean checkout of
+it) ends SIGNOFF PASS with ``tb/pending`` empty and every project check
+passing. The README gives its figures beside release 1.4's.
+
 Release 1.4
 -----------
 
@@ -21,6 +46,13 @@ clock leaf, which removed the hold cells that the new gates' skew would have
 put on the shift paths. ``runs/release_1_4.rst`` gives the causes, the change,
 its review and checks, and the runs, ``runs/gating_1_4.rst`` the gating
 tables and ``runs/causes_1_4.rst`` the cause tables.
+
+Release 1.4 is commit ``afbb68a``, with 94,763 placed cells and 188.6 mW at
+peak against release 1.3's 208.7 mW. Whole run 14 ended SIGNOFF PASS with
+``tb/pending`` empty and every project check passing, and the release run on
+the same checkout ended SIGNOFF PASS with 30 checks. Its lane has the hang
+after a clear that release 1.5 mends, which the integration notes' rule of
+clearing a bit only at STATUS.IDLE avoids.
 
 Release 1.3
 -----------
@@ -53,6 +85,30 @@ finish, stay open. On empty build folders, ``make final`` at ``5457dce``
 rebuilt release 1.1's DEF with the checksum that its pin tables name (SHA-256
 ``b7c0bfb5cb13``), and ``make eco-final`` at ``499f00d`` rebuilt release
 1.2's ECO DEF equal byte for byte to whole run 12's (MD5 ``23fd0c0f0384``).
+
+Release 1.3's figures against the block's targets, from whole run 13:
+
+=================================================  ===========================================
+Target                                             Release 1.3
+=================================================  ===========================================
+Sustained ingest                                   8,000, and 7,500 with one bus disabled
+Testbench on RTL and netlists                      16 of 16 bench items, gate level 24 of 24
+BIST on the final netlist                          passes
+Coverage, lines and branches                       99.8% and 99.1%
+Mutants caught                                     26 of 30, 20 of 20 in control
+Setup, slow corner, 5% OCV                         +0.126 ns
+Hold, fast corner                                  +0.084 ns
+Clock skew over all sinks                          0.476 ns
+Clock insertion delay                              2.510 ns
+Clock skew of the registers alone                  0.361 ns (aim 0.25 ns, missed)
+Static IR drop                                     0.842%, 1.052% at 1.25 times peak
+Supply electromigration                            0.346 of the LEF's DC limit
+Router, DRC, LVS, antennas                         clean; the kit's extra rules did not finish
+Scan                                               16 chains of 1,459, shift passes
+Placed standard cells                              95,690
+Power at peak                                      208.7 mW (goal 208 mW, missed)
+Clock network power at peak                        37.8 mW
+=================================================  ===========================================
 
 Release 1.2
 -----------

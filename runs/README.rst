@@ -63,6 +63,11 @@ release_1_3.rst (trial 8)          GDS         0.108      0.000      0.035      
 release_1_3.rst (trial 9)          GDS         0.164      0.000      0.072      123       0 / none  not read
 release_1_4.rst (first layout)     GDS         0.150      0.000      0.100      113       0 / none  not read
 release_1_4.rst (whole run 14)     GDS         0.157      0.000      0.091      76        0 / 0     2,313,284 um2
+release_1_5.rst (15a)              tree        none       none       none       none      none      not read
+release_1_5.rst (15b)              GDS         0.004      0.000      0.070      not read  not read  2,344,666 um2, 75.9%
+release_1_5.rst (15f)              GDS         0.126      0.000      0.088      not read  not read  2,336,506 um2, 75.7%
+release_1_5.rst (15g)              GDS         0.245      0.000      0.078      not read  not read  not read
+release_1_5.rst (whole run 15)     GDS         0.245      0.000      0.078      77        0 / 0     2,317,865 um2, 75.4%
 =================================  ==========  =========  =========  =========  ========  ========  ===========================
 
 ``first_route.rst`` records the first routed block and the fixes from its
@@ -70,7 +75,7 @@ whole sign-off run, failed runs included. ``signoff_run.rst`` records the
 whole sign-off runs of ``make signoff`` and the runs between them, with the
 failing items and the report's lines. ``views_readback.rst`` records the views for the chip and
 their readback. ``layout_final.png`` shows the routed
-block of release 1.3 (whole run 13's DEF, drawn by ``flow/layout_image.tcl``
+block of release 1.5 (whole run 15's DEF, drawn by ``flow/layout_image.tcl``
 with ``RDO_WIRES=1``), ``floorplan_small.png`` its floorplan at the README's size (``make
 floorplan-image``), ``layout_place.png`` an earlier placement, and ``signoff.csv`` holds
 the main figures that sign-off's record check compares against.
@@ -110,4 +115,8 @@ and the final layout. ``release_1_4.rst`` records release 1.4, the clock gating 
 the causes in release 1.3's gating tables, the change, its review and
 checks, the first layout, the scan reorder that removed its extra cells, and
 the sign-off runs; ``gating_1_4.rst`` holds the gating tables of both
-releases and ``causes_1_4.rst`` the cause tables of release 1.4 beside 1.3.
+releases and ``causes_1_4.rst`` the cause tables of release 1.4 beside 1.3. ``release_1_5.rst``
+records release 1.5, the lane's flush after a clear of its disable bit: the
+cause, the change and its checks, the layout attempts, among them the scan_en
+tree that took the cells back under the goal, and the sign-off runs;
+``causes_1_5.rst`` holds the cause tables of release 1.5 beside 1.4.

@@ -5,20 +5,20 @@ rdo,bench_stall_tags_in_use,64
 rdo,bench_sustained_end_ns,21021
 rdo,bench_sustained_hits_per_kcycle,8000
 rdo,bench_sustained_start_ns,5022
-rdo,cell_area_um2,2.31328e+06
+rdo,cell_area_um2,2.31787e+06
 rdo,core_area_um2,5.388e+06
 rdo,die_area_um2,5.46695e+06
 rdo,die_aspect,2.96874
-rdo,excepted_endpoints,46430
+rdo,excepted_endpoints,46942
 rdo,exceptions,24
-rdo,hold_slack_ns,0.091172
+rdo,hold_slack_ns,0.078317
 rdo,max_delays_ns,6.25
 rdo,period_ns,6.25
-rdo,power_mw,188.558
-rdo,setup_slack_ns,0.157236
-rdo,synth_cells,69497
-rdo,timed_endpoints,186030
-rdo,wire_length_um,8.56728e+06
+rdo,power_mw,187.737
+rdo,setup_slack_ns,0.244852
+rdo,synth_cells,69968
+rdo,timed_endpoints,187230
+rdo,wire_length_um,8.71128e+06
 rdo_eco,bench_one_disabled_hits_per_kcycle,7500
 rdo_eco,bench_stall_refused_from_trigger,82
 rdo_eco,bench_stall_tags_in_use,64

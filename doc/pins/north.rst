@@ -1,4 +1,4 @@
-.. Written by scripts/pin_orders.py (make pin-orders) from build/rdo/orfs/results/ihp-sg13g2/rdo/base/6_final.def (sha256 8a9235d16a15). Do not edit.
+.. Written by scripts/pin_orders.py (make pin-orders) from build/rdo/orfs/results/ihp-sg13g2/rdo/base/6_final.def (sha256 86af43f14a32). Do not edit.
 
 ==================  ======  ======  ========  ==========
 Pin                 Column  Layer   x (um)    Pitch (um)
