@@ -496,6 +496,8 @@ IR and EM report    ``make power-report`` static drop on VDD and VSS and the cur
 
 The kit's fast corners differ in temperature (-40 C for the standard cells,
 -55 C for the SRAMs), so the fast view pairs the two as the kit gives them.
-The layout flow has built the routed block, netlist, scan chain order and GDS, and the
-whole sign-off run the SPEF. The abstract, the Liberty views and the power
-report had not been built for these notes.
+For release 1.5 every view of the table was built from its commit: the
+routed block, netlist, scan chain order and GDS by ``make final``, the SPEF
+and the IR and EM report in whole sign-off run 15, and the abstract, the
+Liberty views and the SDC by ``make views``, which ``make views-check`` reads
+back within 0.01 ns.

@@ -202,6 +202,32 @@ short of hold on this layout, so neither of its new steps changed it. The
 pin tables regenerated from this DEF differ from release 1.4's only in the
 DEF checksum line (SHA-256 ``86af43f14a32``).
 
+Release run
+-----------
+
+``signoff run signoff/rdo.toml --release`` with its own ``--out``, on the
+checkout of whole run 15 brought to ``20f8faa`` (the record above) ended::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS rdo: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Over 10,000 cells a release leaves the kit's extra DRC rules out, as its drc
+item notes.
+
+Views, pins and outline
+-----------------------
+
+On the same checkout, ``make views-check`` (which builds the views first) and
+``make abstract-pins`` ended::
+
+    VIEWS COMPARE PASS: 24 figures within 0.01 ns, 741 pin shapes equal
+    SDC READ PASS: build/rdo/views/sdc/rdo_top_func.sdc
+    PIN COMPARE PASS: outline, every pin's direction, use, layers and shapes equal
+
+and ``make pin-orders`` on whole run 15's DEF ended ``PIN ORDERS PASS``. Each
+corner's timing view is written in a session of its own.
+
 Not run
 -------
 
