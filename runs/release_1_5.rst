@@ -228,6 +228,12 @@ On the same checkout, ``make views-check`` (which builds the views first) and
 and ``make pin-orders`` on whole run 15's DEF ended ``PIN ORDERS PASS``. Each
 corner's timing view is written in a session of its own.
 
+CI
+--
+
+``.ci/run`` with an empty HOME on a clean clone of ``8b655f0`` passed 17 of 17
+steps in 22 minutes, ``bench_clear`` among them.
+
 Not run
 -------
 
